@@ -1,0 +1,3 @@
+from .morwell_model import BusError, MorwellModel
+
+__all__ = ["BusError", "MorwellModel"]
