@@ -38,11 +38,9 @@ module sram_context (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  assign bist_dout = dout;
-
-  // read data is registered beside the macro pins
+  // read data, functional or bist, is registered beside the macro pins
   always_ff @(posedge clk) begin
-    rd_pending <= en & ~we;
+    rd_pending <= (en && !we) || (bist_en && bist_ren);
   end
 
   always_ff @(posedge clk) begin
@@ -50,5 +48,7 @@ module sram_context (
       rdata <= dout;
     end
   end
+
+  assign bist_dout = rdata;
 
 endmodule

@@ -56,11 +56,9 @@ module sram_history (
     .B_BIST_BM   (32'd0)
   );
 
-  assign bist_dout = a_dout;
-
-  // read data is registered beside the macro pins
+  // read data, functional or bist, is registered beside the macro pins
   always_ff @(posedge clk) begin
-    rd_pending <= rd_en;
+    rd_pending <= rd_en || (bist_en && bist_ren);
   end
 
   always_ff @(posedge clk) begin
@@ -68,5 +66,7 @@ module sram_history (
       rd_data <= a_dout;
     end
   end
+
+  assign bist_dout = rd_data;
 
 endmodule

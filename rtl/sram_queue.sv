@@ -31,12 +31,12 @@ module sram_queue (
     .A_BM        (32'hffff_ffff),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (bist_din),
-    .A_BIST_BM   (32'hffff_ffff),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
     .B_MEN       (rd_en),
     .B_WEN       (1'b0),
@@ -48,19 +48,17 @@ module sram_queue (
     .B_BM        (32'hffff_ffff),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
-    .B_BIST_DIN  (32'd0),
-    .B_BIST_BM   (32'd0)
+    .B_BIST_MEN  (bist_men),
+    .B_BIST_WEN  (bist_wen),
+    .B_BIST_REN  (bist_ren),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (bist_din),
+    .B_BIST_BM   (32'hffff_ffff)
   );
 
-  assign bist_dout = a_dout;
-
-  // read data is registered beside the macro pins
+  // read data, functional or bist, is registered beside the macro pins
   always_ff @(posedge clk) begin
-    rd_pending <= rd_en;
+    rd_pending <= rd_en || (bist_en && bist_ren);
   end
 
   always_ff @(posedge clk) begin
@@ -68,5 +66,7 @@ module sram_queue (
       rd_data <= b_dout;
     end
   end
+
+  assign bist_dout = rd_data;
 
 endmodule

@@ -1,0 +1,123 @@
+module corr_lane
+  import morwell_pkg::*;
+#(
+  parameter int LANE = 0,
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1,
+  localparam int CORR_BITS = 2 * ACC_BITS
+) (
+  input  logic                             clk,
+  input  logic                             scan_en,
+  input  logic                             active,
+  input  logic [63:0]                      replica_word,
+  input  logic [GROUP_BITS-1:0]            replica_group,
+  input  logic [31:0]                      sample,
+  input  logic                             acc_valid,
+  input  logic                             acc_first,
+  input  logic                             acc_last,
+  input  logic                             acc_half,
+  input  logic [GROUP_BITS-1:0]            acc_group,
+  output logic [GROUPS-1:0][CORR_BITS-1:0] kept_a,
+  output logic [GROUPS-1:0][CORR_BITS-1:0] kept_b
+);
+
+  localparam int PRODUCT_BITS = SAMPLE_BITS + 5;
+
+  logic gclk;
+
+  logic [7:0] replica_byte;
+  logic [7:0] replica_delay1;
+  logic [7:0] replica_delay2;
+  logic [7:0] replica_delay3;
+  logic [31:0] sample_input;
+
+  logic signed [SAMPLE_BITS-1:0]  sample_i;
+  logic signed [SAMPLE_BITS-1:0]  sample_q;
+  logic signed [3:0]              replica_i;
+  logic signed [3:0]              replica_q;
+  logic signed [PRODUCT_BITS-1:0] product_i;
+  logic signed [PRODUCT_BITS-1:0] product_q;
+
+  logic signed [ACC_BITS-1:0] acc_i;
+  logic signed [ACC_BITS-1:0] acc_q;
+  logic signed [ACC_BITS-1:0] sum_i;
+  logic signed [ACC_BITS-1:0] sum_q;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // replica byte of this lane's scale in the current group
+  always_comb begin
+    replica_byte = replica_word[8*LANE +: 8];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (g * LANES + LANE < SCALES && replica_group == GROUP_BITS'(g)) begin
+        replica_byte = replica_word[8*((g*LANES+LANE) % SCALES) +: 8];
+      end
+    end
+  end
+
+  // replica waits for the residual
+  always_ff @(posedge gclk) begin
+    replica_delay1 <= replica_byte;
+    replica_delay2 <= replica_delay1;
+    replica_delay3 <= replica_delay2;
+  end
+
+  // the sample crosses the partition to every lane, so it is registered on arrival
+  always_ff @(posedge gclk) begin
+    sample_input <= sample;
+  end
+
+  // sample times conjugated replica
+  assign sample_i = sample_input[15:0];
+  assign sample_q = sample_input[31:16];
+  assign replica_i = replica_delay3[3:0];
+  assign replica_q = replica_delay3[7:4];
+
+  always_ff @(posedge gclk) begin
+    product_i <= sample_i * replica_i + sample_q * replica_q;
+    product_q <= sample_q * replica_i - sample_i * replica_q;
+  end
+
+  // accumulate
+  assign sum_i = acc_i + ACC_BITS'(product_i);
+  assign sum_q = acc_q + ACC_BITS'(product_q);
+
+  always_ff @(posedge gclk) begin
+    if (acc_valid) begin
+      acc_i <= acc_first ? ACC_BITS'(product_i) : sum_i;
+      acc_q <= acc_first ? ACC_BITS'(product_q) : sum_q;
+    end
+  end
+
+  // finished correlations, one set per group that has a scale on this lane. The
+  // accumulator itself holds B's correlation of the lane's last group until the next
+  // pass accumulates, which is after the cancel unit and the metric have read it.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_kept
+    if (g * LANES + LANE < SCALES) begin : g_used
+      always_ff @(posedge gclk) begin
+        if (acc_valid && acc_last && !acc_half && acc_group == GROUP_BITS'(g)) begin
+          kept_a[g] <= {sum_q, sum_i};
+        end
+      end
+    end else begin : g_unused_a
+      assign kept_a[g] = '0;
+    end
+
+    if ((g + 1) * LANES + LANE < SCALES) begin : g_earlier
+      always_ff @(posedge gclk) begin
+        if (acc_valid && acc_last && acc_half && acc_group == GROUP_BITS'(g)) begin
+          kept_b[g] <= {sum_q, sum_i};
+        end
+      end
+    end else if (g * LANES + LANE < SCALES) begin : g_last
+      assign kept_b[g] = {acc_q, acc_i};
+    end else begin : g_unused_b
+      assign kept_b[g] = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+module top_clock_reset
+  import morwell_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  hclk,
+  input  logic                  tck,
+  input  logic                  rst_n,
+  input  logic                  hresetn,
+  input  logic                  trst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  core_soft_reset,
+  input  logic                  bist_hold,
+  input  logic [PARTITIONS-1:0] part_clk_en,
+  input  logic                  dp_clk_en,
+  output logic                  port_rst_n,
+  output logic                  core_rst_n,
+  output logic                  core_down_hclk,
+  output logic                  core_busy_hclk,
+  output logic                  core_down_tck,
+  output logic                  hclk_up_clk,
+  output logic                  tck_up_clk,
+  output logic [PARTITIONS-1:0] part_clk,
+  output logic                  dp_clk
+);
+
+  logic core_rst_in_n;
+  logic core_down;
+  logic core_busy;
+  logic hclk_up;
+  logic tck_up;
+
+  // resets
+  reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n)
+  );
+
+  // the bist soft reset is blocked in test mode so that scan cannot reset the core
+  assign core_rst_in_n = rst_n & (test_mode | ~core_soft_reset);
+
+  reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  // core state, registered before it leaves clk. It reads as up in hclk and tck right after their own
+  // resets, and a transfer that then meets a core in reset is ended when the true state arrives.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_down <= 1'b1;
+      core_busy <= 1'b1;
+    end else begin
+      core_down <= 1'b0;
+      core_busy <= bist_hold;
+    end
+  end
+
+  // core state into hclk and tck
+  sync_bit u_core_down_hclk (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_down),
+    .q     (core_down_hclk)
+  );
+
+  sync_bit u_core_busy_hclk (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_busy),
+    .q     (core_busy_hclk)
+  );
+
+  sync_bit u_core_down_tck (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (core_down),
+    .q     (core_down_tck)
+  );
+
+  // hclk and tck reset state into clk
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hclk_up <= 1'b0;
+    end else begin
+      hclk_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tck_up <= 1'b0;
+    end else begin
+      tck_up <= 1'b1;
+    end
+  end
+
+  sync_bit u_hclk_up_clk (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (hclk_up),
+    .q     (hclk_up_clk)
+  );
+
+  sync_bit u_tck_up_clk (
+    .clk   (clk),
+    .rst_n (port_rst_n),
+    .d     (tck_up),
+    .q     (tck_up_clk)
+  );
+
+  // root clock gates
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_part_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (part_clk_en[p]),
+      .test_en (scan_en),
+      .gclk    (part_clk[p])
+    );
+  end
+
+  clock_gate u_dp_gate (
+    .clk     (clk),
+    .en      (dp_clk_en),
+    .test_en (scan_en),
+    .gclk    (dp_clk)
+  );
+
+endmodule

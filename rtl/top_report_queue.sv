@@ -1,0 +1,176 @@
+module top_report_queue
+  import morwell_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rpt_push,
+  input  logic [63:0] rpt_word,
+  output logic        rpt_valid,
+  output logic [63:0] rpt_data,
+  input  logic        rpt_ready,
+  input  logic        bist_hold,
+  output logic        rpt_out_empty,
+  output logic        st_queue_empty,
+  output logic [15:0] st_drop_count,
+  input  logic        bist_start,
+  output logic        que_bist_done,
+  output logic [1:0]  que_bist_fail
+);
+
+  localparam int PTR_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam int ADDR_BITS = PTR_BITS - 1;
+
+  // input register, between the context engine and the queue macros
+  logic        in_valid;
+  logic [63:0] in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= rpt_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rpt_push) begin
+      in_data <= rpt_word;
+    end
+  end
+
+  // occupancy counts the report in the output register too
+  logic [PTR_BITS-1:0] occupancy;
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic                full;
+  logic                write;
+  logic                drop;
+  logic                taken;
+
+  assign full = occupancy == PTR_BITS'(QUEUE_DEPTH);
+  assign write = in_valid & ~full;
+  assign drop = in_valid & full;
+  assign taken = rpt_valid & rpt_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      write_ptr <= '0;
+      st_drop_count <= '0;
+    end else begin
+      if (write && !taken) begin
+        occupancy <= occupancy + 1'b1;
+      end else if (!write && taken) begin
+        occupancy <= occupancy - 1'b1;
+      end
+      if (write) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (drop && st_drop_count != 16'hffff) begin
+        st_drop_count <= st_drop_count + 16'd1;
+      end
+    end
+  end
+
+  // one read in flight at a time; the read pointer moves when the data lands
+  logic         read_issue;
+  logic         read_wait1;
+  logic         read_wait2;
+  logic         land;
+  logic [31:0]  low_rdata;
+  logic [31:0]  high_rdata;
+
+  assign read_issue = ~rpt_valid & ~read_wait1 & ~read_wait2 & (read_ptr != write_ptr) & ~bist_hold;
+  assign land = read_wait2 & ~bist_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait1 <= 1'b0;
+      read_wait2 <= 1'b0;
+      read_ptr <= '0;
+      rpt_valid <= 1'b0;
+    end else begin
+      read_wait1 <= read_issue;
+      read_wait2 <= read_wait1;
+      if (land) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (land) begin
+        rpt_valid <= 1'b1;
+      end else if (taken) begin
+        rpt_valid <= 1'b0;
+      end
+    end
+  end
+
+  // output register at the east edge
+  always_ff @(posedge clk) begin
+    if (land) begin
+      rpt_data <= {high_rdata, low_rdata};
+    end
+  end
+
+  // macros and their test engines
+  logic [1:0]        mbist_en;
+  logic [1:0]        mbist_men;
+  logic [1:0]        mbist_wen;
+  logic [1:0]        mbist_ren;
+  logic [1:0][7:0]   mbist_addr;
+  logic [1:0][31:0]  mbist_din;
+  logic [1:0][31:0]  mbist_dout;
+  logic [1:0]        mbist_busy;
+  logic [1:0]        mbist_done;
+  logic [1:0][31:0]  half_rdata;
+
+  for (genvar k = 0; k < 2; k++) begin : g_macro
+    sram_queue u_sram (
+      .clk       (clk),
+      .rd_en     (read_issue),
+      .rd_addr   (read_ptr[ADDR_BITS-1:0]),
+      .rd_data   (half_rdata[k]),
+      .wr_en     (write),
+      .wr_addr   (write_ptr[ADDR_BITS-1:0]),
+      .wr_data   (in_data[32*k+:32]),
+      .bist_en   (mbist_en[k]),
+      .bist_men  (mbist_men[k]),
+      .bist_wen  (mbist_wen[k]),
+      .bist_ren  (mbist_ren[k]),
+      .bist_addr (mbist_addr[k]),
+      .bist_din  (mbist_din[k]),
+      .bist_dout (mbist_dout[k])
+    );
+
+    mbist_march #(
+      .AW (8),
+      .DW (32)
+    ) u_mbist (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .start     (bist_start),
+      .busy      (mbist_busy[k]),
+      .done      (mbist_done[k]),
+      .fail      (que_bist_fail[k]),
+      .bist_en   (mbist_en[k]),
+      .bist_men  (mbist_men[k]),
+      .bist_wen  (mbist_wen[k]),
+      .bist_ren  (mbist_ren[k]),
+      .bist_addr (mbist_addr[k]),
+      .bist_din  (mbist_din[k]),
+      .bist_dout (mbist_dout[k])
+    );
+  end
+
+  assign low_rdata = half_rdata[0];
+  assign high_rdata = half_rdata[1];
+  assign que_bist_done = &mbist_done;
+
+  assign rpt_out_empty = ~rpt_valid & ~read_wait1 & ~read_wait2;
+  assign st_queue_empty = (occupancy == '0) & ~in_valid;
+
+  data_held: assert property (@(posedge clk) disable iff (!rst_n)
+    rpt_valid && !rpt_ready |=> rpt_valid && $stable(rpt_data));
+  no_access_in_test: assert property (@(posedge clk) disable iff (!rst_n)
+    |mbist_busy |-> !write && !read_issue);
+  never_over: assert property (@(posedge clk) disable iff (!rst_n) occupancy <= PTR_BITS'(QUEUE_DEPTH));
+
+endmodule
