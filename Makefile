@@ -1,0 +1,115 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDEXPANSION:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+include tools/tools.mk
+
+LEVELS := corr_partition morwell_det
+
+# rtl lists, in dependency order, from the design descriptions
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call design_files,designs/corr_partition.json)
+TOP_RTL := $(call design_files,design.json)
+
+# the top reads the partition as a black box, so only its port list is needed there
+PART_ONLY_RTL := $(filter-out rtl/corr_partition.sv,$(filter rtl/corr_%,$(TOP_RTL)))
+TOP_SYNTH_RTL := $(filter-out $(PART_ONLY_RTL),$(TOP_RTL))
+
+# content stamps: a stage is redone when the text of its inputs or its command changes, not their dates
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth early bench floorplan place check ci clean FORCE
+FORCE:
+
+all: synth
+
+# synthesis
+PART_SYNTH_ARGS := corr_partition build/corr_partition constraints/corr_partition.sdc - rst_n $(PART_RTL)
+TOP_SYNTH_ARGS := morwell_det build/morwell_det constraints/morwell_det.sdc corr_partition rst_n,hresetn,trst_n $(TOP_SYNTH_RTL)
+
+build/corr_partition/synth.stamp: FORCE
+	$(call stamp,$(PART_RTL) constraints/corr_partition.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(PART_SYNTH_ARGS))
+
+build/morwell_det/synth.stamp: FORCE
+	$(call stamp,$(TOP_SYNTH_RTL) constraints/morwell_det.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(TOP_SYNTH_ARGS))
+
+build/corr_partition/synth.v: build/corr_partition/synth.stamp
+	rm -rf build/corr_partition/stages
+	$(call synthesize,$(PART_SYNTH_ARGS)) > build/corr_partition/synth.log 2>&1 || { tail -40 build/corr_partition/synth.log; exit 1; }
+
+build/morwell_det/synth.v: build/morwell_det/synth.stamp
+	rm -rf build/morwell_det/stages
+	$(call synthesize,$(TOP_SYNTH_ARGS)) > build/morwell_det/synth.log 2>&1 || { tail -40 build/morwell_det/synth.log; exit 1; }
+
+synth: build/corr_partition/synth.v build/morwell_det/synth.v
+
+# constraints and taps before routing, on the placed design once the flow has one
+EARLY_corr_partition ?= build/corr_partition/synth.v
+EARLY_morwell_det ?= build/morwell_det/synth.v
+
+# Until the partition is laid out, the top's early check times it by views of its synthesized netlist.
+PARTITION_VIEWS ?= build/corr_partition/early_views
+EARLY_FLAGS_morwell_det = -D partition_views=$(PARTITION_VIEWS)
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+EARLY_VIEW_INPUTS := build/corr_partition/synth.v scripts/partition_views.tcl constraints/corr_partition.sdc
+
+build/corr_partition/early_views.stamp: FORCE
+	$(call stamp,$(EARLY_VIEW_INPUTS),$(VIEW_CORNERS))
+
+build/corr_partition/early_views/corr_partition.views: build/corr_partition/early_views.stamp
+	@mkdir -p $(@D)
+	for view in $(VIEW_CORNERS); do \
+	  NETLIST=build/corr_partition/synth.v CORNER=$${view#*:} LIBERTY=$(@D)/corr_partition_$${view%%:*}.lib \
+	    sta -no_init -no_splash -exit scripts/partition_views.tcl > $(@D)/$${view%%:*}.log 2>&1; \
+	done
+	touch $@
+
+EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/early_views,$(PARTITION_VIEWS)),build/corr_partition/early_views/corr_partition.views)
+
+# testbench on the rtl at both levels
+BENCH_CHECKS ?= lock,design,bench
+
+# the set that continuous integration runs; the flow adds its own
+CHECKS := bench early
+
+# layout, from the flow's own include
+-include flow/flow.mk
+
+.PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*) $$(EARLY_DEPS_$$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(EARLY_FLAGS_$*)
+
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS)
+
+ifneq ($(wildcard flow/flow.mk),)
+floorplan: flow-floorplan
+place: flow-place
+else
+floorplan place:
+	@echo "flow/flow.mk is missing, so there is no layout flow to run" >&2
+	@exit 1
+endif
+
+check: $(CHECKS)
+
+ci: check
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS)) $(addprefix build/signoff/,$(LEVELS)) $(addsuffix .early,$(addprefix build/signoff/,$(LEVELS)))

@@ -1,0 +1,34 @@
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner slow
+source flow/$level/setup.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach name $kit_macros {
+  set lef $platform_dir/lef/$name.lef
+  if {![file exists $lef]} {
+    set lef $sram_dir/lef/$name.lef
+  }
+  read_lef $lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+read_def build/$level/$stage.def
+
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / 1600000.0}]
+save_image -resolution $resolution \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Layers/Metal5 false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+  -display_option {{Misc/Scale bar} true} \
+  [file normalize build/$level/$stage.png]
+
+# grid alone
+save_image -resolution $resolution \
+  -display_option {Instances/* false} -display_option {Layers/* false} \
+  -display_option {Layers/Metal5 true} -display_option {Layers/TopMetal1 true} -display_option {Layers/TopMetal2 true} \
+  [file normalize build/$level/${stage}_grid.png]

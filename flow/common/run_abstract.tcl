@@ -1,0 +1,14 @@
+source flow/common/setup.tcl
+
+read_db $build_dir/place.odb
+
+# One corner a session: with several loaded, every view takes the slow clock-to-output.
+# Views come from constraints without port drivers, which the top's own cells replace.
+set SDC_PORT_DRIVERS 0
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build_dir/views
+write_abstract_lef $build_dir/views/$top.lef
+write_timing_model -library_name ${top}_$corner $build_dir/views/${top}_$corner.lib

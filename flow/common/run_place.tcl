@@ -1,0 +1,41 @@
+source flow/common/setup.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+source flow/common/guides.tcl
+source flow/$level/place.tcl
+
+# Cells left over a large macro or partition see no density slope there and stay: end at a low overflow.
+global_placement -timing_driven -density $place_density -overflow 0.03
+write_db $build_dir/place_global.odb
+
+source flow/common/scan.tcl
+stitch_scan_chains $scan_domains $first_scan_chain
+
+estimate_parasitics -placement
+repair_design
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $build_dir/place.odb
+write_def $build_dir/placed.def
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > [report_file place_endpoints.rpt]
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > [report_file place_paths.rpt]
+report_failing_paths -max_count 50 -file [report_file place_failing.json]
+
+# congestion on a routed copy
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+check_routability -allow_congestion -report_file [report_file place_congestion.rpt]

@@ -1,0 +1,71 @@
+set level $::env(LEVEL)
+set build_dir build/$level
+file mkdir $build_dir/reports
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# corner of the session: slow unless CORNER names typ or fast
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+set_thread_count $::env(THREADS)
+
+source flow/$level/setup.tcl
+
+# views of a kit macro: the platform's copy where there is one
+proc macro_view {name kind} {
+  global platform_dir sram_dir sram_corner
+  set file [expr {$kind eq "lef" ? "$name.lef" : "${name}_$sram_corner.lib"}]
+  foreach dir [list $platform_dir/$kind $sram_dir/$kind] {
+    if {[file exists $dir/$file]} {
+      return $dir/$file
+    }
+  }
+  error "no $kind view of $name"
+}
+
+# libraries
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach name $kit_macros {
+  read_liberty [macro_view $name lib]
+}
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+proc report_file {name} {
+  global build_dir
+  return $build_dir/reports/$name
+}
+
+# the core's edges and the grid that macros snap to
+proc core_box {} {
+  set block [ord::get_db_block]
+  set box [$block getCoreArea]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc snap_down {value origin step} {
+  return [format %.3f [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]]
+}
+
+proc snap_up {value origin step} {
+  return [format %.3f [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]]
+}
+
+proc cells_of {master} {
+  set names {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend names [get_full_name $cell]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]]
+}

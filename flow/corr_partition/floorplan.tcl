@@ -1,0 +1,41 @@
+# outline
+set site_width 0.48
+set row_height 3.78
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 2.88 $row_height [expr {$die_width - 2.88}] [expr {$die_height - $row_height}]]
+source flow/common/tracks.tcl
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# history macros along the outer edge, pins down to the sample path
+set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
+lassign [master_size $history_master] history_width history_height
+set history_gap 10.08
+set history_y [snap_down [expr {$core_y1 - $history_height}] $core_y0 $row_height]
+set x [snap_down [expr {$core_x1 - $history_width}] $core_x0 $site_width]
+foreach inst [lreverse [cells_of $history_master]] {
+  place_macro -macro_name $inst -location [list $x $history_y] -orientation R0 -exact
+  set x [snap_down [expr {$x - $history_gap - $history_width}] $core_x0 $site_width]
+}
+
+# replica macro at the outer end, 70 um below the history row, pins down to the lanes
+set replica_master RM_IHPSG13_1P_512x64_c2_bm_bist
+lassign [master_size $replica_master] replica_width replica_height
+set replica_channel 70.0
+set replica_x [snap_down [expr {$core_x1 - $replica_width}] $core_x0 $site_width]
+set replica_y [snap_down [expr {$history_y - $replica_channel - $replica_height}] $core_y0 $row_height]
+foreach inst [cells_of $replica_master] {
+  place_macro -macro_name $inst -location [list $replica_x $replica_y] -orientation R0 -exact
+}
+
+# rows stop short of the macros, so the gap between the history macros stays empty
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ports on the inner edge, in the section nearest the die's centre line
+set port_section 580.0
+set ports {}
+foreach port [get_ports *] {
+  lappend ports [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $ports -region bottom:0-$port_section
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 4.0
