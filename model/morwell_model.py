@@ -4,12 +4,29 @@ The model has no notion of cycles. A sample set that completes in the input asse
 period at once, and register accesses act between periods, which is where the hardware applies them.
 """
 
+import re
 from collections import Counter
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
-LANES = 8
+PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "morwell_pkg.sv"
+LANES_LINE = re.compile(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", re.MULTILINE)
+
+
+def package_lanes(path=PACKAGE):
+    """LANES as the RTL package sets it. Anything but exactly one such line with a value of 3 to 8 is an error."""
+    found = LANES_LINE.findall(Path(path).read_text())
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected one 'localparam int LANES = N;' line, found {len(found)}")
+    lanes = int(found[0])
+    if not 3 <= lanes <= 8:
+        raise RuntimeError(f"{path}: LANES = {lanes} is outside 3 to 8")
+    return lanes
+
+
+LANES = package_lanes()
 SCALES = 8
 TAPS = 512
 PARTITIONS = 4
@@ -55,9 +72,12 @@ CONFIG_REGISTERS = {
 }
 
 
+def scale_groups(lanes=LANES):
+    return -(-SCALES // lanes)
+
+
 def max_cancel(lanes=LANES):
-    groups = -(-SCALES // lanes)
-    pass_cycles = groups * 2 * TAPS
+    pass_cycles = scale_groups(lanes) * 2 * TAPS
     passes = 8000 // (pass_cycles + 64)
     return min(4, passes - 1)
 
@@ -186,9 +206,12 @@ class PeriodRecord:
 class MorwellModel:
     """Register writes and reads, sample words in, report words out."""
 
-    def __init__(self, lanes=LANES, keep_correlations=False):
+    def __init__(self, lanes=LANES, record_correlations=False):
+        # below 8 lanes the partitions keep every group's correlations until the decision, so the lane count
+        # changes only how many cancellations a period may run
+        self.lanes = lanes
         self.max_cancel = max_cancel(lanes)
-        self.keep_correlations = keep_correlations
+        self.record_correlations = record_correlations
         self.reset()
 
     # core reset
@@ -350,7 +373,7 @@ class MorwellModel:
 
         for index in range(self.max_cancel + 1):
             entry = PassRecord(index, metrics)
-            if self.keep_correlations:
+            if self.record_correlations:
                 entry.correlations = correlations
             record.passes.append(entry)
             if not enabled:

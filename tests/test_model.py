@@ -12,8 +12,9 @@ import gen_cases  # noqa: E402
 from model.morwell_model import (  # noqa: E402
     ADDR_CORR_SHIFT, ADDR_CTRL, ADDR_CTX, ADDR_CTX_SCALE_WIN, ADDR_CTX_TIME_WIN, ADDR_CTX_VALID_HI,
     ADDR_CTX_VALID_LO, ADDR_DROP_COUNT, ADDR_ID, ADDR_NOISE_EST, ADDR_NOISE_FLOOR, ADDR_NOISE_INIT, ADDR_RECIP,
-    ADDR_REPLICA, ADDR_REPLICA_ALL, ADDR_SET_COUNT, ADDR_STATUS, ADDR_THRESH_MULT, BusError, MorwellModel,
-    interpolate, max_cancel, pack_replica, pack_report, pack_sample, round_shift, unpack_report)
+    ADDR_REPLICA, ADDR_REPLICA_ALL, ADDR_SET_COUNT, ADDR_STATUS, ADDR_THRESH_MULT, PACKAGE, BusError,
+    MorwellModel, interpolate, max_cancel, pack_replica, pack_report, pack_sample, package_lanes, round_shift,
+    unpack_report)
 
 
 def push_set(model, samples, sequence):
@@ -27,8 +28,8 @@ def zero_sets(model, count):
 
 
 # one-tap replica: scale 0 at tap 511 is 1+2j, everything else zero
-def one_tap_model(noise_init):
-    model = MorwellModel()
+def one_tap_model(noise_init, lanes=8):
+    model = MorwellModel(lanes=lanes)
     for tap in range(512):
         model.write(ADDR_REPLICA_ALL + 8 * tap, 0x21 if tap == 511 else 0)
         model.write(ADDR_REPLICA_ALL + 8 * tap + 4, 0)
@@ -106,6 +107,12 @@ def test_one_tap_detection_and_cancellation():
     assert model.read(ADDR_NOISE_EST) == 30125 >> 2
     assert model.read(ADDR_NOISE_EST + 4) == 64
 
+    # at 3 lanes the period ends after one cancellation
+    model = one_tap_model(noise_init=30000, lanes=3)
+    push_set(model, [(3, 4)] + [(0, 0)] * 7, 511)
+    assert [p.index for p in model.periods[-1].passes] == [0, 1]
+    assert model.periods[-1].passes[0].gains[0] == (11, -2) and model.periods[-1].passes[1].gains is None
+
 
 def test_threshold_is_strict():
     model = one_tap_model(noise_init=32000)
@@ -126,7 +133,7 @@ def test_holdoff():
     assert model.reports == [] and model.noise == [0x10000] * 8
     assert model.read(ADDR_STATUS) == 0b1010
     push_set(model, [(100, 100)] * 8, 511)
-    assert len(model.reports) == 5
+    assert len(model.reports) == model.max_cancel + 1
     assert model.read(ADDR_STATUS) == 0b1000
 
 
@@ -262,8 +269,26 @@ def test_register_file():
 
 
 def test_max_cancel_by_lanes():
-    assert max_cancel(8) == 4
-    assert max_cancel(3) == 1
+    assert [max_cancel(lanes) for lanes in range(3, 9)] == [1, 2, 2, 2, 2, 4]
+    assert MorwellModel().max_cancel == max_cancel(package_lanes())
+
+
+def test_package_lanes(tmp_path):
+    assert package_lanes() == int(PACKAGE.read_text().split("localparam int LANES =")[1].split(";")[0])
+    text = PACKAGE.read_text()
+    path = tmp_path / "morwell_pkg.sv"
+    path.write_text(text.replace("localparam int LANES = ", "localparam int LANES = 0 + "))
+    with pytest.raises(RuntimeError):
+        package_lanes(path)
+    path.write_text(text + text)
+    with pytest.raises(RuntimeError):
+        package_lanes(path)
+    lanes_line = next(line for line in text.splitlines() if "localparam int LANES" in line)
+    path.write_text(text.replace(lanes_line, "  localparam int LANES = 9;"))
+    with pytest.raises(RuntimeError):
+        package_lanes(path)
+    path.write_text(text.replace(lanes_line, "  localparam int LANES = 4;"))
+    assert package_lanes(path) == 4
 
 
 # multiuser cancellation with the generated preamble
@@ -316,6 +341,28 @@ def test_case_files_replay(name):
     assert gen_cases.replay_case(gen_cases.CASES_DIR / name) == []
 
 
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_files_match_package_lanes(name):
+    assert gen_cases.lanes_mismatches(gen_cases.CASES_DIR / name) == []
+
+
+def test_case_readme_names_package_lanes():
+    text = (gen_cases.CASES_DIR / "README.rst").read_text()
+    assert f"for LANES = {package_lanes()}." in text
+
+
+def test_lanes_check_fails_on_mismatch(tmp_path):
+    folder = tmp_path / "midwrite"
+    shutil.copytree(gen_cases.CASES_DIR / "midwrite", folder)
+    other = 3 if package_lanes() != 3 else 8
+    lines = (folder / "lanes.hex").read_text().splitlines()
+    (folder / "lanes.hex").write_text("\n".join(lines[:1] + [f"{other:08x}"]) + "\n")
+    assert gen_cases.lanes_mismatches(folder) != []
+    assert gen_cases.lanes_mismatches(folder, other) == []
+    (folder / "lanes.hex").unlink()
+    assert gen_cases.lanes_mismatches(folder) != []
+
+
 def test_replay_fails_on_corrupted_case(tmp_path):
     folder = tmp_path / "midwrite"
     shutil.copytree(gen_cases.CASES_DIR / "midwrite", folder)
@@ -332,8 +379,13 @@ def test_replay_fails_on_corrupted_case(tmp_path):
 
 
 def test_generation_is_reproducible(tmp_path, monkeypatch):
-    monkeypatch.setattr(gen_cases, "CASES_DIR", tmp_path)
-    gen_cases.CASES["midwrite"]().write_files()
-    for name in ("commands.hex", "words.hex", "reports.hex", "counts.hex", "reports.txt"):
-        generated = (tmp_path / "midwrite" / name).read_bytes()
-        assert generated == (ROOT / "tests" / "cases" / "midwrite" / name).read_bytes()
+    # main() sets both from its options
+    monkeypatch.setattr(gen_cases, "CASES_DIR", gen_cases.CASES_DIR)
+    monkeypatch.setattr(gen_cases.CaseBuilder, "lanes", gen_cases.CaseBuilder.lanes)
+    monkeypatch.setattr(sys, "argv", ["gen_cases.py", "--out", str(tmp_path)])
+    gen_cases.main()
+    committed = ROOT / "tests" / "cases"
+    names = sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    assert names == sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    for name in names:
+        assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), name
