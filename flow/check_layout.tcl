@@ -1,6 +1,8 @@
-set level $::env(LEVEL)
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level/place.odb"}]
+source flow/common/setup.tcl
+source flow/common/outline.tcl
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/place.odb"}]
 read_db $database
+set outline [derive_outline $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0
@@ -30,7 +32,6 @@ proc near {a b tolerance} {
 # targets of the floorplan, from the specification
 set targets {
   corr_partition {
-    die {1440.0 791.0}
     utilization 63.0
     layers {Metal5 TopMetal1}
     chains {0 1 2 3}
@@ -40,7 +41,6 @@ set targets {
     }
   }
   morwell_det {
-    die {2944.0 1962.0}
     utilization 62.0
     layers {TopMetal1 TopMetal2}
     chains {16 17 18 19}
@@ -53,12 +53,25 @@ set targets {
 }
 set target [dict get $targets $level]
 set halo 5.0
-set utilization_tolerance 3.0
+set utilization_tolerance 2.0
+set die_limit_mm2 7.0
+set aspect_tolerance 0.03
 
-# outline
+# outline: the derived one, within the allocation at 1.5:1
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-lassign [dict get $target die] width height
-check [expr {[near $die_x1 $width 0.001] && [near $die_y1 $height 0.001]}] "die $die_x1 x $die_y1 um"
+if {$level eq "corr_partition"} {
+  set width [dict get $outline partition_width]
+  set height [dict get $outline partition_height]
+} else {
+  set width [dict get $outline die_width]
+  set height [dict get $outline die_height]
+  set die_mm2 [expr {$die_x1 * $die_y1 * 1e-6}]
+  check [expr {$die_mm2 <= $die_limit_mm2}] [format "die of %.3f mm2, allocation %.1f mm2" $die_mm2 $die_limit_mm2]
+  check [near [expr {$die_x1 / $die_y1}] $die_aspect [expr {$die_aspect * $aspect_tolerance}]] \
+    [format "die aspect %.3f:1, wants %.1f:1 within %.0f %%" [expr {$die_x1 / $die_y1}] $die_aspect [expr {100 * $aspect_tolerance}]]
+}
+check [expr {[near $die_x1 $width 0.01] && [near $die_y1 $height 0.01]}] \
+  [format "die %.2f x %.2f um, derived %.2f x %.2f um" $die_x1 $die_y1 $width $height]
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 # macros: count, orientation (in order of height, then of name), manufacturing grid
@@ -131,7 +144,8 @@ foreach {box what} $keep_outs {
   check [expr {$inside == 0}] "$inside cells in the $what"
 }
 
-# utilization: cells and kit macros over the core left to this level
+# utilization as sign-off counts it: cells, taps and kit macros over the core, at the top over the
+# part of the core that the partitions leave
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -139,6 +153,7 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+set standard_cells $cell_area
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 dict for {name insts} $macros {
   foreach inst $insts {
@@ -159,6 +174,9 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 set wanted [dict get $target utilization]
 check [near $utilization $wanted $utilization_tolerance] \
   "utilization [format %.1f $utilization]% ([format %.0f $cell_area] um2 over [format %.0f $free_area] um2), wants $wanted% +- $utilization_tolerance"
+set netlist_cells [dict get $outline ${level}_cells]
+puts [format "growth of the standard cells since synthesis: %.3f (%.0f um2 placed, %.0f um2 synthesized), outline allows %.2f" \
+  [expr {$standard_cells / $netlist_cells}] $standard_cells $netlist_cells [dict get $outline_growth $level]]
 
 # routing layers
 lassign [dict get $target layers] signal_top supply_top
@@ -230,6 +248,22 @@ if {$level eq "morwell_det"} {
   check [expr {[llength $wide] > 0 && $close == 0}] "[llength $wide] TopMetal2 straps, $close pairs closer than 5 um"
 }
 
+# band between the rows of partitions
+set band_y0 0.0
+set band_y1 $die_y1
+if {$level eq "morwell_det"} {
+  foreach inst [dict get $macros corr_partition] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$y1 < $die_y1 / 2} {
+      set band_y0 [expr {max($band_y0, $y1)}]
+    } else {
+      set band_y1 [expr {min($band_y1, $y0)}]
+    }
+  }
+  puts [format "band from %.2f to %.2f um, %.2f um high, derived %.2f um" $band_y0 $band_y1 \
+    [expr {$band_y1 - $band_y0}] [dict get $outline band_height]]
+}
+
 # ports
 proc port_sides {} {
   global block die_x1 die_y1
@@ -257,7 +291,7 @@ dict for {name where} $sides {
   } elseif {[string match rpt_* $name]} {
     set ok [expr {$side eq "east"}]
   } else {
-    set ok [expr {$side eq "west" && $y0 >= 801.0 && $y1 <= 1171.0}]
+    set ok [expr {$side eq "west" && $y0 >= $band_y0 && $y1 <= $band_y1}]
   }
   if {!$ok} {
     lappend misplaced $name
@@ -278,16 +312,25 @@ if {$level eq "corr_partition"} {
   }
   check [expr {$rx1 >= $core_x1 - 0.48}] "replica at the east end, away from the centre line"
 } else {
-  set sites {{30.0 1171.0} {1494.0 1171.0} {30.0 10.0} {1494.0 10.0}}
+  # partitions NW, NE, SW, SE with the plan's margins and a plain channel of at most 25 um
+  lassign [master_size corr_partition] partition_width partition_height
+  set east_x [expr {$die_x1 - $east_margin - $partition_width}]
+  set north_y [expr {$die_y1 - $north_margin - $partition_height}]
+  set sites [list [list $west_margin $north_y] [list $east_x $north_y] [list $west_margin $south_margin] [list $east_x $south_margin]]
   foreach name {u_part0 u_part1 u_part2 u_part3} site $sites {
     set inst [$block findInst $name]
     lassign [box_um [$inst getBBox]] x0 y0
     check [expr {[near $x0 [lindex $site 0] 0.001] && [near $y0 [lindex $site 1] 0.001]}] "$name at $x0 $y0, wants $site"
   }
+  set channel [expr {$east_x - $west_margin - $partition_width}]
+  check [expr {$channel > 0 && $channel <= 25.0}] [format "channel of %.2f um between the partitions of a row" $channel]
+
+  # context macros at the west end of the band as two facing pairs, queue macros at the east end
   set contexts [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist]
   foreach box $contexts {
     lassign $box x0 y0 x1 y1
-    check [expr {$x0 >= 39.0 && $x1 <= 825.0}] "context macro within x 40 to 824: $x0 to $x1"
+    check [expr {$x0 >= $west_margin && $x0 <= $west_margin + 40.0 && $y0 >= $band_y0 && $y1 <= $band_y1}] \
+      "context macro at the band's west end: x $x0 to $x1, y $y0 to $y1"
   }
   foreach {lower upper} $contexts {
     set channel [expr {[lindex $upper 1] - [lindex $lower 3]}]
@@ -295,7 +338,7 @@ if {$level eq "corr_partition"} {
   }
   foreach box [macro_boxes RM_IHPSG13_2P_256x32_c2_bm_bist] {
     lassign $box x0 y0 x1 y1
-    check [expr {$x0 >= 2220.0 && $x1 <= 2924.0}] "queue macro within x 2221 to 2924: $x0 to $x1"
+    check [expr {$x1 >= $die_x1 - $east_margin - 20.0 && $y0 >= $band_y0 && $y1 <= $band_y1}] "queue macro at the band's east end: x $x0 to $x1"
   }
 
   # nothing in front of a partition's port section: no macro within the band across its pins
@@ -328,14 +371,14 @@ if {$level eq "corr_partition"} {
   }
   check [expr {$blocked == 0}] "port sections [lsort -unique $sections] free of macros"
 
-  # supply taps near x = 490, 1472 and 2454 on the north and south edges
+  # supply taps near a sixth, half and five sixths of the width on the north and south edges
   foreach net_name {VDD VSS} {
     set taps {}
     foreach pin [[$block findBTerm $net_name] getBPins] {
       lassign [box_um [$pin getBBox]] x0 y0 x1 y1
       lappend taps [list [expr {($x0 + $x1) / 2}] [expr {$y0 <= 0 ? "south" : $y1 >= $die_y1 ? "north" : "inside"}]]
     }
-    foreach x {490.0 1472.0 2454.0} {
+    foreach x [list [expr {$die_x1 / 6}] [expr {$die_x1 / 2}] [expr {5 * $die_x1 / 6}]] {
       foreach edge {south north} {
         set found 0
         foreach tap $taps {

@@ -1,69 +1,104 @@
-# layout stages, one database each: make floorplan-LEVEL, place-LEVEL, abstract-corr_partition
+# layout stages, one database each: make floorplan-LEVEL, place-LEVEL, clock-LEVEL, abstract-corr_partition
 # PNR_TOOL names the placer and router (tools/tools.mk).
 
 FLOW_LEVELS := corr_partition morwell_det
 THREADS ?= 4
 OPENROAD ?= openroad
 
-corr_partition_NETLIST ?= build/corr_partition/synth.v
-corr_partition_OUTLINE ?=
-corr_partition_SDC ?= constraints/corr_partition.sdc
-corr_partition_BLOCKS :=
+PARTITION_NETLIST := build/corr_partition/synth.v
+TOP_NETLIST := build/morwell_det/synth.v
+PARTITION_VIEW_FILES := build/corr_partition/views/corr_partition.lef \
+  $(foreach corner,slow typ fast,build/corr_partition/views/corr_partition_$(corner).lib)
 
-morwell_det_NETLIST ?= build/morwell_det/synth.v
-morwell_det_SDC ?= constraints/morwell_det.sdc
-morwell_det_BLOCKS := build/corr_partition/views/corr_partition.lef
+corr_partition_NETLIST := $(PARTITION_NETLIST)
+corr_partition_SDC := constraints/corr_partition.sdc
+morwell_det_NETLIST := $(TOP_NETLIST)
+morwell_det_SDC := constraints/morwell_det.sdc
+
+# Both outlines follow from both netlists, and the top places the partition by its abstract.
+corr_partition_FLOORPLAN_INPUTS := $(PARTITION_NETLIST) $(TOP_NETLIST)
+morwell_det_FLOORPLAN_INPUTS := $(PARTITION_NETLIST) $(TOP_NETLIST) $(PARTITION_VIEW_FILES)
 
 FLOW_COMMON := flow/flow.mk flow/common/setup.tcl
 
-.PHONY: flow-always
-flow-always:
-
-flow_env = LEVEL=$(1) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SDC_MODE=func OUTLINE="$($(1)_OUTLINE)" THREADS=$(THREADS)
+flow_env = LEVEL=$(1) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SDC_MODE=func THREADS=$(THREADS) \
+  PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_NETLIST)
 
 # run a stage script and keep its log beside the database
 flow_run = $(call flow_env,$(1)) $(PNR_TOOL) -exit flow/common/$(2).tcl > build/$(1)/$(2).log 2>&1 \
   || (tail -n 40 build/$(1)/$(2).log; false)
 
+# A stage is redone when the content of its inputs changes: each database has a stamp of the
+# files and settings that made it, rewritten only when these differ.
 define flow_level
-.PHONY: floorplan-$(1) place-$(1) check-layout-$(1) picture-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) check-layout-$(1) picture-$(1)
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/place.odb
+clock-$(1): build/$(1)/clock.odb
 
-# the outline's file changes only with its value, so that a new outline redoes the floorplan
-build/$(1)/outline: flow-always
-	@mkdir -p build/$(1)
-	@echo '$($(1)_OUTLINE)' | cmp -s - $$@ || echo '$($(1)_OUTLINE)' > $$@
+$(1)_FLOORPLAN_FILES := $(FLOW_COMMON) flow/common/run_floorplan.tcl flow/common/outline.tcl flow/common/tracks.tcl \
+  flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $($(1)_SDC) $($(1)_FLOORPLAN_INPUTS)
+$(1)_PLACE_FILES := build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_place.tcl flow/common/scan.tcl \
+  flow/common/guides.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl $($(1)_SDC)
+$(1)_CLOCK_FILES := build/$(1)/place.odb $(FLOW_COMMON) flow/common/run_clock.tcl flow/$(1)/setup.tcl \
+  flow/$(1)/clock.tcl $($(1)_SDC)
 
-build/$(1)/floorplan.odb: $(FLOW_COMMON) flow/common/run_floorplan.tcl flow/common/tracks.tcl flow/common/scan.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $($(1)_NETLIST) $($(1)_SDC) $($(1)_BLOCKS) \
-    build/$(1)/outline
-	@mkdir -p build/$(1)
+build/$(1)/floorplan.stamp: FORCE $$($(1)_FLOORPLAN_FILES)
+	$$(call stamp,$$($(1)_FLOORPLAN_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/place.stamp: FORCE $$($(1)_PLACE_FILES)
+	$$(call stamp,$$($(1)_PLACE_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/clock.stamp: FORCE $$($(1)_CLOCK_FILES)
+	$$(call stamp,$$($(1)_CLOCK_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	$$(call flow_run,$(1),run_floorplan)
 
-build/$(1)/place.odb: build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_place.tcl flow/common/scan.tcl \
-    flow/common/guides.tcl flow/$(1)/place.tcl
+build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call flow_run,$(1),run_place)
+
+build/$(1)/clock.odb: build/$(1)/clock.stamp
+	$$(call flow_run,$(1),run_clock)
 
 check-layout-$(1): build/$(1)/place.odb
 	$$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
 
-picture-$(1): build/$(1)/place.odb
-	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init flow/common/picture.tcl > build/$(1)/picture.log 2>&1 \
-	  || (tail -n 20 build/$(1)/picture.log; false)
+picture-$(1): build/$(1)/place.odb flow/common/picture.tcl
+	for stage in floorplan placed; do \
+	  LEVEL=$(1) STAGE=$$$$stage QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init flow/common/picture.tcl \
+	    > build/$(1)/picture_$$$$stage.log 2>&1 || { tail -n 20 build/$(1)/picture_$$$$stage.log; exit 1; }; \
+	done
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
+# partition views for the top, one corner a session
 .PHONY: abstract-corr_partition
-abstract-corr_partition: build/corr_partition/views/corr_partition.lef
+abstract-corr_partition: $(PARTITION_VIEW_FILES)
 
-build/corr_partition/views/corr_partition.lef: build/corr_partition/place.odb $(FLOW_COMMON) flow/common/run_abstract.tcl
+ABSTRACT_FILES := build/corr_partition/place.odb $(FLOW_COMMON) flow/common/run_abstract.tcl \
+  flow/corr_partition/setup.tcl constraints/corr_partition.sdc
+
+build/corr_partition/abstract.stamp: FORCE $(ABSTRACT_FILES)
+	$(call stamp,$(ABSTRACT_FILES),$(PNR_VERSION) slow typ fast)
+
+$(PARTITION_VIEW_FILES) &: build/corr_partition/abstract.stamp
 	CORNER=fast $(call flow_run,corr_partition,run_abstract)
 	CORNER=typ $(call flow_run,corr_partition,run_abstract)
 	CORNER=slow $(call flow_run,corr_partition,run_abstract)
+	touch $(PARTITION_VIEW_FILES)
 
-.PHONY: flow-floorplan flow-place flow-check
+# small picture of the top for the readme
+.PHONY: picture-readme
+picture-readme: build/morwell_det/layout_small.png
+
+build/morwell_det/layout_small.png: build/morwell_det/place.odb flow/common/picture.tcl
+	LEVEL=morwell_det STAGE=placed SMALL=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
+	  > build/morwell_det/picture_small.log 2>&1 || { tail -n 20 build/morwell_det/picture_small.log; exit 1; }
+
+.PHONY: flow-floorplan flow-place flow-clock flow-check
 flow-floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 flow-place: $(addprefix place-,$(FLOW_LEVELS))
+flow-clock: $(addprefix clock-,$(FLOW_LEVELS))
 flow-check: $(addprefix check-layout-,$(FLOW_LEVELS))

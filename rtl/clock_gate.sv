@@ -5,6 +5,8 @@ module clock_gate (
   output logic gclk
 );
 
+  // units drive test_en with scan_en or their reset, so that registers behind a gate also see
+  // clock edges while reset is held and take their reset value whatever the gate's enable
   sg13g2_slgcp_1 u_icg (
     .CLK  (clk),
     .GATE (en),

@@ -1,6 +1,7 @@
 module corr_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_start,
   output logic        bist_done,
   output logic [2:0]  bist_fail,
@@ -27,7 +28,9 @@ module corr_bist (
   input  logic [63:0] replica_dout
 );
 
+  logic       engine_clk;
   logic       start;
+  logic [2:0] busy;
   logic [2:0] done;
   logic [2:0] fail;
 
@@ -39,14 +42,22 @@ module corr_bist (
     end
   end
 
+  // the engines hold their results while their clock is stopped
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (start || (busy != '0)),
+    .test_en (scan_en || !rst_n),
+    .gclk    (engine_clk)
+  );
+
   mbist_march #(
     .AW (9),
     .DW (32)
   ) u_history_a (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (start),
-    .busy      (),
+    .busy      (busy[0]),
     .done      (done[0]),
     .fail      (fail[0]),
     .bist_en   (history_a_en),
@@ -62,10 +73,10 @@ module corr_bist (
     .AW (9),
     .DW (32)
   ) u_history_b (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (start),
-    .busy      (),
+    .busy      (busy[1]),
     .done      (done[1]),
     .fail      (fail[1]),
     .bist_en   (history_b_en),
@@ -81,10 +92,10 @@ module corr_bist (
     .AW (9),
     .DW (64)
   ) u_replica (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (start),
-    .busy      (),
+    .busy      (busy[2]),
     .done      (done[2]),
     .fail      (fail[2]),
     .bist_en   (replica_en),

@@ -1,15 +1,18 @@
 module corr_cancel
   import morwell_pkg::*;
-#(
-  localparam int CORR_BITS = 2 * ACC_BITS
-) (
+(
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
-  input  logic                                start,
+  input  logic                                select,
+  input  logic [2:0]                          select_scale,
   input  logic [2:0]                          scale,
-  input  logic [SCALES-1:0][CORR_BITS-1:0]    corr_a,
-  input  logic [SCALES-1:0][CORR_BITS-1:0]    corr_b,
+  input  logic [SCALES-1:0][ACC_BITS-1:0]     first_operand,
+  input  logic [3:0][ACC_BITS-1:0]            operand,
+  output logic                                select_valid,
+  output logic                                select_half,
+  output logic                                select_upper,
+  output logic                                select_quadrature,
   input  logic [SCALES-1:0][RECIP_BITS-1:0]   recip,
   input  logic                                data_valid,
   input  logic                                data_half,
@@ -17,7 +20,6 @@ module corr_cancel
   input  logic [31:0]                         history_a,
   input  logic [31:0]                         history_b,
   input  logic [63:0]                         replica_word,
-  input  logic                                residual_valid,
   output logic [31:0]                         residual
 );
 
@@ -25,23 +27,23 @@ module corr_cancel
   localparam int SCALED_BITS = FULL_BITS - 20;
   localparam int CANCEL_BITS = GAIN_BITS + 4;
   localparam int DIFF_BITS = CANCEL_BITS - 4 + 2;
+  localparam int WIDE_BITS = DIFF_BITS + 4;
   localparam logic signed [SCALED_BITS-1:0] GAIN_MAX = SCALED_BITS'((1 << (GAIN_BITS - 1)) - 1);
   localparam logic signed [DIFF_BITS-1:0] SAMPLE_MAX = DIFF_BITS'((1 << (SAMPLE_BITS - 1)) - 1);
   localparam logic signed [DIFF_BITS-1:0] SAMPLE_MIN = -DIFF_BITS'(1 << (SAMPLE_BITS - 1));
 
   logic gclk;
+  logic gain_a_clk;
+  logic gain_b_clk;
   logic unit_active;
 
-  logic                         gain_second;
-  logic                         multiply_valid;
-  logic                         multiply_half;
-  logic [CORR_BITS-1:0]         selected;
+  logic [3:0]                   step;
+  logic [1:0]                   select_index;
+  logic signed [ACC_BITS-1:0]   selected;
   logic [RECIP_BITS-1:0]        selected_recip;
-  logic signed [ACC_BITS-1:0]   selected_i;
-  logic signed [ACC_BITS-1:0]   selected_q;
   logic signed [RECIP_BITS:0]   recip_value;
-  logic signed [FULL_BITS-1:0]  full_i;
-  logic signed [FULL_BITS-1:0]  full_q;
+  logic signed [FULL_BITS-1:0]  full;
+  logic signed [GAIN_BITS-1:0]  gain;
   logic signed [GAIN_BITS-1:0]  gain_a_i;
   logic signed [GAIN_BITS-1:0]  gain_a_q;
   logic signed [GAIN_BITS-1:0]  gain_b_i;
@@ -55,6 +57,8 @@ module corr_cancel
   logic signed [CANCEL_BITS-1:0] cancel_i;
   logic signed [CANCEL_BITS-1:0] cancel_q;
   logic [31:0]                   sample;
+  logic signed [WIDE_BITS-1:0]   wide_i;
+  logic signed [WIDE_BITS-1:0]   wide_q;
   logic signed [DIFF_BITS-1:0]   diff_i;
   logic signed [DIFF_BITS-1:0]   diff_q;
 
@@ -78,50 +82,66 @@ module corr_cancel
     return SAMPLE_BITS'(value);
   endfunction
 
-  assign unit_active = start || gain_second || multiply_valid || data_valid || residual_valid;
+  assign unit_active = select || (step != '0) || data_valid;
 
   clock_gate u_gate (
     .clk     (clk),
     .en      (unit_active),
-    .test_en (scan_en),
+    .test_en (scan_en || !rst_n),
     .gclk    (gclk)
   );
 
-  // A's gain first, B's one cycle later
+  // One multiplier forms A's I and Q gains and then B's, one a cycle. A's I correlation is
+  // selected in the request's cycle with the scale from the port, so A's gains are ready for the
+  // first residual, and the others come through the metric's operand selection.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_second <= 1'b0;
-      multiply_valid <= 1'b0;
-      multiply_half <= 1'b0;
+      step <= '0;
     end else begin
-      gain_second <= start;
-      multiply_valid <= start || gain_second;
-      multiply_half <= gain_second;
+      step <= {step[2:0], select};
     end
   end
 
-  // selected correlation and reciprocal energy
+  assign select_valid = step[0] || step[1] || step[2];
+  assign select_index = {step[1] || step[2], step[0] || step[2]};
+  assign select_half = select_index[1];
+  assign select_upper = scale[2];
+  assign select_quadrature = select_index[0];
+
+  // correlation and reciprocal energy of the selected scale
   always_ff @(posedge gclk) begin
-    selected <= gain_second ? corr_b[scale] : corr_a[scale];
-    selected_recip <= recip[scale];
+    selected <= select ? first_operand[select_scale] : operand[scale[1:0]];
+    selected_recip <= recip[select_scale];
   end
 
   // gain multiply, round and saturate
-  assign selected_i = selected[ACC_BITS-1:0];
-  assign selected_q = selected[CORR_BITS-1:ACC_BITS];
   assign recip_value = {1'b0, selected_recip};
-  assign full_i = selected_i * recip_value;
-  assign full_q = selected_q * recip_value;
+  assign full = selected * recip_value;
+  assign gain = gain_round(full);
 
-  always_ff @(posedge gclk) begin
-    if (multiply_valid && !multiply_half) begin
-      gain_a_i <= gain_round(full_i);
-      gain_a_q <= gain_round(full_q);
-    end
-    if (multiply_valid && multiply_half) begin
-      gain_b_i <= gain_round(full_i);
-      gain_b_q <= gain_round(full_q);
-    end
+  // each hydrophone's pair of gains shifts in, I first
+  clock_gate u_gain_a_gate (
+    .clk     (clk),
+    .en      (step[0] || step[1]),
+    .test_en (scan_en || !rst_n),
+    .gclk    (gain_a_clk)
+  );
+
+  clock_gate u_gain_b_gate (
+    .clk     (clk),
+    .en      (step[2] || step[3]),
+    .test_en (scan_en || !rst_n),
+    .gclk    (gain_b_clk)
+  );
+
+  always_ff @(posedge gain_a_clk) begin
+    gain_a_q <= gain;
+    gain_a_i <= gain_a_q;
+  end
+
+  always_ff @(posedge gain_b_clk) begin
+    gain_b_q <= gain;
+    gain_b_i <= gain_b_q;
   end
 
   // gain times replica, zero outside a cancellation so that the sample passes unchanged
@@ -137,12 +157,13 @@ module corr_cancel
     sample <= data_half ? history_b : history_a;
   end
 
-  // subtract and round to the history format
-  assign diff_i = DIFF_BITS'($signed(sample[15:0])) - DIFF_BITS'((cancel_i + CANCEL_BITS'(8)) >>> 4);
-  assign diff_q = DIFF_BITS'($signed(sample[31:16])) - DIFF_BITS'((cancel_q + CANCEL_BITS'(8)) >>> 4);
+  // subtract and round to the history format, where x - ((q + 8) >>> 4) equals (16x + 8 + ~q) >>> 4.
+  // The residual goes unregistered to the history write port and the lanes' input registers.
+  assign wide_i = WIDE_BITS'($signed({sample[15:0], 4'b1000})) + WIDE_BITS'(~cancel_i);
+  assign wide_q = WIDE_BITS'($signed({sample[31:16], 4'b1000})) + WIDE_BITS'(~cancel_q);
+  assign diff_i = DIFF_BITS'(wide_i >>> 4);
+  assign diff_q = DIFF_BITS'(wide_q >>> 4);
 
-  always_ff @(posedge gclk) begin
-    residual <= {sample_saturate(diff_q), sample_saturate(diff_i)};
-  end
+  assign residual = {sample_saturate(diff_q), sample_saturate(diff_i)};
 
 endmodule

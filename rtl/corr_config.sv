@@ -25,10 +25,11 @@ module corr_config
   logic        busy;
   logic [1:0]  step;
   logic        request_write;
-  logic [10:0] request_addr;
-  logic [31:0] request_wdata;
   logic        request_replica;
   logic        request_recip;
+  logic        request_half;
+  logic [2:0]  request_scale;
+  logic        recip_write;
   logic [31:0] read_value;
 
   assign unit_active = cfg_valid || busy;
@@ -36,7 +37,7 @@ module corr_config
   clock_gate u_gate (
     .clk     (clk),
     .en      (unit_active),
-    .test_en (scan_en),
+    .test_en (scan_en || !rst_n),
     .gclk    (gclk)
   );
 
@@ -64,52 +65,69 @@ module corr_config
     end
   end
 
+  // what the read answers; replica words below 0x400, reciprocal energies at 0x400 to 0x407
   always_ff @(posedge gclk) begin
     if (accept) begin
       request_write <= cfg_write;
-      request_addr <= cfg_addr;
-      request_wdata <= cfg_wdata;
+      request_replica <= !cfg_addr[10];
+      request_recip <= cfg_addr[10] && (cfg_addr[9:3] == '0);
+      request_half <= cfg_addr[0];
+      request_scale <= cfg_addr[2:0];
     end
   end
 
-  // replica words below 0x400, reciprocal energies at 0x400 to 0x407
-  assign request_replica = !request_addr[10];
-  assign request_recip = request_addr[10] && (request_addr[9:3] == '0);
-
-  // replica port, driven straight from the request registers
-  assign replica_we = request_write;
-  assign replica_addr = request_addr[9:1];
-  assign replica_wdata = {request_wdata, request_wdata};
-  assign replica_wmask = {{32{request_addr[0]}}, {32{!request_addr[0]}}};
+  // the replica port and the energy registers take address and data from the ports, which
+  // are held until cfg_ready
+  assign replica_we = cfg_write;
+  assign replica_addr = cfg_addr[9:1];
+  assign replica_wdata = {cfg_wdata, cfg_wdata};
+  assign replica_wmask = {{32{cfg_addr[0]}}, {32{!cfg_addr[0]}}};
 
   // reciprocal energies
+  assign recip_write = busy && (step == 2'd0) && cfg_write && cfg_addr[10] && (cfg_addr[9:3] == '0);
+
   for (genvar s = 0; s < SCALES; s++) begin : g_recip
-    always_ff @(posedge gclk or negedge rst_n) begin
+    logic                  recip_clk;
+    logic [RECIP_BITS-1:0] value;
+
+    clock_gate u_recip_gate (
+      .clk     (clk),
+      .en      (recip_write && cfg_addr[2:0] == 3'(s)),
+      .test_en (scan_en || !rst_n),
+      .gclk    (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk or negedge rst_n) begin
       if (!rst_n) begin
-        recip[s] <= '0;
-      end else if (busy && step == 2'd0 && request_write && request_recip && request_addr[2:0] == 3'(s)) begin
-        recip[s] <= request_wdata[RECIP_BITS-1:0];
+        value <= '0;
+      end else begin
+        value <= cfg_wdata[RECIP_BITS-1:0];
       end
     end
+
+    assign recip[s] = value;
   end
 
-  // read data, two cycles after the replica read
+  // read data with cfg_ready, from the replica's read register (two cycles after the read) or the
+  // energy registers
   always_comb begin
-    if (request_write) begin
+    if (!cfg_ready || request_write) begin
       read_value = '0;
     end else if (request_replica) begin
-      read_value = request_addr[0] ? replica_rdata[63:32] : replica_rdata[31:0];
+      read_value = request_half ? replica_rdata[63:32] : replica_rdata[31:0];
     end else if (request_recip) begin
-      read_value = 32'(recip[request_addr[2:0]]);
+      read_value = 32'(recip[request_scale]);
     end else begin
       read_value = '0;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (busy && step == 2'd2) begin
-      cfg_rdata <= read_value;
-    end
-  end
+  assign cfg_rdata = read_value;
+
+  // the request stays on the ports until it is answered
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (cfg_valid && !cfg_ready) |=>
+                   (!cfg_valid || $stable({cfg_write, cfg_addr, cfg_wdata})))
+    else $error("configuration request changed before cfg_ready");
 
 endmodule

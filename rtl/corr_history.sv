@@ -33,9 +33,6 @@ module corr_history
   output logic [31:0] bist_b_dout
 );
 
-  logic        sample_write;
-  logic [23:0] sample_a;
-  logic [23:0] sample_b;
   logic [8:0]  head;
   logic        residual_write;
   logic [8:0]  read_addr;
@@ -44,22 +41,6 @@ module corr_history
   logic        port_write_b;
   logic [31:0] port_data_a;
   logic [31:0] port_data_b;
-
-  // new samples, registered at the partition boundary
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_write <= 1'b0;
-    end else begin
-      sample_write <= smp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (smp_valid) begin
-      sample_a <= smp_a;
-      sample_b <= smp_b;
-    end
-  end
 
   // head is the next write address and also steps the clear after reset
   assign clear_last = clearing && (head == 9'd511);
@@ -72,7 +53,7 @@ module corr_history
       if (clear_last) begin
         clearing <= 1'b0;
       end
-      if (clearing || sample_write) begin
+      if (clearing || smp_valid) begin
         head <= head + 1'b1;
       end
     end
@@ -83,17 +64,18 @@ module corr_history
   assign read_addr = head + read_tap;
   assign write_addr = head + (residual_write ? write_tap : 9'd0);
 
-  // port B writes zeros, a new sample (left-aligned) or a residual
-  assign port_write_a = clearing || sample_write || write_a;
-  assign port_write_b = clearing || sample_write || write_b;
+  // port B writes zeros, a new sample (left-aligned) or a residual. A new sample goes from the
+  // partition's ports straight to the macro pins, whose setup time leaves the port budget ample.
+  assign port_write_a = clearing || smp_valid || write_a;
+  assign port_write_b = clearing || smp_valid || write_b;
 
   always_comb begin
     if (clearing) begin
       port_data_a = '0;
       port_data_b = '0;
-    end else if (sample_write) begin
-      port_data_a = {sample_a[23:12], 4'd0, sample_a[11:0], 4'd0};
-      port_data_b = {sample_b[23:12], 4'd0, sample_b[11:0], 4'd0};
+    end else if (smp_valid) begin
+      port_data_a = {smp_a[23:12], 4'd0, smp_a[11:0], 4'd0};
+      port_data_b = {smp_b[23:12], 4'd0, smp_b[11:0], 4'd0};
     end else begin
       port_data_a = write_data;
       port_data_b = write_data;
@@ -141,7 +123,7 @@ module corr_history
     else $error("history B read and write meet at one address");
 
   // a new sample never meets a residual write
-  assert property (@(posedge clk) disable iff (!rst_n) !((clearing || sample_write) && residual_write))
+  assert property (@(posedge clk) disable iff (!rst_n) !((clearing || smp_valid) && residual_write))
     else $error("sample and residual writes collide");
 
 endmodule

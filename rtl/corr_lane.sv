@@ -8,10 +8,10 @@ module corr_lane
   input  logic                             clk,
   input  logic                             scan_en,
   input  logic                             active,
+  input  logic                             accumulate,
   input  logic [63:0]                      replica_word,
   input  logic [GROUP_BITS-1:0]            replica_group,
   input  logic [31:0]                      sample,
-  input  logic                             acc_valid,
   input  logic                             acc_first,
   input  logic                             acc_last,
   input  logic                             acc_half,
@@ -22,13 +22,12 @@ module corr_lane
 
   localparam int PRODUCT_BITS = SAMPLE_BITS + 5;
 
-  logic gclk;
+  logic input_clk;
+  logic acc_clk;
 
   logic [7:0] replica_byte;
   logic [7:0] replica_delay1;
   logic [7:0] replica_delay2;
-  logic [7:0] replica_delay3;
-  logic [31:0] sample_input;
 
   logic signed [SAMPLE_BITS-1:0]  sample_i;
   logic signed [SAMPLE_BITS-1:0]  sample_q;
@@ -39,6 +38,8 @@ module corr_lane
 
   logic signed [ACC_BITS-1:0] acc_i;
   logic signed [ACC_BITS-1:0] acc_q;
+  logic signed [ACC_BITS-1:0] base_i;
+  logic signed [ACC_BITS-1:0] base_q;
   logic signed [ACC_BITS-1:0] sum_i;
   logic signed [ACC_BITS-1:0] sum_q;
 
@@ -46,7 +47,14 @@ module corr_lane
     .clk     (clk),
     .en      (active),
     .test_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (input_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .en      (accumulate),
+    .test_en (scan_en),
+    .gclk    (acc_clk)
   );
 
   // replica byte of this lane's scale in the current group
@@ -60,37 +68,28 @@ module corr_lane
   end
 
   // replica waits for the residual
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge input_clk) begin
     replica_delay1 <= replica_byte;
     replica_delay2 <= replica_delay1;
-    replica_delay3 <= replica_delay2;
   end
 
-  // the sample crosses the partition to every lane, so it is registered on arrival
-  always_ff @(posedge gclk) begin
-    sample_input <= sample;
-  end
+  // sample times conjugated replica, accumulated in the same cycle
+  assign sample_i = sample[15:0];
+  assign sample_q = sample[31:16];
+  assign replica_i = replica_delay2[3:0];
+  assign replica_q = replica_delay2[7:4];
 
-  // sample times conjugated replica
-  assign sample_i = sample_input[15:0];
-  assign sample_q = sample_input[31:16];
-  assign replica_i = replica_delay3[3:0];
-  assign replica_q = replica_delay3[7:4];
+  assign product_i = sample_i * replica_i + sample_q * replica_q;
+  assign product_q = sample_q * replica_i - sample_i * replica_q;
 
-  always_ff @(posedge gclk) begin
-    product_i <= sample_i * replica_i + sample_q * replica_q;
-    product_q <= sample_q * replica_i - sample_i * replica_q;
-  end
+  assign base_i = acc_first ? '0 : acc_i;
+  assign base_q = acc_first ? '0 : acc_q;
+  assign sum_i = base_i + ACC_BITS'(product_i);
+  assign sum_q = base_q + ACC_BITS'(product_q);
 
-  // accumulate
-  assign sum_i = acc_i + ACC_BITS'(product_i);
-  assign sum_q = acc_q + ACC_BITS'(product_q);
-
-  always_ff @(posedge gclk) begin
-    if (acc_valid) begin
-      acc_i <= acc_first ? ACC_BITS'(product_i) : sum_i;
-      acc_q <= acc_first ? ACC_BITS'(product_q) : sum_q;
-    end
+  always_ff @(posedge acc_clk) begin
+    acc_i <= sum_i;
+    acc_q <= sum_q;
   end
 
   // finished correlations, one set per group that has a scale on this lane. The
@@ -98,21 +97,41 @@ module corr_lane
   // pass accumulates, which is after the cancel unit and the metric have read it.
   for (genvar g = 0; g < GROUPS; g++) begin : g_kept
     if (g * LANES + LANE < SCALES) begin : g_used
-      always_ff @(posedge gclk) begin
-        if (acc_valid && acc_last && !acc_half && acc_group == GROUP_BITS'(g)) begin
-          kept_a[g] <= {sum_q, sum_i};
-        end
+      logic                 kept_clk;
+      logic [CORR_BITS-1:0] kept;
+
+      clock_gate u_kept_gate (
+        .clk     (clk),
+        .en      (accumulate && acc_last && !acc_half && acc_group == GROUP_BITS'(g)),
+        .test_en (scan_en),
+        .gclk    (kept_clk)
+      );
+
+      always_ff @(posedge kept_clk) begin
+        kept <= {sum_q, sum_i};
       end
+
+      assign kept_a[g] = kept;
     end else begin : g_unused_a
       assign kept_a[g] = '0;
     end
 
     if ((g + 1) * LANES + LANE < SCALES) begin : g_earlier
-      always_ff @(posedge gclk) begin
-        if (acc_valid && acc_last && acc_half && acc_group == GROUP_BITS'(g)) begin
-          kept_b[g] <= {sum_q, sum_i};
-        end
+      logic                 kept_clk;
+      logic [CORR_BITS-1:0] kept;
+
+      clock_gate u_kept_gate (
+        .clk     (clk),
+        .en      (accumulate && acc_last && acc_half && acc_group == GROUP_BITS'(g)),
+        .test_en (scan_en),
+        .gclk    (kept_clk)
+      );
+
+      always_ff @(posedge kept_clk) begin
+        kept <= {sum_q, sum_i};
       end
+
+      assign kept_b[g] = kept;
     end else if (g * LANES + LANE < SCALES) begin : g_last
       assign kept_b[g] = {acc_q, acc_i};
     end else begin : g_unused_b

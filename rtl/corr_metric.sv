@@ -1,7 +1,8 @@
 module corr_metric
   import morwell_pkg::*;
 #(
-  localparam int CORR_BITS = 2 * ACC_BITS
+  localparam int CORR_BITS = 2 * ACC_BITS,
+  localparam int UNITS = 4
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -11,38 +12,41 @@ module corr_metric
   input  logic [SCALES-1:0][CORR_BITS-1:0] corr_b,
   input  logic                             a_done,
   input  logic                             b_done,
+  input  logic                             select_valid,
+  input  logic                             select_half,
+  input  logic                             select_upper,
+  input  logic                             select_quadrature,
+  output logic [UNITS-1:0][ACC_BITS-1:0]   operand,
   output logic                             met_valid,
   output logic                             met_quad,
   output logic [127:0]                     met_data
 );
 
-  localparam int UNITS = 4;
   localparam int ROUND_BITS = 16;
+  localparam int SQUARE_BITS = 2 * ROUND_BITS - 2;
   localparam int MAG_BITS = PART_METRIC_BITS - 1;
   localparam logic signed [ROUND_BITS-1:0] ROUND_MAX_WORD = ROUND_BITS'((1 << (ROUND_BITS - 1)) - 1);
   localparam logic [ROUND_BITS-1:0] ROUND_MIN_WORD = ROUND_BITS'(1 << (ROUND_BITS - 1));
 
-  typedef struct packed {
-    logic valid;
-    logic half;
-    logic quad;
-  } step_t;
-
   logic gclk;
+  logic met_clk;
+  logic waiting_clk;
   logic unit_active;
 
-  logic  round_first;
-  logic  round_second;
-  logic  round_half;
-  step_t round_step;
-  step_t square_step;
+  logic [6:1] phase;
+  logic       half;
+  logic       operand_half;
+  logic       operand_upper;
+  logic       operand_quadrature;
+  logic       second_component;
 
-  logic [UNITS-1:0][CORR_BITS-1:0] operand;
-  logic signed [ROUND_BITS-1:0]    rounded_i [UNITS];
-  logic signed [ROUND_BITS-1:0]    rounded_q [UNITS];
-  logic [MAG_BITS-1:0]             magnitude [UNITS];
-  logic [MAG_BITS-1:0]             waiting_first [UNITS];
-  logic [MAG_BITS-1:0]             waiting_second [UNITS];
+  logic [UNITS-1:0][CORR_BITS-1:0]  source;
+  logic signed [ROUND_BITS-1:0]     rounded [UNITS];
+  logic signed [2*ROUND_BITS-1:0]   product [UNITS];
+  logic [MAG_BITS-1:0]              magnitude [UNITS];
+  logic [MAG_BITS-1:0]              waiting [UNITS];
+  logic [PART_METRIC_BITS-1:0]      addend [UNITS];
+  logic [PART_METRIC_BITS-1:0]      total [UNITS];
 
   // (c + 2^(k-1)) >>> k equals (c >>> k) plus bit k-1 of c, which needs no wide adder
   function automatic logic signed [ROUND_BITS-1:0] round_correlation(
@@ -50,11 +54,13 @@ module corr_metric
     input logic [SHIFT_BITS-1:0]      amount
   );
     logic signed [ACC_BITS-1:0] shifted;
+    logic [SHIFT_BITS-1:0]      round_position;
     logic                       round_bit;
     logic                       above;
     logic                       below;
     shifted = value >>> amount;
-    round_bit = (amount != '0) && value[5'(amount) - 5'd1];
+    round_position = amount - 1'b1;
+    round_bit = (amount != '0) && value[{1'b0, round_position}];
     above = !shifted[ACC_BITS-1] && (shifted[ACC_BITS-2:ROUND_BITS-1] != '0);
     below = shifted[ACC_BITS-1] && (shifted[ACC_BITS-2:ROUND_BITS-1] != '1);
     if (above) begin
@@ -69,80 +75,101 @@ module corr_metric
     return shifted[ROUND_BITS-1:0] + ROUND_BITS'(round_bit);
   endfunction
 
-  assign unit_active = a_done || b_done || round_first || round_second || round_step.valid ||
-                       square_step.valid || met_valid;
+  assign unit_active = a_done || b_done || (phase != '0) || met_valid;
 
   clock_gate u_gate (
     .clk     (clk),
     .en      (unit_active),
-    .test_en (scan_en),
+    .test_en (scan_en || !rst_n),
     .gclk    (gclk)
   );
 
-  // scales 0-3 the cycle after a half finishes, scales 4-7 the cycle after that
+  // A's metrics of scales 0-3 wait in the output register, those of 4-7 in waiting
+  clock_gate u_met_gate (
+    .clk     (clk),
+    .en      (phase[4] || (phase[6] && half)),
+    .test_en (scan_en || !rst_n),
+    .gclk    (met_clk)
+  );
+
+  clock_gate u_waiting_gate (
+    .clk     (clk),
+    .en      (phase[6] && !half),
+    .test_en (scan_en || !rst_n),
+    .gclk    (waiting_clk)
+  );
+
+  // Phase k is the k-th cycle after a half's last accumulation. Each unit rounds one component a
+  // cycle, I and Q of scale u in phases 1 and 2, those of scale u+4 in 3 and 4, and squares it in
+  // the next cycle, adding the Q square to the I square. The beats go out in phases 6 and 7.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      round_first <= 1'b0;
-      round_second <= 1'b0;
-      round_half <= 1'b0;
-      round_step <= '0;
-      square_step <= '0;
+      phase <= '0;
+      half <= 1'b0;
+      second_component <= 1'b0;
+      met_valid <= 1'b0;
+      met_quad <= 1'b0;
     end else begin
-      round_first <= a_done || b_done;
-      round_second <= round_first;
+      phase <= {phase[5:1], a_done || b_done};
+      second_component <= phase[2] || phase[4];
       if (a_done || b_done) begin
-        round_half <= b_done;
+        half <= b_done;
       end
-      round_step <= '{valid: round_first || round_second, half: round_half, quad: round_second};
-      square_step <= round_step;
+      met_valid <= half && (phase[5] || phase[6]);
+      met_quad <= phase[6];
     end
   end
+
+  // the cancel unit borrows the operand selection to fetch the correlations of its scale
+  assign operand_half = select_valid ? select_half : half;
+  assign operand_upper = select_valid ? select_upper : (phase[3] || phase[4]);
+  assign operand_quadrature = select_valid ? select_quadrature : (phase[2] || phase[4]);
 
   // unit u serves scales u and u+4
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     always_comb begin
-      case ({round_half, round_second})
-        2'b00: operand[u] = corr_a[u];
-        2'b01: operand[u] = corr_a[u+UNITS];
-        2'b10: operand[u] = corr_b[u];
-        default: operand[u] = corr_b[u+UNITS];
+      case ({operand_half, operand_upper})
+        2'b00: source[u] = corr_a[u];
+        2'b01: source[u] = corr_a[u+UNITS];
+        2'b10: source[u] = corr_b[u];
+        default: source[u] = corr_b[u+UNITS];
       endcase
     end
 
-    // round to 16 bits
-    always_ff @(posedge gclk) begin
-      rounded_i[u] <= round_correlation(operand[u][ACC_BITS-1:0], shift);
-      rounded_q[u] <= round_correlation(operand[u][CORR_BITS-1:ACC_BITS], shift);
-    end
+    assign operand[u] = operand_quadrature ? source[u][CORR_BITS-1:ACC_BITS] : source[u][ACC_BITS-1:0];
 
-    // squared magnitude
-    always_ff @(posedge gclk) begin
-      magnitude[u] <= MAG_BITS'(rounded_i[u] * rounded_i[u] + rounded_q[u] * rounded_q[u]);
-    end
+    // round to 16 bits, then square and add
+    assign product[u] = rounded[u] * rounded[u];
 
-    // A's magnitudes wait in a two-entry queue that moves with every step, so scales
-    // u and u+4 come out at B's steps in the order they went in at A's
     always_ff @(posedge gclk) begin
-      if (square_step.valid) begin
-        waiting_first[u] <= waiting_second[u];
-        waiting_second[u] <= magnitude[u];
-      end
+      rounded[u] <= round_correlation(operand[u], shift);
+      magnitude[u] <= MAG_BITS'(product[u][SQUARE_BITS-1:0]) + (second_component ? magnitude[u] : '0);
     end
 
     // metric is B's magnitude plus A's
-    always_ff @(posedge gclk) begin
-      met_data[32*u +: 32] <= PART_METRIC_BITS'(magnitude[u]) + PART_METRIC_BITS'(waiting_first[u]);
+    always_comb begin
+      if (!half) begin
+        addend[u] = '0;
+      end else if (phase[6]) begin
+        addend[u] = PART_METRIC_BITS'(waiting[u]);
+      end else begin
+        addend[u] = met_data[32*u +: 32];
+      end
+    end
+
+    assign total[u] = PART_METRIC_BITS'(magnitude[u]) + addend[u];
+
+    always_ff @(posedge waiting_clk) begin
+      waiting[u] <= MAG_BITS'(total[u]);
+    end
+
+    always_ff @(posedge met_clk) begin
+      met_data[32*u +: 32] <= total[u];
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      met_valid <= 1'b0;
-      met_quad <= 1'b0;
-    end else begin
-      met_valid <= square_step.valid && square_step.half;
-      met_quad <= square_step.quad;
-    end
-  end
+  // a cancellation fetches its correlations only outside the rounding phases
+  assert property (@(posedge clk) disable iff (!rst_n) select_valid |-> (phase[4:1] == '0))
+    else $error("correlation selection during a metric step");
 
 endmodule

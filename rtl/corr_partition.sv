@@ -48,12 +48,11 @@ module corr_partition
   logic                  data_half;
   logic                  data_subtract;
   logic [GROUP_BITS-1:0] data_group;
-  logic                  residual_valid;
   logic                  write_a;
   logic                  write_b;
   logic [8:0]            write_tap;
   logic [LANES-1:0]      lane_active;
-  logic                  acc_valid;
+  logic [LANES-1:0]      lane_accumulate;
   logic                  acc_first;
   logic                  acc_last;
   logic                  acc_half;
@@ -83,6 +82,17 @@ module corr_partition
   logic [SCALES-1:0][CORR_BITS-1:0]            corr_a;
   logic [SCALES-1:0][CORR_BITS-1:0]            corr_b;
   logic [SCALES-1:0][RECIP_BITS-1:0]           recip;
+  logic [SCALES-1:0][ACC_BITS-1:0]             first_operand;
+  logic [3:0][ACC_BITS-1:0]                    operand;
+  logic [2:0]                                  select_scale;
+  logic                                        select_valid;
+  logic                                        select_half;
+  logic                                        select_upper;
+  logic                                        select_quadrature;
+
+  // lane input registers, one for each pair of neighbouring lanes
+  localparam int SAMPLE_REGS = (LANES + 1) / 2;
+  logic [SAMPLE_REGS-1:0][31:0] lane_sample;
 
   // memory BIST ports
   logic        bist_history_a_en;
@@ -139,31 +149,30 @@ module corr_partition
   end
 
   corr_pass_engine u_engine (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .start          (search_start || cancel_start),
-    .cancel         (cancel_start),
-    .read_a         (read_a),
-    .read_b         (read_b),
-    .read_replica   (read_replica),
-    .read_tap       (read_tap),
-    .data_valid     (data_valid),
-    .data_half      (data_half),
-    .data_subtract  (data_subtract),
-    .data_group     (data_group),
-    .residual_valid (residual_valid),
-    .write_a        (write_a),
-    .write_b        (write_b),
-    .write_tap      (write_tap),
-    .lane_active    (lane_active),
-    .acc_valid      (acc_valid),
-    .acc_first      (acc_first),
-    .acc_last       (acc_last),
-    .acc_half       (acc_half),
-    .acc_group      (acc_group),
-    .a_done         (a_done),
-    .b_done         (b_done)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (search_start || cancel_start),
+    .cancel          (cancel_start),
+    .read_a          (read_a),
+    .read_b          (read_b),
+    .read_replica    (read_replica),
+    .read_tap        (read_tap),
+    .data_valid      (data_valid),
+    .data_half       (data_half),
+    .data_subtract   (data_subtract),
+    .data_group      (data_group),
+    .write_a         (write_a),
+    .write_b         (write_b),
+    .write_tap       (write_tap),
+    .lane_active     (lane_active),
+    .lane_accumulate (lane_accumulate),
+    .acc_first       (acc_first),
+    .acc_last        (acc_last),
+    .acc_half        (acc_half),
+    .acc_group       (acc_group),
+    .a_done          (a_done),
+    .b_done          (b_done)
   );
 
   corr_history u_history (
@@ -221,24 +230,48 @@ module corr_partition
     .bist_dout (bist_replica_dout)
   );
 
+  // the first correlation for the gains is selected with the scale from the port
+  assign select_scale = cxl_valid ? cxl_scale : cancel_scale;
+
   corr_cancel u_cancel (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .start          (cancel_start),
-    .scale          (cancel_scale),
-    .corr_a         (corr_a),
-    .corr_b         (corr_b),
-    .recip          (recip),
-    .data_valid     (data_valid),
-    .data_half      (data_half),
-    .data_subtract  (data_subtract),
-    .history_a      (history_a),
-    .history_b      (history_b),
-    .replica_word   (replica_rdata),
-    .residual_valid (residual_valid),
-    .residual       (residual)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .select            (cxl_valid),
+    .select_scale      (select_scale),
+    .scale             (cancel_scale),
+    .first_operand     (first_operand),
+    .operand           (operand),
+    .select_valid      (select_valid),
+    .select_half       (select_half),
+    .select_upper      (select_upper),
+    .select_quadrature (select_quadrature),
+    .recip             (recip),
+    .data_valid        (data_valid),
+    .data_half         (data_half),
+    .data_subtract     (data_subtract),
+    .history_a         (history_a),
+    .history_b         (history_b),
+    .replica_word      (replica_rdata),
+    .residual          (residual)
   );
+
+  // the residual crosses the partition to the lanes, so it is registered beside them. A register
+  // serves two neighbouring lanes, and runs whenever the first of them does.
+  for (genvar r = 0; r < SAMPLE_REGS; r++) begin : g_sample
+    logic sample_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (lane_active[2*r]),
+      .test_en (scan_en || !rst_n),
+      .gclk    (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      lane_sample[r] <= residual;
+    end
+  end
 
   // lane l of group g serves scale g*LANES+l
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -248,10 +281,10 @@ module corr_partition
       .clk           (clk),
       .scan_en       (scan_en),
       .active        (lane_active[l]),
+      .accumulate    (lane_accumulate[l]),
       .replica_word  (replica_rdata),
       .replica_group (data_group),
-      .sample        (residual),
-      .acc_valid     (acc_valid),
+      .sample        (lane_sample[l/2]),
       .acc_first     (acc_first),
       .acc_last      (acc_last),
       .acc_half      (acc_half),
@@ -264,20 +297,26 @@ module corr_partition
   for (genvar s = 0; s < SCALES; s++) begin : g_scale
     assign corr_a[s] = lane_kept_a[s % LANES][s / LANES];
     assign corr_b[s] = lane_kept_b[s % LANES][s / LANES];
+    assign first_operand[s] = corr_a[s][ACC_BITS-1:0];
   end
 
   corr_metric u_metric (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .shift     (shift),
-    .corr_a    (corr_a),
-    .corr_b    (corr_b),
-    .a_done    (a_done),
-    .b_done    (b_done),
-    .met_valid (met_valid),
-    .met_quad  (met_quad),
-    .met_data  (met_data)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .shift             (shift),
+    .corr_a            (corr_a),
+    .corr_b            (corr_b),
+    .a_done            (a_done),
+    .b_done            (b_done),
+    .select_valid      (select_valid),
+    .select_half       (select_half),
+    .select_upper      (select_upper),
+    .select_quadrature (select_quadrature),
+    .operand           (operand),
+    .met_valid         (met_valid),
+    .met_quad          (met_quad),
+    .met_data          (met_data)
   );
 
   corr_config u_config (
@@ -302,6 +341,7 @@ module corr_partition
   corr_bist u_bist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

@@ -16,12 +16,11 @@ module corr_pass_engine
   output logic                  data_half,
   output logic                  data_subtract,
   output logic [GROUP_BITS-1:0] data_group,
-  output logic                  residual_valid,
   output logic                  write_a,
   output logic                  write_b,
   output logic [8:0]            write_tap,
   output logic [LANES-1:0]      lane_active,
-  output logic                  acc_valid,
+  output logic [LANES-1:0]      lane_accumulate,
   output logic                  acc_first,
   output logic                  acc_last,
   output logic                  acc_half,
@@ -31,7 +30,7 @@ module corr_pass_engine
 );
 
   localparam int COUNT_BITS = $clog2(PASS_CYCLES);
-  localparam int LAST_STAGE = 6;
+  localparam int LAST_STAGE = 4;
 
   typedef struct packed {
     logic                  valid;
@@ -55,12 +54,12 @@ module corr_pass_engine
   endfunction
 
   assign engine_active = start || running || stage[1].valid || stage[2].valid ||
-                         stage[3].valid || stage[4].valid || stage[5].valid || stage[6].valid;
+                         stage[3].valid || stage[4].valid;
 
   clock_gate u_gate (
     .clk     (clk),
     .en      (engine_active),
-    .test_en (scan_en),
+    .test_en (scan_en || !rst_n),
     .gclk    (gclk)
   );
 
@@ -98,7 +97,7 @@ module corr_pass_engine
     end
   end
 
-  // pipeline stages 1 read, 2 data, 3 residual, 4 write back and lane input, 5 product, 6 accumulate
+  // pipeline stages 1 read, 2 data, 3 residual, write back and lane input, 4 multiply and accumulate
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= LAST_STAGE; s++) begin
@@ -116,7 +115,7 @@ module corr_pass_engine
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_tap <= '0;
-    end else if (stage[4].valid) begin
+    end else if (stage[3].valid) begin
       write_tap <= write_tap + 1'b1;
     end
   end
@@ -131,29 +130,25 @@ module corr_pass_engine
   assign data_subtract = stage[2].subtract;
   assign data_group = stage[2].group;
 
-  assign residual_valid = stage[3].valid;
+  assign write_a = stage[3].valid && stage[3].subtract && !stage[3].half;
+  assign write_b = stage[3].valid && stage[3].subtract && stage[3].half;
 
-  assign write_a = stage[4].valid && stage[4].subtract && !stage[4].half;
-  assign write_b = stage[4].valid && stage[4].subtract && stage[4].half;
+  assign acc_first = stage[4].first;
+  assign acc_last = stage[4].last;
+  assign acc_half = stage[4].half;
+  assign acc_group = stage[4].group;
 
-  assign acc_valid = stage[6].valid;
-  assign acc_first = stage[6].first;
-  assign acc_last = stage[6].last;
-  assign acc_half = stage[6].half;
-  assign acc_group = stage[6].group;
+  assign a_done = stage[4].valid && stage[4].last && !stage[4].half &&
+                  (stage[4].group == GROUP_BITS'(GROUPS - 1));
+  assign b_done = stage[4].valid && stage[4].last && stage[4].half &&
+                  (stage[4].group == GROUP_BITS'(GROUPS - 1));
 
-  assign a_done = stage[6].valid && stage[6].last && !stage[6].half &&
-                  (stage[6].group == GROUP_BITS'(GROUPS - 1));
-  assign b_done = stage[6].valid && stage[6].last && stage[6].half &&
-                  (stage[6].group == GROUP_BITS'(GROUPS - 1));
-
-  // a lane runs while any of its stages holds a tap of a group in which it has a scale
+  // a lane's input registers run while stages 2 and 3 hold a tap of a group in which it has a
+  // scale, and its accumulator only while stage 4 does
   for (genvar l = 0; l < LANES; l++) begin : g_lane_active
     assign lane_active[l] = (stage[2].valid && lane_used(l, stage[2].group)) ||
-                            (stage[3].valid && lane_used(l, stage[3].group)) ||
-                            (stage[4].valid && lane_used(l, stage[4].group)) ||
-                            (stage[5].valid && lane_used(l, stage[5].group)) ||
-                            (stage[6].valid && lane_used(l, stage[6].group));
+                            (stage[3].valid && lane_used(l, stage[3].group));
+    assign lane_accumulate[l] = stage[4].valid && lane_used(l, stage[4].group);
   end
 
   // one pass at a time

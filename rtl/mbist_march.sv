@@ -1,20 +1,22 @@
 module mbist_march #(
   parameter int AW = 9,
-  parameter int DW = 32
+  parameter int DW = 32,
+  parameter int PORTS = 1,
+  parameter logic [PORTS*DW-1:0] CHECKED = '1
 ) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          start,
   output logic          busy,
   output logic          done,
-  output logic          fail,
+  output logic [PORTS-1:0] fail,
   output logic          bist_en,
   output logic          bist_men,
   output logic          bist_wen,
   output logic          bist_ren,
   output logic [AW-1:0] bist_addr,
   output logic [DW-1:0] bist_din,
-  input  logic [DW-1:0] bist_dout
+  input  logic [PORTS*DW-1:0] bist_dout
 );
 
   // march elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
@@ -41,11 +43,11 @@ module mbist_march #(
   logic          data_value;
   logic          settling;
   logic          group_valid;
-  logic [GROUPS-1:0] group_mismatch;
+  logic [PORTS-1:0][GROUPS-1:0] group_mismatch;
   logic          descending;
   logic          last_op_of_addr;
   logic          last_addr;
-  logic          mismatch;
+  logic [PORTS-1:0] mismatch;
 
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign last_op_of_addr = (element == 3'd0) || (element == LAST_ELEMENT) || phase;
@@ -111,7 +113,8 @@ module mbist_march #(
   end
 
   // the wrapper registers the macro output beside its pins, so read data is compared two cycles after
-  // the read, in groups of four bits whose flags are combined one cycle later
+  // the read, in groups of four bits whose flags are combined one cycle later. Bits outside CHECKED hold
+  // no field and are not compared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -134,25 +137,29 @@ module mbist_march #(
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_mismatch[g] <= |(bist_dout[4*g +: 4] ^ {4{data_value}});
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group_mismatch[p][g] <= |((bist_dout[DW*p+4*g +: 4] ^ {4{data_value}}) & CHECKED[DW*p+4*g +: 4]);
+        end
       end
     end
   end
 
-  assign mismatch = group_valid && (|group_mismatch);
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      mismatch[p] = group_valid && (|group_mismatch[p]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail <= 1'b0;
+      fail <= '0;
       done <= 1'b0;
     end else if (start) begin
-      fail <= 1'b0;
+      fail <= '0;
       done <= 1'b0;
     end else begin
-      if (mismatch) begin
-        fail <= 1'b1;
-      end
+      fail <= fail | mismatch;
       if (draining) begin
         done <= 1'b1;
       end

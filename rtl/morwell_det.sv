@@ -128,7 +128,7 @@ module morwell_det
   // metrics, decision and reports
   logic                            sum_valid;
   logic                            sum_quad;
-  logic [4*METRIC_BITS-1:0]        sum_data;
+  logic [SCALES*METRIC_BITS-1:0]   sum_metrics;
   logic                            period_start;
   logic                            noise_update;
   logic                            noise_reload;
@@ -137,7 +137,6 @@ module morwell_det
   logic                            sel_hit;
   logic [2:0]                      sel_scale;
   logic [METRIC_BITS-1:0]          sel_metric;
-  logic [SCALES*METRIC_BITS-1:0]   sel_metrics;
   logic                            det_valid;
   logic [2:0]                      det_pass;
   logic [2:0]                      det_scale;
@@ -287,6 +286,7 @@ module morwell_det
   top_sample_input u_sample_input (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_data    (smp_data),
     .smp_ready   (smp_ready),
@@ -353,6 +353,7 @@ module morwell_det
   top_report_queue u_report_queue (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rpt_push       (rpt_push),
     .rpt_word       (rpt_word),
     .rpt_valid      (rpt_valid),
@@ -371,20 +372,22 @@ module morwell_det
   top_metric_sum u_metric_sum (
     .clk            (dp_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .part_met_valid (part_met_valid),
     .part_met_quad  (part_met_quad),
     .part_met_data  (part_met_data),
     .sum_valid      (sum_valid),
     .sum_quad       (sum_quad),
-    .sum_data       (sum_data)
+    .sum_metrics    (sum_metrics)
   );
 
   top_threshold u_threshold (
     .clk             (dp_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .sum_valid       (sum_valid),
     .sum_quad        (sum_quad),
-    .sum_data        (sum_data),
+    .sum_metrics     (sum_metrics),
     .period_start    (period_start),
     .noise_update    (noise_update),
     .noise_reload    (noise_reload),
@@ -397,7 +400,6 @@ module morwell_det
     .sel_hit         (sel_hit),
     .sel_scale       (sel_scale),
     .sel_metric      (sel_metric),
-    .sel_metrics     (sel_metrics),
     .st_noise_est    (st_noise_est)
   );
 
@@ -406,7 +408,7 @@ module morwell_det
     .rst_n        (core_rst_n),
     .det_valid    (det_valid),
     .det_scale    (det_scale),
-    .sel_metrics  (sel_metrics),
+    .sum_metrics  (sum_metrics),
     .interp_busy  (interp_busy),
     .interp_valid (interp_valid),
     .interp_scale (interp_scale)
@@ -415,6 +417,7 @@ module morwell_det
   top_context u_context (
     .clk           (dp_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .det_valid     (det_valid),
     .det_pass      (det_pass),
     .det_metric    (det_metric),

@@ -24,7 +24,6 @@ module top_clock_reset
   output logic                  dp_clk
 );
 
-  logic core_rst_in_n;
   logic core_down;
   logic core_busy;
   logic hclk_up;
@@ -38,15 +37,10 @@ module top_clock_reset
     .rst_out_n (port_rst_n)
   );
 
-  // the bist soft reset is blocked in test mode so that scan cannot reset the core
-  assign core_rst_in_n = rst_n & (test_mode | ~core_soft_reset);
-
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (core_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
-  );
+  // The bist soft reset is a register in clk and joins the port reset behind its synchronizer, so the core
+  // reset falls with rst_n and never waits for a clk edge. It is blocked in test mode so that scan cannot
+  // reset the core.
+  assign core_rst_n = port_rst_n & (test_mode | ~core_soft_reset);
 
   // core state, registered before it leaves clk. It reads as up in hclk and tck right after their own
   // resets, and a transfer that then meets a core in reset is ended when the true state arrives.

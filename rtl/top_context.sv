@@ -3,6 +3,7 @@ module top_context
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   det_valid,
   input  logic [2:0]             det_pass,
   input  logic [METRIC_BITS-1:0] det_metric,
@@ -27,13 +28,20 @@ module top_context
 
   localparam int LAST_CONTEXT = CONTEXTS - 1;
 
+  // macro bits that hold a field; the others are tied off and never read
+  localparam logic [3:0][63:0] FIELD_BITS = {
+    {30'd0, {34{1'b1}}},
+    {30'd0, {34{1'b1}}},
+    {13'd0, {19{1'b1}}, 4'd0, {12{1'b1}}, 4'd0, {12{1'b1}}},
+    {64{1'b1}}
+  };
+
   typedef enum logic [3:0] {
     IDLE,
     SCAN,
     PICK,
     FETCH,
     FETCH_WAIT,
-    UPDATE,
     WRITE,
     READ,
     READ_WAIT,
@@ -42,13 +50,12 @@ module top_context
 
   state_t state;
 
-  // detection waiting for its scale fraction
-  logic                   det_pending;
-  logic                   interp_pending;
-  logic [31:0]            time_now;
-  logic [2:0]             pass_index;
-  logic [METRIC_BITS-1:0] metric_now;
-  logic [11:0]            scale_now;
+  // A detection is taken from the scheduler's record and the fraction from top_interp. Both hold
+  // until the next decision, at least one pass later, so only the time stamp is copied.
+  logic        det_pending;
+  logic        interp_pending;
+  logic        time_clk;
+  logic [31:0] time_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,33 +75,32 @@ module top_context
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (det_valid) begin
-      time_now <= det_time;
-      pass_index <= det_pass;
-      metric_now <= det_metric;
-    end
-    if (interp_valid) begin
-      scale_now <= interp_scale;
-    end
+  clock_gate u_time_gate (
+    .clk     (clk),
+    .en      (det_valid),
+    .test_en (scan_en || !rst_n),
+    .gclk    (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
+    time_now <= det_time;
   end
 
-  // macros
+  // macros, with one test engine for all four
   logic [3:0]        mem_en;
   logic              mem_we;
   logic [5:0]        mem_addr;
   logic [3:0][63:0]  mem_wdata;
   logic [3:0][63:0]  mem_wmask;
   logic [3:0][63:0]  mem_rdata;
-  logic [3:0]        mbist_en;
-  logic [3:0]        mbist_men;
-  logic [3:0]        mbist_wen;
-  logic [3:0]        mbist_ren;
-  logic [3:0][5:0]   mbist_addr;
-  logic [3:0][63:0]  mbist_din;
+  logic              mbist_en;
+  logic              mbist_men;
+  logic              mbist_wen;
+  logic              mbist_ren;
+  logic [5:0]        mbist_addr;
+  logic [63:0]       mbist_din;
   logic [3:0][63:0]  mbist_dout;
-  logic [3:0]        mbist_busy;
-  logic [3:0]        mbist_done;
+  logic              mbist_busy;
 
   for (genvar k = 0; k < 4; k++) begin : g_macro
     sram_context u_sram (
@@ -102,47 +108,45 @@ module top_context
       .en        (mem_en[k]),
       .we        (mem_we),
       .addr      (mem_addr),
-      .wdata     (mem_wdata[k]),
-      .wmask     (mem_wmask[k]),
+      .wdata     (mem_wdata[k] & FIELD_BITS[k]),
+      .wmask     (mem_wmask[k] & FIELD_BITS[k]),
       .rdata     (mem_rdata[k]),
-      .bist_en   (mbist_en[k]),
-      .bist_men  (mbist_men[k]),
-      .bist_wen  (mbist_wen[k]),
-      .bist_ren  (mbist_ren[k]),
-      .bist_addr (mbist_addr[k]),
-      .bist_din  (mbist_din[k]),
-      .bist_dout (mbist_dout[k])
-    );
-
-    mbist_march #(
-      .AW (6),
-      .DW (64)
-    ) u_mbist (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .start     (bist_start),
-      .busy      (mbist_busy[k]),
-      .done      (mbist_done[k]),
-      .fail      (ctx_bist_fail[k]),
-      .bist_en   (mbist_en[k]),
-      .bist_men  (mbist_men[k]),
-      .bist_wen  (mbist_wen[k]),
-      .bist_ren  (mbist_ren[k]),
-      .bist_addr (mbist_addr[k]),
-      .bist_din  (mbist_din[k]),
+      .bist_en   (mbist_en),
+      .bist_men  (mbist_men),
+      .bist_wen  (mbist_wen),
+      .bist_ren  (mbist_ren),
+      .bist_addr (mbist_addr),
+      .bist_din  (mbist_din & FIELD_BITS[k]),
       .bist_dout (mbist_dout[k])
     );
   end
 
-  assign ctx_bist_done = &mbist_done;
+  mbist_march #(
+    .AW      (6),
+    .DW      (64),
+    .PORTS   (4),
+    .CHECKED (FIELD_BITS)
+  ) u_mbist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .busy      (mbist_busy),
+    .done      (ctx_bist_done),
+    .fail      (ctx_bist_fail),
+    .bist_en   (mbist_en),
+    .bist_men  (mbist_men),
+    .bist_wen  (mbist_wen),
+    .bist_ren  (mbist_ren),
+    .bist_addr (mbist_addr),
+    .bist_din  (mbist_din),
+    .bist_dout (mbist_dout)
+  );
 
   // scan: read last_time and last_scale of every context
   logic       scan_issue;
   logic [5:0] scan_addr;
   logic       read_valid1;
   logic       read_valid2;
-  logic [5:0] read_index1;
-  logic [5:0] read_index2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,61 +169,37 @@ module top_context
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_index1 <= scan_addr;
-    read_index2 <= read_index1;
-  end
-
-  // stage a: age and scale difference
+  // age and scale difference of the context read, in scan order
   logic        a_valid;
   logic [5:0]  a_index;
   logic        a_used;
   logic [31:0] a_age;
   logic [12:0] a_diff;
+  logic [12:0] a_diff_magnitude;
+  logic        a_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+      a_index <= '0;
     end else begin
       a_valid <= read_valid2;
+      if (state == IDLE) begin
+        a_index <= '0;
+      end else if (a_valid) begin
+        a_index <= a_index + 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid2) begin
-      a_index <= read_index2;
-      a_used <= st_ctx_valid[read_index2];
-      a_age <= time_now - mem_rdata[0][63:32];
-      a_diff <= {scale_now[11], scale_now} - {mem_rdata[1][27], mem_rdata[1][27:16]};
-    end
+    a_age <= time_now - mem_rdata[0][63:32];
+    a_diff <= {interp_scale[11], interp_scale} - {mem_rdata[1][27], mem_rdata[1][27:16]};
   end
 
-  // stage b: window tests
-  logic        b_valid;
-  logic [5:0]  b_index;
-  logic        b_used;
-  logic [31:0] b_age;
-  logic        b_near;
-  logic [12:0] a_diff_magnitude;
-
+  assign a_used = st_ctx_valid[a_index];
   assign a_diff_magnitude = a_diff[12] ? -a_diff : a_diff;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-    end else begin
-      b_valid <= a_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_index <= a_index;
-      b_used <= a_used;
-      b_age <= a_age;
-      b_near <= (a_age <= 32'(cfg_time_win)) && (a_diff_magnitude <= 13'(cfg_scale_win));
-    end
-  end
+  assign a_near = (a_age <= 32'(cfg_time_win)) && (a_diff_magnitude <= 13'(cfg_scale_win));
 
   // running choice: first match, first free, least recently matched
   logic        match_found;
@@ -229,6 +209,9 @@ module top_context
   logic        lru_found;
   logic [5:0]  lru_index;
   logic [31:0] lru_age;
+  logic        lru_take;
+
+  assign lru_take = a_valid && a_used && (!lru_found || a_age > lru_age);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,31 +222,29 @@ module top_context
       match_found <= 1'b0;
       free_found <= 1'b0;
       lru_found <= 1'b0;
-    end else if (b_valid) begin
-      if (b_used && b_near && !match_found) begin
+    end else if (a_valid) begin
+      if (a_used && a_near) begin
         match_found <= 1'b1;
       end
-      if (!b_used && !free_found) begin
+      if (!a_used) begin
         free_found <= 1'b1;
       end
-      if (b_used && (!lru_found || b_age > lru_age)) begin
+      if (a_used) begin
         lru_found <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_valid) begin
-      if (b_used && b_near && !match_found) begin
-        match_index <= b_index;
-      end
-      if (!b_used && !free_found) begin
-        free_index <= b_index;
-      end
-      if (b_used && (!lru_found || b_age > lru_age)) begin
-        lru_index <= b_index;
-        lru_age <= b_age;
-      end
+    if (a_valid && a_used && a_near && !match_found) begin
+      match_index <= a_index;
+    end
+    if (a_valid && !a_used && !free_found) begin
+      free_index <= a_index;
+    end
+    if (lru_take) begin
+      lru_index <= a_index;
+      lru_age <= a_age;
     end
   end
 
@@ -271,13 +252,10 @@ module top_context
   logic                   pick_new;
   logic                   pick_reused;
   logic [5:0]             pick_index;
-  logic [15:0]            hits_next;
-  logic [METRIC_BITS-1:0] peak_next;
   logic [15:0]            hits_now;
   logic [METRIC_BITS-1:0] peak_now;
-
-  assign hits_now = mem_rdata[1][47:32];
-  assign peak_now = mem_rdata[2][METRIC_BITS-1:0];
+  logic [15:0]            hits_next;
+  logic [METRIC_BITS-1:0] peak_next;
 
   always_ff @(posedge clk) begin
     if (state == PICK) begin
@@ -291,25 +269,19 @@ module top_context
         pick_index <= lru_index;
       end
     end
-    if (state == UPDATE) begin
-      if (pick_new) begin
-        hits_next <= 16'd1;
-        peak_next <= metric_now;
-      end else begin
-        hits_next <= (hits_now == 16'hffff) ? hits_now : hits_now + 16'd1;
-        peak_next <= (metric_now > peak_now) ? metric_now : peak_now;
-      end
-    end
   end
 
-  // readback request
-  logic [5:0] read_context;
-  logic [2:0] read_word;
+  // hits and peak of a matched context, from the read in FETCH
+  assign hits_now = mem_rdata[1][47:32];
+  assign peak_now = mem_rdata[2][METRIC_BITS-1:0];
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      read_context <= ctxrd_index;
-      read_word <= ctxrd_word;
+  always_comb begin
+    if (pick_new) begin
+      hits_next = 16'd1;
+      peak_next = det_metric;
+    end else begin
+      hits_next = (hits_now == 16'hffff) ? hits_now : hits_now + 16'd1;
+      peak_next = (det_metric > peak_now) ? det_metric : peak_now;
     end
   end
 
@@ -331,39 +303,24 @@ module top_context
           end
         end
         SCAN: begin
-          if (b_valid && b_index == 6'(LAST_CONTEXT)) begin
+          if (a_valid && a_index == 6'(LAST_CONTEXT)) begin
             state <= PICK;
           end
         end
-        PICK: begin
-          state <= FETCH;
-        end
-        FETCH: begin
-          state <= FETCH_WAIT;
-        end
-        FETCH_WAIT: begin
-          state <= UPDATE;
-        end
-        UPDATE: begin
-          state <= WRITE;
-        end
+        PICK: state <= FETCH;
+        FETCH: state <= FETCH_WAIT;
+        FETCH_WAIT: state <= WRITE;
         WRITE: begin
           rpt_push <= 1'b1;
           state <= IDLE;
         end
-        READ: begin
-          state <= READ_WAIT;
-        end
-        READ_WAIT: begin
-          state <= READ_DATA;
-        end
+        READ: state <= READ_WAIT;
+        READ_WAIT: state <= READ_DATA;
         READ_DATA: begin
           ctxrd_ack <= 1'b1;
           state <= IDLE;
         end
-        default: begin
-          state <= IDLE;
-        end
+        default: state <= IDLE;
       endcase
     end
   end
@@ -377,26 +334,15 @@ module top_context
     end
   end
 
-  // report word
-  always_ff @(posedge clk) begin
-    if (state == WRITE) begin
-      rpt_word <= {pick_index, pick_new, pick_reused, pass_index, scale_now, time_now[15:0],
-                      metric_now[METRIC_BITS-1:9]};
-    end
-  end
+  // report word, stable while rpt_push is high; the report queue registers it
+  assign rpt_word = {pick_index, pick_new, pick_reused, det_pass, interp_scale, time_now[15:0],
+                     det_metric[METRIC_BITS-1:9]};
 
-  // an invalid context reads as zero, so the answer never depends on stale macro contents
-  always_ff @(posedge clk) begin
-    if (state == READ_DATA) begin
-      if (!st_ctx_valid[read_context]) begin
-        ctxrd_data <= '0;
-      end else if (read_word[0]) begin
-        ctxrd_data <= mem_rdata[read_word[2:1]][63:32];
-      end else begin
-        ctxrd_data <= mem_rdata[read_word[2:1]][31:0];
-      end
-    end
-  end
+  // readback: the macro read data holds until the next read, and an invalid context reads as zero
+  logic [63:0] read_line;
+
+  assign read_line = mem_rdata[ctxrd_word[2:1]] & FIELD_BITS[ctxrd_word[2:1]];
+  assign ctxrd_data = !st_ctx_valid[ctxrd_index] ? '0 : ctxrd_word[0] ? read_line[63:32] : read_line[31:0];
 
   // macro port
   always_comb begin
@@ -404,9 +350,9 @@ module top_context
     mem_we = 1'b0;
     mem_addr = pick_index;
     mem_wdata[0] = {time_now, time_now};
-    mem_wdata[1] = {13'd0, pass_index, hits_next, 4'd0, scale_now, 4'd0, scale_now};
+    mem_wdata[1] = {13'd0, det_pass, hits_next, 4'd0, interp_scale, 4'd0, interp_scale};
     mem_wdata[2] = 64'(peak_next);
-    mem_wdata[3] = 64'(metric_now);
+    mem_wdata[3] = 64'(det_metric);
     mem_wmask[0] = pick_new ? '1 : {32'hffff_ffff, 32'h0};
     mem_wmask[1] = pick_new ? '1 : {48'hffff_ffff_ffff, 16'h0};
     mem_wmask[2] = '1;
@@ -426,8 +372,8 @@ module top_context
         mem_we = 1'b1;
       end
       READ: begin
-        mem_en[read_word[2:1]] = 1'b1;
-        mem_addr = read_context;
+        mem_en[ctxrd_word[2:1]] = 1'b1;
+        mem_addr = ctxrd_index;
       end
       default: begin
       end
@@ -436,7 +382,9 @@ module top_context
 
   assign ctx_idle = (state == IDLE) & ~det_pending & ~interp_pending & ~rpt_push & ~ctxrd_ack;
 
-  one_detection: assert property (@(posedge clk) disable iff (!rst_n) det_valid |-> !det_pending);
-  no_bist_in_use: assert property (@(posedge clk) disable iff (!rst_n) |mbist_busy |-> state == IDLE);
+  one_detection: assert property (@(posedge clk) disable iff (!rst_n)
+    det_valid |-> !det_pending && !interp_pending && !(state inside {SCAN, PICK, FETCH, FETCH_WAIT, WRITE}));
+  record_held: assert property (@(posedge clk) disable iff (!rst_n) rpt_push |-> !det_valid && !interp_valid);
+  no_bist_in_use: assert property (@(posedge clk) disable iff (!rst_n) mbist_busy |-> state == IDLE);
 
 endmodule

@@ -5,19 +5,24 @@ module top_interp
   input  logic                          rst_n,
   input  logic                          det_valid,
   input  logic [2:0]                    det_scale,
-  input  logic [SCALES*METRIC_BITS-1:0] sel_metrics,
+  input  logic [SCALES*METRIC_BITS-1:0] sum_metrics,
   output logic                          interp_busy,
   output logic                          interp_valid,
   output logic [11:0]                   interp_scale
 );
 
-  localparam int DIFF_BITS = METRIC_BITS + 1;
-  localparam int DEN_BITS = METRIC_BITS + 4;
+  localparam int DEN_BITS = METRIC_BITS + 3;
+  localparam int ALU_BITS = METRIC_BITS + 5;
 
-  typedef enum logic [2:0] {
+  // one adder, one metric read a step. num = M[s+1] - M[s-1], den = 2*M[s] - M[s-1] - M[s+1], and the
+  // divisor of the fraction is 2*den.
+  typedef enum logic [3:0] {
     IDLE,
-    PREPARE,
-    CHECK,
+    LOW,
+    NUMERATOR,
+    SIDES,
+    CENTRE,
+    MAGNITUDE,
     DIVIDE,
     FINISH
   } state_t;
@@ -25,35 +30,65 @@ module top_interp
   state_t                             state;
   logic [SCALES-1:0][METRIC_BITS-1:0] metric;
   logic [2:0]                         scale;
-  logic                               edge_scale;
-  logic [METRIC_BITS-1:0]             metric_low;
-  logic [METRIC_BITS-1:0]             metric_mid;
-  logic [METRIC_BITS-1:0]             metric_high;
-  logic                               num_negative;
-  logic [METRIC_BITS-1:0]             num_magnitude;
-  logic signed [DEN_BITS-1:0]         den;
-  logic [DEN_BITS-2:0]                remainder;
-  logic [6:0]                         quotient;
   logic [2:0]                         step;
-  logic                               force_zero;
+  logic [2:0]                         read_scale;
+  logic [METRIC_BITS-1:0]             read_metric;
+  logic signed [DEN_BITS-1:0]         den;
+  logic signed [ALU_BITS-1:0]         num;
+  logic                               num_negative;
   logic                               force_max;
+  logic [6:0]                         quotient;
+  logic signed [ALU_BITS-1:0]         alu_a;
+  logic signed [ALU_BITS-1:0]         alu_b;
+  logic                               alu_subtract;
+  logic signed [ALU_BITS-1:0]         alu_sum;
+  logic                               force_zero;
   logic [6:0]                         magnitude;
-
-  logic signed [DIFF_BITS-1:0]        num_next;
-  logic signed [DEN_BITS-1:0]         curvature;
-  logic [DEN_BITS-1:0]                remainder_twice;
-  logic                               subtract;
   logic signed [11:0]                 frac;
 
-  assign metric = sel_metrics;
+  assign metric = sum_metrics;
 
-  // num = M[s+1] - M[s-1], den = 2*(2*M[s] - M[s-1] - M[s+1])
-  assign num_next = $signed({1'b0, metric_high}) - $signed({1'b0, metric_low});
-  assign curvature = $signed(DEN_BITS'({metric_mid, 1'b0})) - $signed(DEN_BITS'(metric_low))
-                     - $signed(DEN_BITS'(metric_high));
+  always_comb begin
+    case (state)
+      LOW: read_scale = scale - 3'd1;
+      CENTRE: read_scale = scale;
+      default: read_scale = scale + 3'd1;
+    endcase
+  end
 
-  assign remainder_twice = {remainder, 1'b0};
-  assign subtract = remainder_twice >= DEN_BITS'(den);
+  assign read_metric = metric[read_scale];
+
+  always_comb begin
+    alu_a = ALU_BITS'(den);
+    alu_b = ALU_BITS'(read_metric);
+    alu_subtract = 1'b0;
+    case (state)
+      LOW: begin
+        alu_a = '0;
+        alu_subtract = 1'b1;
+      end
+      SIDES: begin
+        alu_subtract = 1'b1;
+      end
+      CENTRE: begin
+        alu_b = ALU_BITS'({read_metric, 1'b0});
+      end
+      MAGNITUDE: begin
+        alu_a = '0;
+        alu_b = num;
+        alu_subtract = num_negative;
+      end
+      DIVIDE: begin
+        alu_a = num <<< 1;
+        alu_b = ALU_BITS'(den) <<< 1;
+        alu_subtract = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign alu_sum = alu_subtract ? alu_a - alu_b : alu_a + alu_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,17 +99,16 @@ module top_interp
       interp_valid <= 1'b0;
       case (state)
         IDLE: begin
+          step <= '0;
           if (det_valid) begin
-            state <= PREPARE;
+            state <= LOW;
           end
         end
-        PREPARE: begin
-          state <= CHECK;
-        end
-        CHECK: begin
-          step <= '0;
-          state <= DIVIDE;
-        end
+        LOW: state <= NUMERATOR;
+        NUMERATOR: state <= SIDES;
+        SIDES: state <= CENTRE;
+        CENTRE: state <= MAGNITUDE;
+        MAGNITUDE: state <= DIVIDE;
         DIVIDE: begin
           step <= step + 3'd1;
           if (step == 3'd7) begin
@@ -94,38 +128,35 @@ module top_interp
       IDLE: begin
         if (det_valid) begin
           scale <= det_scale;
-          edge_scale <= (det_scale == 3'd0) || (det_scale == 3'(SCALES - 1));
-          metric_mid <= metric[det_scale];
-          metric_low <= metric[det_scale - 3'd1];
-          metric_high <= metric[det_scale + 3'd1];
         end
       end
-      PREPARE: begin
-        num_negative <= num_next < 0;
-        num_magnitude <= (num_next < 0) ? METRIC_BITS'(-num_next) : METRIC_BITS'(num_next);
-        den <= curvature <<< 1;
-      end
-      CHECK: begin
-        remainder <= (DEN_BITS-1)'(num_magnitude);
-        force_zero <= edge_scale || den <= 0;
-        force_max <= DEN_BITS'({num_magnitude, 1'b0}) >= DEN_BITS'(den);
-      end
+      LOW: den <= DEN_BITS'(alu_sum);
+      NUMERATOR: num <= alu_sum;
+      SIDES: den <= DEN_BITS'(alu_sum);
+      CENTRE: den <= DEN_BITS'(alu_sum);
+      MAGNITUDE: num <= alu_sum;
       DIVIDE: begin
-        // the divider always runs all steps, so the latency is fixed
-        if (subtract) begin
-          remainder <= (DEN_BITS-1)'(remainder_twice - DEN_BITS'(den));
+        // restoring division of 256*|num| by 2*den; the first bit set means 128 or more
+        if (!alu_sum[ALU_BITS-1]) begin
+          num <= alu_sum;
         end else begin
-          remainder <= (DEN_BITS-1)'(remainder_twice);
+          num <= num <<< 1;
         end
-        // quotient bit 7 is zero unless force_max is set
-        if (step != 3'd0) begin
-          quotient <= {quotient[5:0], subtract};
+        if (step == 3'd0) begin
+          force_max <= !alu_sum[ALU_BITS-1];
+        end else begin
+          quotient <= {quotient[5:0], !alu_sum[ALU_BITS-1]};
         end
       end
       default: begin
       end
     endcase
+    if (state == NUMERATOR) begin
+      num_negative <= alu_sum[ALU_BITS-1];
+    end
   end
+
+  assign force_zero = (scale == 3'd0) || (scale == 3'(SCALES - 1)) || (den <= 0);
 
   always_comb begin
     if (force_zero) begin

@@ -3,24 +3,23 @@ module top_metric_sum
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic [PARTITIONS-1:0]             part_met_valid,
   input  logic [PARTITIONS-1:0]             part_met_quad,
   input  logic [PARTITIONS*128-1:0]         part_met_data,
   output logic                              sum_valid,
   output logic                              sum_quad,
-  output logic [4*METRIC_BITS-1:0]          sum_data
+  output logic [SCALES*METRIC_BITS-1:0]     sum_metrics
 );
 
-  localparam int PAIR_BITS = PART_METRIC_BITS + 1;
-
-  logic                                     in_valid;
-  logic                                     in_quad;
+  logic                                             in_valid;
+  logic                                             in_quad;
+  logic                                             in_clk;
   logic [PARTITIONS-1:0][3:0][PART_METRIC_BITS-1:0] in_metric;
-  logic                                     pair_valid;
-  logic                                     pair_quad;
-  logic [3:0][PAIR_BITS-1:0]                pair_low;
-  logic [3:0][PAIR_BITS-1:0]                pair_high;
-  logic [3:0][METRIC_BITS-1:0]              total;
+  logic [3:0][METRIC_BITS-1:0]                      total;
+  logic [1:0]                                       store_en;
+  logic [1:0]                                       store_clk;
+  logic [1:0][3:0][METRIC_BITS-1:0]                 store;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,52 +32,57 @@ module top_metric_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (part_met_valid[0]) begin
-      in_metric <= part_met_data;
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (part_met_valid[0]),
+    .test_en (scan_en || !rst_n),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_metric <= part_met_data;
+  end
+
+  // four-way sum, one beat of four scales a cycle
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      total[k] = METRIC_BITS'(in_metric[0][k]) + METRIC_BITS'(in_metric[1][k])
+                 + METRIC_BITS'(in_metric[2][k]) + METRIC_BITS'(in_metric[3][k]);
     end
   end
 
-  // partitions 0+1 and 2+3
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair_quad <= 1'b0;
-    end else begin
-      pair_valid <= in_valid;
-      pair_quad <= in_quad;
+  // metrics of the pass, held until the next pass's beats
+  assign store_en[0] = in_valid & ~in_quad;
+  assign store_en[1] = in_valid & in_quad;
+
+  for (genvar q = 0; q < 2; q++) begin : g_store
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (store_en[q]),
+      .test_en (scan_en || !rst_n),
+      .gclk    (store_clk[q])
+    );
+
+    logic [3:0][METRIC_BITS-1:0] beat;
+
+    always_ff @(posedge store_clk[q]) begin
+      beat <= total;
     end
+
+    assign store[q] = beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        pair_low[k] <= PAIR_BITS'(in_metric[0][k]) + PAIR_BITS'(in_metric[1][k]);
-        pair_high[k] <= PAIR_BITS'(in_metric[2][k]) + PAIR_BITS'(in_metric[3][k]);
-      end
-    end
-  end
-
-  // four-way sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_quad <= 1'b0;
     end else begin
-      sum_valid <= pair_valid;
-      sum_quad <= pair_quad;
+      sum_valid <= in_valid;
+      sum_quad <= in_quad;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        total[k] <= METRIC_BITS'(pair_low[k]) + METRIC_BITS'(pair_high[k]);
-      end
-    end
-  end
-
-  assign sum_data = total;
+  assign sum_metrics = store;
 
   partitions_in_step: assert property (@(posedge clk) disable iff (!rst_n)
     (part_met_valid == '0 || part_met_valid == '1) && (!part_met_valid[0] || part_met_quad == '0 || part_met_quad == '1));

@@ -3,6 +3,7 @@ module top_report_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rpt_push,
   input  logic [63:0] rpt_word,
   output logic        rpt_valid,
@@ -22,6 +23,7 @@ module top_report_queue
 
   // input register, between the context engine and the queue macros
   logic        in_valid;
+  logic        in_clk;
   logic [63:0] in_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -32,13 +34,19 @@ module top_report_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rpt_push) begin
-      in_data <= rpt_word;
-    end
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (rpt_push),
+    .test_en (scan_en || !rst_n),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= rpt_word;
   end
 
-  // occupancy counts the report in the output register too
+  // occupancy counts the report in the output register too. It is formed from the pointers, so that the
+  // late rpt_ready from the port only clears rpt_valid.
   logic [PTR_BITS-1:0] occupancy;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
@@ -47,6 +55,7 @@ module top_report_queue
   logic                drop;
   logic                taken;
 
+  assign occupancy = write_ptr - read_ptr + PTR_BITS'(rpt_valid);
   assign full = occupancy == PTR_BITS'(QUEUE_DEPTH);
   assign write = in_valid & ~full;
   assign drop = in_valid & full;
@@ -54,15 +63,9 @@ module top_report_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupancy <= '0;
       write_ptr <= '0;
       st_drop_count <= '0;
     end else begin
-      if (write && !taken) begin
-        occupancy <= occupancy + 1'b1;
-      end else if (!write && taken) begin
-        occupancy <= occupancy - 1'b1;
-      end
       if (write) begin
         write_ptr <= write_ptr + 1'b1;
       end
@@ -72,26 +75,22 @@ module top_report_queue
     end
   end
 
-  // one read in flight at a time; the read pointer moves when the data lands
-  logic         read_issue;
-  logic         read_wait1;
-  logic         read_wait2;
-  logic         land;
-  logic [31:0]  low_rdata;
-  logic [31:0]  high_rdata;
+  // One read in flight at a time; the read pointer moves when the data lands. The macros' read
+  // registers hold the word until the next read, so they are the output register.
+  logic        read_issue;
+  logic        read_wait;
+  logic        land;
 
-  assign read_issue = ~rpt_valid & ~read_wait1 & ~read_wait2 & (read_ptr != write_ptr) & ~bist_hold;
-  assign land = read_wait2 & ~bist_hold;
+  assign read_issue = ~rpt_valid & ~read_wait & (read_ptr != write_ptr) & ~bist_hold;
+  assign land = read_wait & ~bist_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_wait1 <= 1'b0;
-      read_wait2 <= 1'b0;
+      read_wait <= 1'b0;
       read_ptr <= '0;
       rpt_valid <= 1'b0;
     end else begin
-      read_wait1 <= read_issue;
-      read_wait2 <= read_wait1;
+      read_wait <= read_issue;
       if (land) begin
         read_ptr <= read_ptr + 1'b1;
       end
@@ -103,23 +102,15 @@ module top_report_queue
     end
   end
 
-  // output register at the east edge
-  always_ff @(posedge clk) begin
-    if (land) begin
-      rpt_data <= {high_rdata, low_rdata};
-    end
-  end
-
-  // macros and their test engines
-  logic [1:0]        mbist_en;
-  logic [1:0]        mbist_men;
-  logic [1:0]        mbist_wen;
-  logic [1:0]        mbist_ren;
-  logic [1:0][7:0]   mbist_addr;
-  logic [1:0][31:0]  mbist_din;
+  // macros and their test engine
+  logic              mbist_en;
+  logic              mbist_men;
+  logic              mbist_wen;
+  logic              mbist_ren;
+  logic [7:0]        mbist_addr;
+  logic [31:0]       mbist_din;
   logic [1:0][31:0]  mbist_dout;
-  logic [1:0]        mbist_busy;
-  logic [1:0]        mbist_done;
+  logic              mbist_busy;
   logic [1:0][31:0]  half_rdata;
 
   for (genvar k = 0; k < 2; k++) begin : g_macro
@@ -131,46 +122,45 @@ module top_report_queue
       .wr_en     (write),
       .wr_addr   (write_ptr[ADDR_BITS-1:0]),
       .wr_data   (in_data[32*k+:32]),
-      .bist_en   (mbist_en[k]),
-      .bist_men  (mbist_men[k]),
-      .bist_wen  (mbist_wen[k]),
-      .bist_ren  (mbist_ren[k]),
-      .bist_addr (mbist_addr[k]),
-      .bist_din  (mbist_din[k]),
-      .bist_dout (mbist_dout[k])
-    );
-
-    mbist_march #(
-      .AW (8),
-      .DW (32)
-    ) u_mbist (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .start     (bist_start),
-      .busy      (mbist_busy[k]),
-      .done      (mbist_done[k]),
-      .fail      (que_bist_fail[k]),
-      .bist_en   (mbist_en[k]),
-      .bist_men  (mbist_men[k]),
-      .bist_wen  (mbist_wen[k]),
-      .bist_ren  (mbist_ren[k]),
-      .bist_addr (mbist_addr[k]),
-      .bist_din  (mbist_din[k]),
+      .bist_en   (mbist_en),
+      .bist_men  (mbist_men),
+      .bist_wen  (mbist_wen),
+      .bist_ren  (mbist_ren),
+      .bist_addr (mbist_addr),
+      .bist_din  (mbist_din),
       .bist_dout (mbist_dout[k])
     );
   end
 
-  assign low_rdata = half_rdata[0];
-  assign high_rdata = half_rdata[1];
-  assign que_bist_done = &mbist_done;
+  mbist_march #(
+    .AW    (8),
+    .DW    (32),
+    .PORTS (2)
+  ) u_mbist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .busy      (mbist_busy),
+    .done      (que_bist_done),
+    .fail      (que_bist_fail),
+    .bist_en   (mbist_en),
+    .bist_men  (mbist_men),
+    .bist_wen  (mbist_wen),
+    .bist_ren  (mbist_ren),
+    .bist_addr (mbist_addr),
+    .bist_din  (mbist_din),
+    .bist_dout (mbist_dout)
+  );
 
-  assign rpt_out_empty = ~rpt_valid & ~read_wait1 & ~read_wait2;
+  assign rpt_data = half_rdata;
+
+  assign rpt_out_empty = ~rpt_valid & ~read_wait;
   assign st_queue_empty = (occupancy == '0) & ~in_valid;
 
   data_held: assert property (@(posedge clk) disable iff (!rst_n)
     rpt_valid && !rpt_ready |=> rpt_valid && $stable(rpt_data));
   no_access_in_test: assert property (@(posedge clk) disable iff (!rst_n)
-    |mbist_busy |-> !write && !read_issue);
+    mbist_busy |-> !write && !read_issue && !read_wait && !rpt_valid);
   never_over: assert property (@(posedge clk) disable iff (!rst_n) occupancy <= PTR_BITS'(QUEUE_DEPTH));
 
 endmodule

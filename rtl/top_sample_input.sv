@@ -3,6 +3,7 @@ module top_sample_input
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        smp_valid,
   input  logic [31:0]                 smp_data,
   output logic                        smp_ready,
@@ -16,6 +17,8 @@ module top_sample_input
   logic [HYDROPHONES-1:0]       asm_mask;
   logic [4:0]                   asm_seq;
   logic [HYDROPHONES*24-1:0]    hold_data;
+  logic [HYDROPHONES-1:0]       asm_clk;
+  logic                         hold_clk;
   logic                         hold_valid;
   logic                         ready_q;
 
@@ -77,12 +80,21 @@ module top_sample_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HYDROPHONES; h++) begin
-      if (accept && word_bit[h]) begin
-        asm_sample[h] <= smp_data[23:0];
-      end
+  for (genvar h = 0; h < HYDROPHONES; h++) begin : g_slot
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (accept && word_hydrophone == 3'(h)),
+      .test_en (scan_en || !rst_n),
+      .gclk    (asm_clk[h])
+    );
+
+    logic [23:0] sample;
+
+    always_ff @(posedge asm_clk[h]) begin
+      sample <= smp_data[23:0];
     end
+
+    assign asm_sample[h] = sample;
   end
 
   // hold buffer
@@ -94,10 +106,15 @@ module top_sample_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      hold_data <= asm_sample;
-    end
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (move),
+    .test_en (scan_en || !rst_n),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= asm_sample;
   end
 
   assign set_valid = hold_valid;

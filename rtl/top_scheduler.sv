@@ -69,11 +69,10 @@ module top_scheduler
   logic [31:0] set_count;
   logic        armed;
   logic        detect_enable;
-  logic [31:0] period_time;
   logic [2:0]  pass_index;
-  logic [1:0]  access_part;
 
   logic        parts_idle;
+  logic        thr_free;
   logic        load_change;
   logic        access_go;
   logic        period_go;
@@ -84,11 +83,14 @@ module top_scheduler
 
   assign parts_idle = ~|part_pass_busy;
 
-  // between periods: LOAD first, then register accesses, then the next set
-  assign load_change = (state == IDLE) && (cfg_load != load_active) && !thr_busy && !noise_reload;
+  // Between periods: LOAD first, then register accesses, then the next set. A LOAD change waits for the
+  // threshold unit, whose estimate update starts the cycle after noise_update. A new period need not
+  // wait, because the threshold unit holds its multiply until the update is done.
+  assign thr_free = !thr_busy && !noise_update && !noise_reload;
+  assign load_change = (state == IDLE) && (cfg_load != load_active) && thr_free;
   assign access_go = (state == IDLE) && !load_change && pacc_req && !pacc_ack && parts_idle;
   assign period_go = (state == IDLE) && !load_change && !access_go && !(pacc_req && !pacc_ack)
-                     && set_valid && !bist_hold && parts_idle && !thr_busy && !noise_reload;
+                     && set_valid && !bist_hold && parts_idle && !noise_reload;
 
   // decision register: the selected scale goes straight to the partitions
   assign decide = (state == SEARCH) && sel_valid;
@@ -184,32 +186,26 @@ module top_scheduler
     end
   end
 
+  // detection record. The metric holds in top_threshold until the next pass's beats, and the set
+  // counter moves on only at the next period's write, after det_valid.
   always_ff @(posedge clk) begin
-    if (state == WRITE) begin
-      period_time <= set_count;
-    end
     if (decide) begin
       det_pass <= pass_index;
       det_scale <= sel_scale;
-      det_metric <= sel_metric;
     end
   end
 
-  assign det_time = period_time;
+  assign det_metric = sel_metric;
+  assign det_time = set_count - 32'd1;
 
-  // partition access, address and data held from the request
-  always_ff @(posedge clk) begin
-    if (access_go) begin
-      access_part <= pacc_part;
-      part_cfg_write <= pacc_write;
-      part_cfg_addr <= pacc_addr;
-      part_cfg_wdata <= pacc_wdata;
-    end
-  end
+  // partition access; the register file holds the request until pacc_ack
+  assign part_cfg_write = pacc_write;
+  assign part_cfg_addr = pacc_addr;
+  assign part_cfg_wdata = pacc_wdata;
 
   always_ff @(posedge clk) begin
-    if (state == ACCESS && part_cfg_valid[access_part] && part_cfg_ready[access_part]) begin
-      pacc_rdata <= part_cfg_rdata[32*access_part+:32];
+    if (state == ACCESS && part_cfg_valid[pacc_part] && part_cfg_ready[pacc_part]) begin
+      pacc_rdata <= part_cfg_rdata[32*pacc_part+:32];
     end
   end
 
@@ -268,7 +264,7 @@ module top_scheduler
   // status
   assign st_load_active = load_active;
   assign st_holdoff = !armed;
-  assign st_period_active = (state == WRITE) || (state == SEARCH);
+  assign st_period_active = (state == WRITE) || (state == SEARCH) || thr_busy || noise_update;
   assign st_set_count = set_count;
   assign dp_idle = (state == IDLE) && parts_idle && !thr_busy && !interp_busy && ctx_idle
                    && rpt_out_empty && !pacc_req && !det_valid && !noise_update && !noise_reload;

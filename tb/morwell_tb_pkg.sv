@@ -56,7 +56,7 @@ package morwell_tb_pkg;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
 
-  localparam int PASSES_PER_PERIOD = 5;
+  localparam int PASSES_PER_PERIOD = morwell_pkg::MAX_CANCEL + 1;
   localparam int SAMPLE_PERIOD_CYCLES = 8000;
 
   typedef struct {

@@ -18,3 +18,4 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 # $(call synthesize,TOP,OUT_DIR,SDC,BLACK_BOX or -,RESETS,SOURCES)
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6)
+include tools/equiv.mk

@@ -31,10 +31,35 @@ proc macro_pin_behind {inst macro} {
   return ""
 }
 
+# the cells kept beside a macro's pins: the registers of its wrapper
+proc macro_group {macro} {
+  set wrapper [regsub {\.u_macro$} [$macro getName] {}]
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ne $macro && [string first "$wrapper." [$inst getName]] == 0} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+# rows of the fences before a macro's pins, its group at 30 % density, the rest left for the ties and buffers that repair adds there along the macro's width
+set fence_density 0.3
+proc fence_rows {macro {growth 1.0}} {
+  global fence_density
+  set area 0
+  foreach inst [macro_group $macro] {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set width [[$macro getMaster] getWidth]
+  return [expr {max(2, int(ceil($area * $growth / $fence_density / $width / $row_height)))}]
+}
+
 # Read data of a memory is registered beside the macro's pins. The registers of each SRAM wrapper are
 # fenced in front of its pin edge, past the halo, in slices about 100 um wide, each under the pins
 # that feed it. Returns the lower and upper edge of the fences by macro.
-proc fence_read_registers {halo} {
+proc fence_read_registers {halo {masters RM_IHPSG13_*}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set core_y0 [[$block getCoreArea] yMin]
@@ -42,26 +67,33 @@ proc fence_read_registers {halo} {
   set edges {}
   foreach macro [$block getInsts] {
     set master [$macro getMaster]
-    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+    if {![$master isBlock] || ![string match $masters [$master getName]]} {
       continue
     }
     set box [$macro getBBox]
     set slices [expr {max(1, round([$box getDX] / 100000.0))}]
     set slice_width [expr {[$box getDX] / $slices}]
 
-    # each register goes to the slice of the macro pin that drives it, else to the middle one
-    set wrapper [regsub {\.u_macro$} [$macro getName] {}]
+    # Each register goes to the slice of the macro pin that drives it; the other cells of the group
+    # fill the slices that have the most room left.
     set members {}
     set area {}
-    foreach inst [$block getInsts] {
-      if {$inst eq $macro || [string first "$wrapper." [$inst getName]] != 0} {
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      dict set area $slice 0
+    }
+    set others {}
+    foreach inst [macro_group $macro] {
+      set pin [macro_pin_behind $inst $macro]
+      if {$pin eq ""} {
+        lappend others $inst
         continue
       }
-      set slice [expr {$slices / 2}]
-      set pin [macro_pin_behind $inst $macro]
-      if {$pin ne ""} {
-        set slice [expr {min($slices - 1, ([$pin xCenter] - [$box xMin]) / $slice_width)}]
-      }
+      set slice [expr {min($slices - 1, ([$pin xCenter] - [$box xMin]) / $slice_width)}]
+      dict lappend members $slice $inst
+      dict incr area $slice [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    foreach inst $others {
+      set slice [lindex [lsort -stride 2 -index 1 -integer $area] 0]
       dict lappend members $slice $inst
       dict incr area $slice [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     }
@@ -70,7 +102,7 @@ proc fence_read_registers {halo} {
     }
 
     # the kit's SRAMs have their pins on the bottom edge, which R0 and MY keep at the bottom
-    set rows [expr {max(2, int(ceil([tcl::mathfunc::max {*}[dict values $area]] / 0.4 / $slice_width / $row_height)))}]
+    set rows [fence_rows $macro]
     set depth [expr {$rows * $row_height}]
     if {[$macro getOrient] in {R0 MY}} {
       set y1 [expr {$core_y0 + ([$box yMin] - $gap - $core_y0) / $row_height * $row_height}]

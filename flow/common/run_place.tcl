@@ -14,8 +14,13 @@ write_db $build_dir/place_global.odb
 source flow/common/scan.tcl
 stitch_scan_chains $scan_domains $first_scan_chain
 
+# electrical repair, then setup at the slow corner with ideal clocks
 estimate_parasitics -placement
 repair_design
+join_fences
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 join_fences
 detailed_placement
 optimize_mirroring
@@ -24,7 +29,7 @@ check_placement
 write_db $build_dir/place.odb
 write_def $build_dir/placed.def
 
-# placed timing at the slow corner, ideal clocks
+# placed timing
 estimate_parasitics -placement
 report_design_area
 report_cell_usage
@@ -34,8 +39,8 @@ report_checks -path_delay max -group_path_count 5 -format end > [report_file pla
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > [report_file place_paths.rpt]
 report_failing_paths -max_count 50 -file [report_file place_failing.json]
 
-# congestion on a routed copy
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-check_routability -allow_congestion -report_file [report_file place_congestion.rpt]
+# congestion from a global route of the placed design; the database above stays unrouted
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file [report_file place_congestion.rpt]

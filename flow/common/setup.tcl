@@ -36,6 +36,10 @@ foreach lib $block_libs {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+# Global routing keeps these shares of each layer free for detailed routing; the floorplan sizes
+# macro channels by what is left.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 proc report_file {name} {
   global build_dir
   return $build_dir/reports/$name

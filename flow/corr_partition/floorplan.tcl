@@ -1,16 +1,16 @@
 # outline
-set site_width 0.48
-set row_height 3.78
+source flow/common/outline.tcl
+set outline [derive_outline $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
+set die_width [dict get $outline partition_width]
+set die_height [dict get $outline partition_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 2.88 $row_height [expr {$die_width - 2.88}] [expr {$die_height - $row_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source flow/common/tracks.tcl
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
 # history macros along the outer edge, pins down to the sample path
-set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
 lassign [master_size $history_master] history_width history_height
-set history_gap 10.08
 set history_y [snap_down [expr {$core_y1 - $history_height}] $core_y0 $row_height]
 set x [snap_down [expr {$core_x1 - $history_width}] $core_x0 $site_width]
 foreach inst [lreverse [cells_of $history_master]] {

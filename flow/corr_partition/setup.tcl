@@ -1,11 +1,4 @@
 set top corr_partition
-
-# outline, a first cut until the RTL is frozen; OUTLINE="width height" tries another
-set die_width 1440.0
-set die_height 791.0
-if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
-  lassign $::env(OUTLINE) die_width die_height
-}
 set target_utilization 63
 
 set kit_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}

@@ -1,17 +1,16 @@
-# outline from the partitions: two rows with the band between them, the clock's margin on the west
-set site_width 0.48
-set row_height 3.78
+# outline: the partitions as their abstract gives them, the band as derived
+source flow/common/outline.tcl
+set outline [derive_outline $::env(PARTITION_NETLIST) $::env(NETLIST)]
 lassign [master_size corr_partition] partition_width partition_height
-set west_margin 30.0
-set east_margin 10.0
-set south_margin 10.0
-set partition_channel 24.0
-set band_height 370.0
+if {abs($partition_width - [dict get $outline partition_width]) > 0.01 || abs($partition_height - [dict get $outline partition_height]) > 0.01} {
+  puts "floorplan: the partition's abstract is $partition_width x $partition_height um, not the derived outline"
+}
+set band_height [dict get $outline band_height]
 set die_width [expr {$west_margin + 2 * $partition_width + $partition_channel + $east_margin}]
-set die_height [expr {$south_margin + 2 * $partition_height + $band_height}]
+set die_height [expr {$south_margin + 2 * $partition_height + $band_height + $north_margin}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 2.88 $row_height [expr {$die_width - 2.88}] [expr {$die_height - $row_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source flow/common/tracks.tcl
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set block [ord::get_db_block]
@@ -25,7 +24,7 @@ proc inst_box {name} {
 # partitions NW, NE, SW, SE in instance order, mirrored so that every port section faces
 # the middle of the band
 set east_x [expr {$west_margin + $partition_width + $partition_channel}]
-set north_y [expr {$south_margin + $partition_height + $band_height}]
+set north_y [expr {$die_height - $north_margin - $partition_height}]
 set partition_sites [list \
   [list $west_margin $north_y MY] \
   [list $east_x $north_y R0] \
@@ -55,19 +54,82 @@ foreach inst $partitions {
     set band_y1 [expr {min($band_y1, $y0)}]
   }
 }
-set macro_margin $row_height
+# context macros
+# A macro's pins lie along one long edge, and each of its nets runs along the channel in front of that
+# edge to the channel's east end. A context macro reads in 5.2 ns at the slow corner, against 6.6 ns in
+# the partition, so its read registers need not stand at its pins: they are left to placement, and the
+# channel holds only wires. It needs the halos and a track on Metal3 or Metal5 for every net of the two
+# macros that face into it, at the capacity that global routing leaves on those layers.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
-# context macros stacked at the west end as two facing pairs, pins into the channels
+# nets at a macro's pins, a read net replaced by the outputs of the registers that it feeds
+proc macro_nets {macro} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [tied $net]} {
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      lappend nets $net
+      continue
+    }
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {$load eq $iterm} {
+        continue
+      } elseif {[[$register getMaster] isSequential] && [$register findITerm Q] ne "NULL" && [[$register findITerm Q] getNet] ne "NULL"} {
+        lappend nets [[$register findITerm Q] getNet]
+      } else {
+        lappend nets $net
+      }
+    }
+  }
+  set used {}
+  foreach net [lsort -unique $nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend used [$net getName]
+    }
+  }
+  return $used
+}
+
 set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
 lassign [master_size $context_master] context_width context_height
-set context_x [snap_down 40.0 $core_x0 $site_width]
-set back_gap [expr {2 * $row_height}]
-set context_channel [expr {($band_y1 - $band_y0 - 4 * $context_height - 2 * $macro_margin - $back_gap) / 2}]
-if {$context_channel < 45.0} {
-  error "context channels of $context_channel um"
+set contexts [cells_of $context_master]
+set tracks_per_um [expr {((1 - [dict get $route_adjustments Metal3]) + (1 - [dict get $route_adjustments Metal5])) / 0.42}]
+
+# Two facing pairs, lower macro flipped with its pins up, upper one pins down, back to back in the
+# middle of the band. The channel of each pair is sized from the nets of its two macros.
+set needed {}
+foreach {lower upper} $contexts {
+  set nets [lsort -unique [concat [macro_nets [$block findInst $lower]] [macro_nets [$block findInst $upper]]]]
+  set channel [expr {[llength $nets] / $tracks_per_um + 2 * $macro_halo}]
+  puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper [llength $nets] $channel]
+  lappend needed $channel
 }
-set y [snap_up [expr {$band_y0 + $macro_margin}] $core_y0 $row_height]
-foreach {lower upper} [cells_of $context_master] {
+set back_gap [expr {2 * $row_height}]
+set stack_margin $row_height
+# channels in whole rows, one row held back for the snapping of the macros to rows
+set context_channel [expr {$row_height * (floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 / $row_height) - 1)}]
+set band_needed [expr {4 * $context_height + 2 * $stack_margin + $back_gap + 2 * [tcl::mathfunc::max {*}$needed]}]
+puts [format "floorplan: band %.1f um, context stack needs %.1f um, channels of %.1f um" \
+  [expr {$band_y1 - $band_y0}] $band_needed $context_channel]
+if {$context_channel < [tcl::mathfunc::max {*}$needed]} {
+  puts "floorplan: the band is [format %.1f [expr {$band_needed - $band_y1 + $band_y0}]] um short of the context stack's need"
+}
+
+# room between the west ports and the stack, where their wires spread out to the channels
+set context_x [snap_down [expr {$west_margin + 30.0}] $core_x0 $site_width]
+set y [snap_up [expr {$band_y0 + $stack_margin}] $core_y0 $row_height]
+foreach {lower upper} $contexts {
   place_macro -macro_name $lower -location [list $context_x $y] -orientation MX -exact
   set y [snap_down [expr {$y + $context_height + $context_channel}] $core_y0 $row_height]
   place_macro -macro_name $upper -location [list $context_x $y] -orientation R0 -exact
@@ -79,12 +141,20 @@ set queue_master RM_IHPSG13_2P_256x32_c2_bm_bist
 lassign [master_size $queue_master] queue_width queue_height
 set queue_x [snap_down [expr {$die_width - 20.0 - $queue_width}] $core_x0 $site_width]
 lassign [cells_of $queue_master] queue_lower queue_upper
-set queue_y0 [snap_up [expr {$band_y0 + $macro_margin}] $core_y0 $row_height]
-set queue_y1 [snap_down [expr {$band_y1 - $macro_margin - $queue_height}] $core_y0 $row_height]
+set queue_y0 [snap_up [expr {$band_y0 + $stack_margin}] $core_y0 $row_height]
+set queue_y1 [snap_down [expr {$band_y1 - $stack_margin - $queue_height}] $core_y0 $row_height]
 place_macro -macro_name $queue_lower -location [list $queue_x $queue_y0] -orientation MX -exact
 place_macro -macro_name $queue_upper -location [list $queue_x $queue_y1] -orientation R0 -exact
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 15.0
+
+# Cells in a context channel would take the tracks that it was sized for: the placer keeps out of
+# them, and only legalization and repair may put a cell there.
+foreach {lower upper} $contexts {
+  lassign [inst_box $lower] x0 y0 x1 lower_top
+  lassign [inst_box $upper] x0 upper_bottom
+  create_blockage -region [list $x0 [expr {$lower_top + $macro_halo}] $x1 [expr {$upper_bottom - $macro_halo}]] -soft
+}
 
 # The north row of partitions reaches past the core, where the placer no longer sees it as fixed:
 # a blockage over each partition keeps cells out.
@@ -121,6 +191,6 @@ foreach port [get_ports *] {
 }
 set queue_channel_y0 [expr {$queue_y0 + $queue_height}]
 set_io_pin_constraint -pin_names $corner_ports -region left:[expr {$core_y0 + 4.0}]-30
-set_io_pin_constraint -pin_names $west_ports -region left:$band_y0-$band_y1
+set_io_pin_constraint -pin_names $west_ports -region left:[expr {$band_y0 + 2.0}]-[expr {$band_y1 - 2.0}]
 set_io_pin_constraint -pin_names $east_ports -region right:$queue_channel_y0-$queue_y1
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}

@@ -1,0 +1,35 @@
+source flow/common/setup.tcl
+
+read_db $build_dir/place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# The kit's fanout limit of 8 binds the clock too: leaves of at most eight sinks.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_size 8
+set buffer_distance 200.0
+
+source flow/$level/clock.tcl
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+
+write_db $build_dir/clock.odb
+write_def $build_dir/clock.def
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > [report_file clock_latency.rpt]
+report_clock_skew > [report_file clock_skew.rpt]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+report_failing_paths -max_count 50 -file [report_file clock_failing.json]
