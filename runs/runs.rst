@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01 first synthesis
+     - partition
+     - synthesis
+     - -0.33 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 905,906
+   * - r01 first synthesis
+     - top
+     - synthesis
+     - +0.10 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 796,551
+   * - r02 first placement, plan outline
+     - partition
+     - placement
+     - -0.217
+     - -4.2
+     - not run
+     - 2% of the die over capacity (estimate)
+     - not run
+     - 1,139,040 core
+   * - r02 first placement, plan outline
+     - top
+     - placement
+     - -1.519
+     - -27.6
+     - not run
+     - 410% at the context stack (estimate)
+     - not run
+     - 5,776,128 core
+   * - r03 reduced RTL, derived outline
+     - partition
+     - placement
+     - +0.058
+     - 0
+     - not run
+     - not run
+     - not run
+     - 832,078 cells and macros
+   * - r03 reduced RTL, derived outline
+     - top
+     - placement
+     - +0.763
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+
+The r03 rows come from a placement made on RTL that was still being changed; they have not been
+repeated on commit 18124dd.
