@@ -604,15 +604,15 @@ Partition ports
    * - ``cfg_write``
      - in
      - 1
-     - Write when high
+     - Write when high, held with ``cfg_valid``
    * - ``cfg_addr``
      - in
      - 11
-     - Word address
+     - Word address, held with ``cfg_valid``
    * - ``cfg_wdata``
      - in
      - 32
-     - Write data
+     - Write data, held with ``cfg_valid``
    * - ``cfg_ready``
      - out
      - 1
