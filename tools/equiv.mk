@@ -15,11 +15,6 @@ EQUIV_SOURCES_morwell_det = $(TOP_SYNTH_RTL)
 EQUIV_BLACK_BOX_corr_partition := -
 EQUIV_BLACK_BOX_morwell_det := corr_partition
 
-# The top's threshold multiplier reads past the end of mul_k at steps 12 to 15, which is x in the rtl.
-# Step 12 discards that bit and steps 13 to 15 are never reached after reset, so the x may take any value.
-EQUIV_GOLDEN_X_corr_partition := free
-EQUIV_GOLDEN_X_morwell_det := dont_care
-
 # clocks and kit memories from the design description, functional views at the slow corner
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
@@ -37,8 +32,9 @@ equiv_libraries = $(call equiv_join,$(EQUIV_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_s
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*) build/%/synth.v
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_GOLDEN_X=$(EQUIV_GOLDEN_X_$*) \
-	  tools/equiv.sh $* $(EQUIV_NETLIST_$*) build/$*/stages build/equiv/$* $(EQUIV_BLACK_BOX_$*) $(call equiv_clocks,$*) $(call equiv_libraries,$*) $(EQUIV_SOURCES_$*)
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	  tools/equiv.sh $* $(EQUIV_NETLIST_$*) build/$*/stages build/equiv/$* $(EQUIV_BLACK_BOX_$*) \
+	  $(call equiv_clocks,$*) $(call equiv_libraries,$*) $(EQUIV_SOURCES_$*)
 
 # netlist of a layout stage (place, clock, route), with its scan flops and chains, from its database
 EQUIV_STAGES := place clock route

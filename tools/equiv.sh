@@ -17,8 +17,7 @@ IFS=, read -r -a libraries <<< "$7"
 shift 7
 sources=("$@")
 threads=${EQUIV_THREADS:-4}
-wall=${EQUIV_WALL:-900}
-golden_x=${EQUIV_GOLDEN_X:-free}
+wall=${EQUIV_WALL:-600}
 
 for input in "$netlist" "${libraries[@]}" "${sources[@]}"; do
   if [ ! -f "$input" ]; then
@@ -57,8 +56,9 @@ grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' "$work/in/findings.txt"
 python3 tools/remove_port.py "$netlist" "$top" scan_out "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
-# With several clocks the control rule is off, so glitches and clock crossings are left to the
-# sign-off checks. Only scan shift is held off; test_mode stays free.
+# An x of the rtl never excuses a difference (golden_x free). With several clocks the control rule
+# is off, so glitches and clock crossings are left to the sign-off checks. Only scan shift is held
+# off, and test_mode stays free.
 clock_list=$(printf "'%s', " "${clocks[@]}")
 library_list=$(printf "'%s', " "${libraries[@]}")
 {
@@ -69,7 +69,7 @@ library_list=$(printf "'%s', " "${libraries[@]}")
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [${library_list%, }]"
   echo "mode: replace"
-  echo "golden_x: $golden_x"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [${clock_list%, }]"
   if [ ${#clocks[@]} -gt 1 ]; then
