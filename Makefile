@@ -81,7 +81,7 @@ EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/early_views,$(PARTIT
 BENCH_CHECKS ?= lock,design,bench
 
 # the set that continuous integration runs; the flow adds its own
-CHECKS := bench early
+CHECKS := bench early equiv
 
 # layout, from the flow's own include
 -include flow/flow.mk
