@@ -24,7 +24,7 @@ The design is **not signed off**. RTL is not frozen and the layout has reached p
 
 `make synth` synthesizes both levels, `make place` runs the layout flow through placement, `make ci` is the
 test command that CI runs (`.ci/run`): the testbench at both levels through the sign-off command, both
-syntheses, and the early constraint checks. The sign-off command `signoff` (installed on the build machine)
+syntheses, the early constraint checks, and the equivalence of both synthesized netlists with the RTL. The sign-off command `signoff` (installed on the build machine)
 is the project's sign-off and is needed for `make ci`. The tools that run synthesis, layout, simulation
 and equivalence, their versions and which step each runs are listed in `tools/README.rst`.
 
@@ -32,5 +32,5 @@ and equivalence, their versions and which step each runs are listed in `tools/RE
 
 Closed: reference model and generated cases (`model/`, `tests/`), RTL of both levels, self-checking
 testbench (nine runs, all pass on the RTL), constraints by mode, early sign-off at both levels (PARTIAL,
-no failing check). Open: placement on the current RTL, clock trees, routing, GDS, full sign-off, mutants
-and coverage in CI, equivalence in CI, power and IR figures. See `runs/` for the run records.
+no failing check), equivalence of both synthesized netlists with the RTL. Open: placement on the current RTL, clock trees, routing, GDS, full sign-off, mutants
+and coverage in CI, the layout flow in CI, power and IR figures. See `runs/` for the run records.
