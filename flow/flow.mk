@@ -73,11 +73,11 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# partition views for the top, one corner a session
+# partition views for the top, with its clock tree, one corner a session
 .PHONY: abstract-corr_partition
 abstract-corr_partition: $(PARTITION_VIEW_FILES)
 
-ABSTRACT_FILES := build/corr_partition/place.odb $(FLOW_COMMON) flow/common/run_abstract.tcl \
+ABSTRACT_FILES := build/corr_partition/clock.odb $(FLOW_COMMON) flow/common/run_abstract.tcl \
   flow/corr_partition/setup.tcl constraints/corr_partition.sdc
 
 build/corr_partition/abstract.stamp: FORCE $(ABSTRACT_FILES)

@@ -43,9 +43,10 @@ proc macro_group {macro} {
   return $members
 }
 
-# rows of the fences before a macro's pins, its group at 30 % density, the rest left for the ties and buffers that repair adds there along the macro's width
+# Rows of the fences before a macro's pins: its group along the macro's width at 30 % density, the
+# rest left for the ties and buffers that repair adds there.
 set fence_density 0.3
-proc fence_rows {macro {growth 1.0}} {
+proc fence_rows {macro} {
   global fence_density
   set area 0
   foreach inst [macro_group $macro] {
@@ -53,7 +54,7 @@ proc fence_rows {macro {growth 1.0}} {
   }
   set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
   set width [[$macro getMaster] getWidth]
-  return [expr {max(2, int(ceil($area * $growth / $fence_density / $width / $row_height)))}]
+  return [expr {max(2, int(ceil($area / $fence_density / $width / $row_height)))}]
 }
 
 # Read data of a memory is registered beside the macro's pins. The registers of each SRAM wrapper are

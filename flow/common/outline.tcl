@@ -2,7 +2,8 @@
 # core; at the top it is the core less the four partitions. The die is 1.5 times as wide as high, with
 # the partitions in two rows and the band between them, so the die's area sets its width, the width
 # sets the partition's width, and the partition's area sets its height. The band takes the rest of
-# the height. The partition is never narrower than its two history macros side by side.
+# the height, and no less than the context stack needs. The partition is never narrower than its two
+# history macros side by side.
 #
 # Growth as this flow measured it at placement, and about 3 % more for the clock tree: the partition
 # grew by 15 % (scan flops 10 %, repair 3 %, timing repair 2 %), the top by 28 %, most of it buffers and
@@ -25,9 +26,10 @@ set row_height 3.78
 set core_margin_x [expr {6 * $site_width}]
 set core_margin_y $row_height
 
-# history macros of the partition and the gap between them
+# history macros of the partition and the gap between them, context macros of the top
 set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set history_gap 10.08
+set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
 proc lef_size {file} {
   set text [read [set channel [open $file]]]
@@ -70,6 +72,70 @@ proc netlist_area {netlist} {
   return [list $cells $macros]
 }
 
+# Nets at each context macro's pins, by instance name, leaving out the nets of tie cells. A read net
+# stands for the output of the register that it feeds.
+proc context_nets {netlist} {
+  global context_master
+  set file [open $netlist]
+  set ties {}
+  set macros {}
+  set kind ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+([A-Za-z]\w*)\s+(\S+)\s*\($} $line -> master name]} {
+      set kind [expr {[string match sg13g2_tie* $master] ? "tie" : $master eq $context_master ? "macro" : ""}]
+      continue
+    }
+    if {$kind eq "" || ![regexp {^\s+\.(\w+)\((.*)\),?$} $line -> pin value]} {
+      continue
+    }
+    foreach net [split [string trim $value "{} "] ,] {
+      set net [string trim $net]
+      if {$kind eq "tie"} {
+        dict set ties $net 1
+      } elseif {$net ne ""} {
+        dict set macros $name $net 1
+      }
+    }
+  }
+  close $file
+  set counts {}
+  foreach name [lsort -dictionary [dict keys $macros]] {
+    set nets {}
+    foreach net [dict keys [dict get $macros $name]] {
+      if {![dict exists $ties $net]} {
+        lappend nets $net
+      }
+    }
+    lappend counts $name $nets
+  }
+  return $counts
+}
+
+# Channel of each facing pair of context macros: the halos, and a track on Metal3 or Metal5 for every
+# net of the two macros, at the capacity that global routing leaves on those layers
+proc context_channels {netlist} {
+  global route_adjustments macro_halo
+  set tracks_per_um [expr {((1 - [dict get $route_adjustments Metal3]) + (1 - [dict get $route_adjustments Metal5])) / 0.42}]
+  set channels {}
+  foreach {lower_name lower upper_name upper} [context_nets $netlist] {
+    set nets [llength [lsort -unique [concat $lower $upper]]]
+    lappend channels [list $lower_name $upper_name $nets [expr {$nets / $tracks_per_um + 2 * $macro_halo}]]
+  }
+  return $channels
+}
+
+# Band that the context stack needs: four macros, the widest channel twice, a row from each edge of
+# the band, two rows back to back between the pairs and two rows a channel for snapping to rows
+proc context_band {netlist} {
+  global context_master row_height
+  set widest 0
+  foreach channel [context_channels $netlist] {
+    set widest [expr {max($widest, [lindex $channel 3])}]
+  }
+  set height [lindex [lef_size [macro_view $context_master lef]] 1]
+  return [expr {4 * $height + 2 * $widest + 8 * $row_height}]
+}
+
 proc snap_up_to {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -77,13 +143,42 @@ proc snap_up_to {value step} {
 # top's own area for a die height: its core less the partitions, of which the north row stands
 # out of the core by the row above it
 proc top_own_area {die_height partition_core} {
-  global die_aspect west_margin east_margin partition_channel core_margin_x core_margin_y north_margin
+  global die_aspect core_margin_x core_margin_y north_margin
   set die_width [expr {$die_aspect * $die_height}]
-  set partition_width [expr {($die_width - $west_margin - $east_margin - $partition_channel) / 2}]
-  set partition_height [expr {$partition_core / ($partition_width - 2 * $core_margin_x) + 2 * $core_margin_y}]
+  lassign [partition_at $die_height $partition_core] partition_width partition_height
   set core [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
   set covered [expr {4 * $partition_width * $partition_height - 2 * $partition_width * max(0, $core_margin_y - $north_margin)}]
   return [expr {$core - $covered}]
+}
+
+# partition's width and height at a die height
+proc partition_at {die_height partition_core} {
+  global die_aspect west_margin east_margin partition_channel core_margin_x core_margin_y
+  set die_width [expr {$die_aspect * $die_height}]
+  set partition_width [expr {($die_width - $west_margin - $east_margin - $partition_channel) / 2}]
+  set partition_height [expr {$partition_core / ($partition_width - 2 * $core_margin_x) + 2 * $core_margin_y}]
+  return [list $partition_width $partition_height]
+}
+
+proc band_height {die_height partition_core} {
+  global south_margin north_margin
+  lassign [partition_at $die_height $partition_core] partition_width partition_height
+  return [expr {$die_height - $south_margin - $north_margin - 2 * $partition_height}]
+}
+
+# die height at which a figure that grows with it reaches a value
+proc bisect_die_height {figure value} {
+  set low 100.0
+  set high 20000.0
+  for {set step 0} {$step < 60} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    if {[{*}[linsert $figure 1 $middle]] < $value} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  return $high
 }
 
 proc derive_outline {partition_netlist top_netlist} {
@@ -99,17 +194,15 @@ proc derive_outline {partition_netlist top_netlist} {
   set top_own [expr {($top_cells * $top_growth + $top_macros) / $top_utilization}]
 
   # die height at which the top keeps exactly its own area
-  set low 100.0
-  set high 20000.0
-  for {set step 0} {$step < 60} {incr step} {
-    set middle [expr {($low + $high) / 2}]
-    if {[top_own_area $middle $partition_core] < $top_own} {
-      set low $middle
-    } else {
-      set high $middle
-    }
+  set die_height [bisect_die_height [list top_own_area $partition_core] $top_own]
+
+  # The band must hold the context stack. Where the top's own area leaves it too low, the die grows
+  # at 1.5:1 until the band is high enough, and the top's utilization falls below its target.
+  set band_needed [context_band $top_netlist]
+  if {[band_height $die_height $partition_core] < $band_needed} {
+    set die_height [bisect_die_height [list band_height $partition_core] $band_needed]
   }
-  set die_width [expr {$die_aspect * $high}]
+  set die_width [expr {$die_aspect * $die_height}]
 
   # partition on the site and row grid
   set history_width [lindex [lef_size [macro_view $history_master lef]] 0]
@@ -129,13 +222,13 @@ proc derive_outline {partition_netlist top_netlist} {
     corr_partition_cells $partition_cells partition_macros $partition_macros partition_core $partition_core \
     morwell_det_cells $top_cells top_macros $top_macros top_own $top_own \
     partition_width $partition_width partition_height $partition_height \
-    die_width $die_width die_height $die_height band_height $band_height]
+    die_width $die_width die_height $die_height band_height $band_height band_needed $band_needed]
   puts [format "outline: partition cells %.0f um2 x %.2f + macros %.0f um2, over %.2f: core %.0f um2" \
     $partition_cells $partition_growth $partition_macros $partition_utilization $partition_core]
   puts [format "outline: top cells %.0f um2 x %.2f + macros %.0f um2, over %.2f: own area %.0f um2" \
     $top_cells $top_growth $top_macros $top_utilization $top_own]
-  puts [format "outline: partition %.2f x %.2f um (no narrower than %.2f), die %.2f x %.2f um (%.2f mm2, %.3f:1), band %.2f um" \
+  puts [format "outline: partition %.2f x %.2f um (no narrower than %.2f), die %.2f x %.2f um (%.2f mm2, %.3f:1), band %.2f um (context stack %.2f um)" \
     $partition_width $partition_height $minimum_width $die_width $die_height \
-    [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}] $band_height]
+    [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}] $band_height $band_needed]
   return $outline
 }

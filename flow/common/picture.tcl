@@ -20,15 +20,29 @@ foreach lef $block_lefs {
 read_def build/$level/$stage.def
 
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 1600000.0}]
-save_image -resolution $resolution \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Layers/Metal5 false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
-  -display_option {{Misc/Scale bar} true} \
-  [file normalize build/$level/$stage.png]
+set cells_only {
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  -display_option {Layers/Metal5 false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false}
+}
 
-# grid alone
-save_image -resolution $resolution \
-  -display_option {Instances/* false} -display_option {Layers/* false} \
-  -display_option {Layers/Metal5 true} -display_option {Layers/TopMetal1 true} -display_option {Layers/TopMetal2 true} \
-  [file normalize build/$level/${stage}_grid.png]
+if {[info exists ::env(SMALL)] && $::env(SMALL)} {
+  # readme picture: the whole die, about 800 pixels wide
+  save_image -resolution [expr {[$die dx] / 800000.0}] {*}$cells_only \
+    [file normalize build/$level/layout_small.png]
+} elseif {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  # a part of the die, in microns, for a closer look
+  lassign $::env(AREA) x0 y0 x1 y1
+  save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {max($x1 - $x0, $y1 - $y0) / 1600.0}] \
+    -display_option {Nets/Signal false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+    [file normalize build/$level/${stage}_area.png]
+} else {
+  set resolution [expr {max([$die dx], [$die dy]) / 1600000.0}]
+  save_image -resolution $resolution {*}$cells_only -display_option {{Misc/Scale bar} true} \
+    [file normalize build/$level/$stage.png]
+
+  # grid alone
+  save_image -resolution $resolution \
+    -display_option {Instances/* false} -display_option {Layers/* false} \
+    -display_option {Layers/Metal5 true} -display_option {Layers/TopMetal1 true} -display_option {Layers/TopMetal2 true} \
+    [file normalize build/$level/${stage}_grid.png]
+}

@@ -4,10 +4,11 @@ read_db $build_dir/place.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
-# The kit's fanout limit of 8 binds the clock too: leaves of at most eight sinks.
+# The kit's fanout limit of 8 binds the clock too: leaves of at most eight sinks. A distance between
+# buffers of 200 um doubled the partition's insertion (16 levels against 7), so the tree builder spaces
+# its buffers itself.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_size 8
-set buffer_distance 200.0
 
 source flow/$level/clock.tcl
 

@@ -37,7 +37,8 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end > [report_file place_endpoints.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > [report_file place_paths.rpt]
-report_failing_paths -max_count 50 -file [report_file place_failing.json]
+# ends within 5 % of the period as well, to see what is close
+report_failing_paths -slack_max 0.4 -max_count 50 -file [report_file place_failing.json]
 
 # congestion from a global route of the placed design; the database above stays unrouted
 dict for {layer adjustment} $route_adjustments {

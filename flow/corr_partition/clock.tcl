@@ -3,5 +3,5 @@
 # tree is built for the least insertion, its own skew held to 0.25 ns. The top balances its own
 # registers against the latency that the partition's views give.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+  -sink_clustering_size $cluster_size \
   -max_skew 0.25

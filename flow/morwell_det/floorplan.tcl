@@ -54,76 +54,32 @@ foreach inst $partitions {
     set band_y1 [expr {min($band_y1, $y0)}]
   }
 }
+
 # context macros
 # A macro's pins lie along one long edge, and each of its nets runs along the channel in front of that
 # edge to the channel's east end. A context macro reads in 5.2 ns at the slow corner, against 6.6 ns in
 # the partition, so its read registers need not stand at its pins: they are left to placement, and the
-# channel holds only wires. It needs the halos and a track on Metal3 or Metal5 for every net of the two
-# macros that face into it, at the capacity that global routing leaves on those layers.
-proc tied {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# nets at a macro's pins, a read net replaced by the outputs of the registers that it feeds
-proc macro_nets {macro} {
-  set nets {}
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [tied $net]} {
-      continue
-    }
-    if {![$iterm isOutputSignal]} {
-      lappend nets $net
-      continue
-    }
-    foreach load [$net getITerms] {
-      set register [$load getInst]
-      if {$load eq $iterm} {
-        continue
-      } elseif {[[$register getMaster] isSequential] && [$register findITerm Q] ne "NULL" && [[$register findITerm Q] getNet] ne "NULL"} {
-        lappend nets [[$register findITerm Q] getNet]
-      } else {
-        lappend nets $net
-      }
-    }
-  }
-  set used {}
-  foreach net [lsort -unique $nets] {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend used [$net getName]
-    }
-  }
-  return $used
-}
-
+# channel holds only wires. The outline sizes the channels and gives the band the height they need.
 set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
 lassign [master_size $context_master] context_width context_height
 set contexts [cells_of $context_master]
-set tracks_per_um [expr {((1 - [dict get $route_adjustments Metal3]) + (1 - [dict get $route_adjustments Metal5])) / 0.42}]
 
-# Two facing pairs, lower macro flipped with its pins up, upper one pins down, back to back in the
-# middle of the band. The channel of each pair is sized from the nets of its two macros.
+# two facing pairs, lower macro flipped with its pins up, upper one pins down, back to back
 set needed {}
-foreach {lower upper} $contexts {
-  set nets [lsort -unique [concat [macro_nets [$block findInst $lower]] [macro_nets [$block findInst $upper]]]]
-  set channel [expr {[llength $nets] / $tracks_per_um + 2 * $macro_halo}]
-  puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper [llength $nets] $channel]
-  lappend needed $channel
+foreach channel [context_channels $::env(NETLIST)] {
+  lassign $channel lower upper nets height
+  puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper $nets $height]
+  lappend needed $height
 }
 set back_gap [expr {2 * $row_height}]
 set stack_margin $row_height
+
 # channels in whole rows, one row held back for the snapping of the macros to rows
 set context_channel [expr {$row_height * (floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 / $row_height) - 1)}]
-set band_needed [expr {4 * $context_height + 2 * $stack_margin + $back_gap + 2 * [tcl::mathfunc::max {*}$needed]}]
-puts [format "floorplan: band %.1f um, context stack needs %.1f um, channels of %.1f um" \
-  [expr {$band_y1 - $band_y0}] $band_needed $context_channel]
+puts [format "floorplan: band %.1f um, context channels of %.1f um" [expr {$band_y1 - $band_y0}] $context_channel]
 if {$context_channel < [tcl::mathfunc::max {*}$needed]} {
-  puts "floorplan: the band is [format %.1f [expr {$band_needed - $band_y1 + $band_y0}]] um short of the context stack's need"
+  puts [format "floorplan: context channels of %.1f um, less than the %.1f um that they need" \
+    $context_channel [tcl::mathfunc::max {*}$needed]]
 }
 
 # room between the west ports and the stack, where their wires spread out to the channels
