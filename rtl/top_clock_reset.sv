@@ -37,7 +37,7 @@ module top_clock_reset
     .rst_out_n (port_rst_n)
   );
 
-  // The bist soft reset is a register in clk and joins the port reset behind its synchronizer, so the core
+  // the bist soft reset is a register in clk and joins the port reset behind its synchronizer, so the core
   // reset falls with rst_n and never waits for a clk edge. It is blocked in test mode so that scan cannot
   // reset the core.
   assign core_rst_n = port_rst_n & (test_mode | ~core_soft_reset);

@@ -50,12 +50,14 @@ module top_context
 
   state_t state;
 
-  // A detection is taken from the scheduler's record and the fraction from top_interp. Both hold
-  // until the next decision, at least one pass later, so only the time stamp is copied.
-  logic        det_pending;
-  logic        interp_pending;
-  logic        time_clk;
-  logic [31:0] time_now;
+  // the detection record is copied at det_valid, because the set counter moves on at the next period.
+  // The fraction is read from top_interp, which holds it until the next detection.
+  logic                   det_pending;
+  logic                   interp_pending;
+  logic                   record_clk;
+  logic [31:0]            time_now;
+  logic [2:0]             pass_now;
+  logic [METRIC_BITS-1:0] metric_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,15 +77,17 @@ module top_context
     end
   end
 
-  clock_gate u_time_gate (
+  clock_gate u_record_gate (
     .clk     (clk),
     .en      (det_valid),
     .test_en (scan_en || !rst_n),
-    .gclk    (time_clk)
+    .gclk    (record_clk)
   );
 
-  always_ff @(posedge time_clk) begin
+  always_ff @(posedge record_clk) begin
     time_now <= det_time;
+    pass_now <= det_pass;
+    metric_now <= det_metric;
   end
 
   // macros, with one test engine for all four
@@ -278,10 +282,10 @@ module top_context
   always_comb begin
     if (pick_new) begin
       hits_next = 16'd1;
-      peak_next = det_metric;
+      peak_next = metric_now;
     end else begin
       hits_next = (hits_now == 16'hffff) ? hits_now : hits_now + 16'd1;
-      peak_next = (det_metric > peak_now) ? det_metric : peak_now;
+      peak_next = (metric_now > peak_now) ? metric_now : peak_now;
     end
   end
 
@@ -335,8 +339,8 @@ module top_context
   end
 
   // report word, stable while rpt_push is high; the report queue registers it
-  assign rpt_word = {pick_index, pick_new, pick_reused, det_pass, interp_scale, time_now[15:0],
-                     det_metric[METRIC_BITS-1:9]};
+  assign rpt_word = {pick_index, pick_new, pick_reused, pass_now, interp_scale, time_now[15:0],
+                     metric_now[METRIC_BITS-1:9]};
 
   // readback: the macro read data holds until the next read, and an invalid context reads as zero
   logic [63:0] read_line;
@@ -350,9 +354,9 @@ module top_context
     mem_we = 1'b0;
     mem_addr = pick_index;
     mem_wdata[0] = {time_now, time_now};
-    mem_wdata[1] = {13'd0, det_pass, hits_next, 4'd0, interp_scale, 4'd0, interp_scale};
+    mem_wdata[1] = {13'd0, pass_now, hits_next, 4'd0, interp_scale, 4'd0, interp_scale};
     mem_wdata[2] = 64'(peak_next);
-    mem_wdata[3] = 64'(det_metric);
+    mem_wdata[3] = 64'(metric_now);
     mem_wmask[0] = pick_new ? '1 : {32'hffff_ffff, 32'h0};
     mem_wmask[1] = pick_new ? '1 : {48'hffff_ffff_ffff, 16'h0};
     mem_wmask[2] = '1;

@@ -75,7 +75,7 @@ module top_report_queue
     end
   end
 
-  // One read in flight at a time; the read pointer moves when the data lands. The macros' read
+  // one read in flight at a time, and the read pointer moves when the data lands. The macros' read
   // registers hold the word until the next read, so they are the output register.
   logic        read_issue;
   logic        read_wait;

@@ -83,7 +83,7 @@ module top_scheduler
 
   assign parts_idle = ~|part_pass_busy;
 
-  // Between periods: LOAD first, then register accesses, then the next set. A LOAD change waits for the
+  // between periods: LOAD first, then register accesses, then the next set. A LOAD change waits for the
   // threshold unit, whose estimate update starts the cycle after noise_update. A new period need not
   // wait, because the threshold unit holds its multiply until the update is done.
   assign thr_free = !thr_busy && !noise_update && !noise_reload;
@@ -198,10 +198,14 @@ module top_scheduler
   assign det_metric = sel_metric;
   assign det_time = set_count - 32'd1;
 
-  // partition access; the register file holds the request until pacc_ack
-  assign part_cfg_write = pacc_write;
-  assign part_cfg_addr = pacc_addr;
-  assign part_cfg_wdata = pacc_wdata;
+  // partition access, address and data registered in the band for the partitions' input budget
+  always_ff @(posedge clk) begin
+    if (access_go) begin
+      part_cfg_write <= pacc_write;
+      part_cfg_addr <= pacc_addr;
+      part_cfg_wdata <= pacc_wdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == ACCESS && part_cfg_valid[pacc_part] && part_cfg_ready[pacc_part]) begin
