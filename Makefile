@@ -54,34 +54,22 @@ build/morwell_det/synth.v: build/morwell_det/synth.stamp
 
 synth: build/corr_partition/synth.v build/morwell_det/synth.v
 
-# constraints and taps before routing, on the placed design once the flow has one
-EARLY_corr_partition ?= build/corr_partition/synth.v
-EARLY_morwell_det ?= build/morwell_det/synth.v
+# constraints and taps before routing, on each level's placed DEF
+EARLY_corr_partition ?= build/corr_partition/placed.def
+EARLY_morwell_det ?= build/morwell_det/placed.def
 
-# Until the partition is laid out, the top's early check times it by views of its synthesized netlist.
-PARTITION_VIEWS ?= build/corr_partition/early_views
+# The top's early check times the partition by the views of its routed layout.
+PARTITION_VIEWS ?= build/corr_partition/views
 EARLY_FLAGS_morwell_det = -D partition_views=$(PARTITION_VIEWS)
-VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-EARLY_VIEW_INPUTS := build/corr_partition/synth.v scripts/partition_views.tcl constraints/corr_partition.sdc
-
-build/corr_partition/early_views.stamp: FORCE
-	$(call stamp,$(EARLY_VIEW_INPUTS),$(VIEW_CORNERS))
-
-build/corr_partition/early_views/corr_partition.views: build/corr_partition/early_views.stamp
-	@mkdir -p $(@D)
-	for view in $(VIEW_CORNERS); do \
-	  NETLIST=build/corr_partition/synth.v CORNER=$${view#*:} LIBERTY=$(@D)/corr_partition_$${view%%:*}.lib \
-	    sta -no_init -no_splash -exit scripts/partition_views.tcl > $(@D)/$${view%%:*}.log 2>&1; \
-	done
-	touch $@
-
-EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/early_views,$(PARTITION_VIEWS)),build/corr_partition/early_views/corr_partition.views)
+EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/views,$(PARTITION_VIEWS)),$(PARTITION_VIEW_FILES))
 
 # testbench on the rtl at both levels
 BENCH_CHECKS ?= lock,design,bench
 
-# the set that continuous integration runs; the flow adds its own
-CHECKS := bench early equiv
+# the set that continuous integration runs: the bench, the layout flow through detailed routing at
+# both levels with its checks, the early sign-off on the placed layouts, and the equivalence of the
+# final netlists
+CHECKS := bench flow-check early equiv
 
 # layout, from the flow's own include
 -include flow/flow.mk

@@ -21,6 +21,12 @@ morwell_det_FLOORPLAN_INPUTS := $(PARTITION_NETLIST) $(TOP_NETLIST) $(PARTITION_
 
 FLOW_COMMON := flow/flow.mk flow/common/setup.tcl
 
+# the layouts that a level's GDS takes in besides the kit's: the partition's for the top
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+GDS_MERGE := $(KLAYOUT_PYTHON) flow/common/gds.py
+corr_partition_GDS_INPUTS :=
+morwell_det_GDS_INPUTS := build/corr_partition/final.gds
+
 flow_env = LEVEL=$(1) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SDC_MODE=func THREADS=$(THREADS) \
   PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_NETLIST)
 
@@ -31,10 +37,13 @@ flow_run = $(call flow_env,$(1)) $(PNR_TOOL) -exit flow/common/$(2).tcl > build/
 # A stage is redone when the content of its inputs changes: each database has a stamp of the
 # files and settings that made it, rewritten only when these differ.
 define flow_level
-.PHONY: floorplan-$(1) place-$(1) clock-$(1) check-layout-$(1) picture-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) check-layout-$(1) check-route-$(1) picture-$(1)
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/place.odb
 clock-$(1): build/$(1)/clock.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
 
 $(1)_FLOORPLAN_FILES := $(FLOW_COMMON) flow/common/run_floorplan.tcl flow/common/outline.tcl flow/common/tracks.tcl \
   flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $($(1)_SDC) $($(1)_FLOORPLAN_INPUTS)
@@ -42,6 +51,10 @@ $(1)_PLACE_FILES := build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_plac
   flow/common/guides.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl $($(1)_SDC)
 $(1)_CLOCK_FILES := build/$(1)/place.odb $(FLOW_COMMON) flow/common/run_clock.tcl flow/$(1)/setup.tcl \
   flow/$(1)/clock.tcl $($(1)_SDC)
+
+$(1)_GROUTE_FILES := build/$(1)/clock.odb $(FLOW_COMMON) flow/common/run_route.tcl flow/$(1)/setup.tcl $($(1)_SDC)
+$(1)_ROUTE_FILES := build/$(1)/groute.odb $(FLOW_COMMON) flow/common/run_droute.tcl flow/$(1)/setup.tcl $($(1)_SDC)
+$(1)_FINAL_FILES := build/$(1)/route.odb $(FLOW_COMMON) flow/common/run_final.tcl flow/$(1)/setup.tcl $($(1)_SDC)
 
 build/$(1)/floorplan.stamp: FORCE $$($(1)_FLOORPLAN_FILES)
 	$$(call stamp,$$($(1)_FLOORPLAN_FILES),$(PNR_VERSION) $(THREADS))
@@ -52,17 +65,45 @@ build/$(1)/place.stamp: FORCE $$($(1)_PLACE_FILES)
 build/$(1)/clock.stamp: FORCE $$($(1)_CLOCK_FILES)
 	$$(call stamp,$$($(1)_CLOCK_FILES),$(PNR_VERSION) $(THREADS))
 
+build/$(1)/groute.stamp: FORCE $$($(1)_GROUTE_FILES)
+	$$(call stamp,$$($(1)_GROUTE_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/route.stamp: FORCE $$($(1)_ROUTE_FILES)
+	$$(call stamp,$$($(1)_ROUTE_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/final.stamp: FORCE $$($(1)_FINAL_FILES)
+	$$(call stamp,$$($(1)_FINAL_FILES),$(PNR_VERSION) $(THREADS))
+
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	$$(call flow_run,$(1),run_floorplan)
 
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call flow_run,$(1),run_place)
 
+build/$(1)/placed.def: build/$(1)/place.odb ;
+
 build/$(1)/clock.odb: build/$(1)/clock.stamp
 	$$(call flow_run,$(1),run_clock)
 
+build/$(1)/groute.odb: build/$(1)/groute.stamp
+	$$(call flow_run,$(1),run_route)
+
+build/$(1)/route.odb: build/$(1)/route.stamp
+	$$(call flow_run,$(1),run_droute)
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.stamp
+	$$(call flow_run,$(1),run_final)
+
+# GDS: the routed DEF with the cells' and macros' own layouts
+build/$(1)/final.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUTS)
+	$$(GDS_MERGE) $(1) build/$(1)/final.def $$@ $$($(1)_GDS_INPUTS) > build/$(1)/gds.log 2>&1 \
+	  || (tail -n 20 build/$(1)/gds.log; false)
+
 check-layout-$(1): build/$(1)/place.odb
 	$$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
+
+check-route-$(1): build/$(1)/final.odb
+	$(PYTHON) flow/check_route.py $(1)
 
 picture-$(1): build/$(1)/place.odb flow/common/picture.tcl
 	for stage in floorplan placed; do \
@@ -77,7 +118,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 .PHONY: abstract-corr_partition
 abstract-corr_partition: $(PARTITION_VIEW_FILES)
 
-ABSTRACT_FILES := build/corr_partition/clock.odb $(FLOW_COMMON) flow/common/run_abstract.tcl \
+ABSTRACT_FILES := build/corr_partition/final.odb build/corr_partition/final.spef $(FLOW_COMMON) flow/common/run_abstract.tcl \
   flow/corr_partition/setup.tcl constraints/corr_partition.sdc
 
 build/corr_partition/abstract.stamp: FORCE $(ABSTRACT_FILES)
@@ -97,8 +138,11 @@ build/morwell_det/layout_small.png: build/morwell_det/place.odb flow/common/pict
 	LEVEL=morwell_det STAGE=placed SMALL=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
 	  > build/morwell_det/picture_small.log 2>&1 || { tail -n 20 build/morwell_det/picture_small.log; exit 1; }
 
-.PHONY: flow-floorplan flow-place flow-clock flow-check
+.PHONY: flow-floorplan flow-place flow-clock flow-route flow-final flow-gds flow-check
+flow-route: $(addprefix route-,$(FLOW_LEVELS))
+flow-final: $(addprefix final-,$(FLOW_LEVELS))
+flow-gds: $(addprefix gds-,$(FLOW_LEVELS))
 flow-floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 flow-place: $(addprefix place-,$(FLOW_LEVELS))
 flow-clock: $(addprefix clock-,$(FLOW_LEVELS))
-flow-check: $(addprefix check-layout-,$(FLOW_LEVELS))
+flow-check: $(addprefix check-layout-,$(FLOW_LEVELS)) $(addprefix check-route-,$(FLOW_LEVELS))

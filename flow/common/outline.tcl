@@ -14,9 +14,9 @@ set top_utilization 0.62
 set die_aspect 1.5
 
 # margins of the die and the channel between the two partitions of a row
-set west_margin 30.0
-set east_margin 10.0
-set south_margin 10.0
+set west_margin 30.24
+set east_margin 10.08
+set south_margin 10.08
 set north_margin 0.0
 set partition_channel 24.0
 

@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 
-read_db $build_dir/clock.odb
+read_db $build_dir/final.odb
 
 # One corner a session: with several loaded, every view takes the slow clock-to-output.
 # Views come from constraints without port drivers, which the top's own cells replace.
@@ -8,8 +8,7 @@ set SDC_PORT_DRIVERS 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 file mkdir $build_dir/views
 write_abstract_lef $build_dir/views/$top.lef

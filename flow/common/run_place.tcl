@@ -14,7 +14,9 @@ write_db $build_dir/place_global.odb
 source flow/common/scan.tcl
 stitch_scan_chains $scan_domains $first_scan_chain
 
-# electrical repair, then setup at the slow corner with ideal clocks
+# a buffer at every port, so that the level's ports see one known cell, then electrical repair and
+# setup at the slow corner with ideal clocks
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 join_fences

@@ -4,19 +4,22 @@ file mkdir $build_dir/reports
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# corner of the session: slow unless CORNER names typ or fast
-set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+# Stages repair at the slow and the fast corner together, since hold is judged at both. A timing view
+# is written with one corner alone (CORNER), because with several loaded every view takes the slow
+# clock-to-output.
+set corners [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow fast"}]
+set corner [lindex $corners 0]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 set_thread_count $::env(THREADS)
 
 source flow/$level/setup.tcl
 
 # views of a kit macro: the platform's copy where there is one
-proc macro_view {name kind} {
-  global platform_dir sram_dir sram_corner
-  set file [expr {$kind eq "lef" ? "$name.lef" : "${name}_$sram_corner.lib"}]
+proc macro_view {name kind {corner slow}} {
+  global platform_dir sram_dir sram_corners
+  set file [expr {$kind eq "lef" ? "$name.lef" : "${name}_[dict get $sram_corners $corner].lib"}]
   foreach dir [list $platform_dir/$kind $sram_dir/$kind] {
     if {[file exists $dir/$file]} {
       return $dir/$file
@@ -25,13 +28,19 @@ proc macro_view {name kind} {
   error "no $kind view of $name"
 }
 
-# libraries
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
-foreach name $kit_macros {
-  read_liberty [macro_view $name lib]
+# libraries, by corner
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $block_libs {
-  read_liberty $lib
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  read_liberty {*}$corner_option $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
+  foreach name $kit_macros {
+    read_liberty {*}$corner_option [macro_view $name lib $view_corner]
+  }
+  foreach view $block_views {
+    read_liberty {*}$corner_option ${view}_$view_corner.lib
+  }
 }
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -39,6 +48,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Global routing keeps these shares of each layer free for detailed routing; the floorplan sizes
 # macro channels by what is left.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Hold into the kit's SRAMs needs a margin at the fast corner.
+set hold_margin 0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc report_file {name} {
   global build_dir

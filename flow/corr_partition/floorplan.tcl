@@ -38,4 +38,7 @@ foreach port [get_ports *] {
   lappend ports [get_full_name $port]
 }
 set_io_pin_constraint -pin_names $ports -region bottom:0-$port_section
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 4.0
+# Pins reach 2 um into the block, so that the wires inside join them away from the edge and the
+# top's wires can come up to them clear of the block's own metal.
+set_pin_length -hor_length 2.0 -ver_length 2.0
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 4.0 -min_distance 3 -min_distance_in_tracks

@@ -3,7 +3,7 @@ set target_utilization 63
 
 set kit_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set block_lefs {}
-set block_libs {}
+set block_views {}
 set macro_halo 5.0
 
 set signal_layers Metal2-Metal5

@@ -43,6 +43,19 @@ foreach inst $partitions site $partition_sites {
   $partition setPlacementStatus FIRM
 }
 
+# The partitions route on Metal1 to Metal5 all over, and their abstract leaves gaps between its
+# shapes there. The top keeps its own wires out of them on those layers, short of the pins at the edge.
+set tech [ord::get_db_tech]
+set partition_inset 3.0
+foreach inst $partitions {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [ord::microns_to_dbu [expr {$x0 + $partition_inset}]] [ord::microns_to_dbu [expr {$y0 + $partition_inset}]] \
+      [ord::microns_to_dbu [expr {$x1 - $partition_inset}]] [ord::microns_to_dbu [expr {$y1 - $partition_inset}]]
+  }
+}
+
 # band between the rows of partitions
 set band_y0 0.0
 set band_y1 $die_height

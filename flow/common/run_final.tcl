@@ -1,0 +1,40 @@
+source flow/common/setup.tcl
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# routed parasitics at the kit's one extraction corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+# the file, read back, gives both corners the same wires
+read_spef $build_dir/final.spef
+
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3 > [report_file final_slack.rpt]
+report_worst_slack -min -digits 3 >> [report_file final_slack.rpt]
+report_checks -path_delay max -group_path_count 5 -format end > [report_file final_endpoints.rpt]
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > [report_file final_paths.rpt]
+report_checks -path_delay min -group_path_count 3 -digits 3 > [report_file final_hold.rpt]
+report_clock_skew > [report_file final_clock_skew.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_electrical.rpt]
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+# fill, tap and antenna cells have no function, so the netlist leaves them out
+set bare_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+      lappend bare_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $bare_cells $build_dir/final.v
+write_sdc $build_dir/final.sdc
