@@ -5,8 +5,8 @@ EQUIV_LEVELS := corr_partition morwell_det
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 600
 
-EQUIV_NETLIST_corr_partition ?= build/corr_partition/synth.v
-EQUIV_NETLIST_morwell_det ?= build/morwell_det/synth.v
+EQUIV_NETLIST_corr_partition ?= build/corr_partition/final.v
+EQUIV_NETLIST_morwell_det ?= build/morwell_det/final.v
 
 EQUIV_DESIGN_corr_partition := designs/corr_partition.json
 EQUIV_DESIGN_morwell_det := design.json
