@@ -1,0 +1,18 @@
+# gate-level simulation of layout netlists, in four states with the kit's cell models and without timing
+SIM_TOOL ?= poppy
+GATESIM_THREADS ?= 2
+GATESIM_SEED ?= 1
+GATESIM_TIME_LIMIT ?= 600
+
+GATESIM_OPTIONS = --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads $(GATESIM_THREADS) --seed $(GATESIM_SEED) \
+  --stop-after-errors 1
+
+# $(call gatesim,TOP,INCLUDE_DIRS,SOURCES,ARGUMENT_FILES,DEFINES,LOG)
+# The simulator exits 1 on $error and $fatal, and a run past the time limit is ended with a failure.
+gatesim = timeout $(GATESIM_TIME_LIMIT) $(SIM_TOOL) sim --top $(1) $(GATESIM_OPTIONS) $(addprefix -I,$(2)) \
+  $(addprefix -D,$(5)) $(3) $(addprefix -f ,$(4)) $(GATESIM_PLUSARGS) > $(6) 2>&1
+
+# netlist of a layout stage, for runs before the final netlist exists
+# $(call gatesim_stage_netlist,DATABASE,NETLIST)
+gatesim_stage_netlist = DATABASE=$(1) NETLIST=$(2) $(PNR_TOOL) -exit tools/layout_netlist.tcl > $(2).log 2>&1 \
+  || { tail -n 20 $(2).log; false; }
