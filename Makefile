@@ -74,6 +74,9 @@ CHECKS := bench flow-check early equiv
 # layout, from the flow's own include
 -include flow/flow.mk
 
+# the project's own checks of the final layouts and netlists
+include checks/gatesim.mk
+
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
 early: $(addprefix early-,$(LEVELS))
