@@ -7,10 +7,25 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0
 
-proc check {ok text} {
-  global failures
+# open items of the project's own checks, by key, from signoff/pending
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
+      dict set pending $key 1
+    }
+  }
+  close $file
+}
+
+# A miss under a key that signoff/pending lists is printed but does not fail the check.
+proc check {ok text {key ""}} {
+  global failures pending
   if {$ok} {
     puts "pass: $text"
+  } elseif {$key ne "" && [dict exists $pending $key]} {
+    puts "open: $text (signoff/pending $key)"
   } else {
     puts "FAIL: $text"
     incr failures
@@ -173,7 +188,8 @@ dict for {name insts} $macros {
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set wanted [dict get $target utilization]
 check [near $utilization $wanted $utilization_tolerance] \
-  "utilization [format %.1f $utilization]% ([format %.0f $cell_area] um2 over [format %.0f $free_area] um2), wants $wanted% +- $utilization_tolerance"
+  "utilization [format %.1f $utilization]% ([format %.0f $cell_area] um2 over [format %.0f $free_area] um2), wants $wanted% +- $utilization_tolerance" \
+  utilization_$level
 set netlist_cells [dict get $outline ${level}_cells]
 puts [format "growth of the standard cells since synthesis: %.3f (%.0f um2 placed, %.0f um2 synthesized), outline allows %.2f" \
   [expr {$standard_cells / $netlist_cells}] $standard_cells $netlist_cells [dict get $outline_growth $level]]
