@@ -10,8 +10,9 @@ found six more cases (S1 to S6). Every case below is a fault shown by a
 failing case, and every one was fixed in the plan as stated. The fixes are
 part of the Morwell-DET Specification and the Morwell-DET Interface.
 
-The testbench runs and flow runs named in the last column are planned. None
-of them has run yet.
+The last column names the testbench run or the layout run that covers each
+case. Every testbench run named there passes on the RTL of commit d23be80.
+Layout figures come from run r04.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ of them has run yet.
      - The estimate is updated once per period from the search pass, with
        each metric clipped at twice the estimate. It starts from a programmed
        value, and detection waits for a full window after reset.
-     - ``+test=noisestep`` and ``+test=fromreset`` (planned)
+     - ``+test=noisestep`` and ``+test=fromreset``
    * - R2
      - With ``rst_n`` low and ``hresetn`` high, an AHB read is accepted and
        never acknowledged, so ``hreadyout`` stays low for the whole reset. A
@@ -41,7 +42,7 @@ of them has run yet.
        bridge answers ERROR and the TAP refuses a BIST while the core is in
        reset, and either reset clears both halves of each handshake.
      - ``+test=resets``, each reset alone in mid-traffic and an access right
-       after it (planned)
+       after it
    * - R3
      - Lanes that multiply by the replica, and a cancel unit that subtracts
        the gain times the replica, leave p - conj(p) of a user p. The next
@@ -49,8 +50,9 @@ of them has run yet.
      - high
      - The replica macro holds the preamble. The lanes multiply by its
        conjugate, and the cancel unit subtracts the gain times the replica.
-     - ``+test=detect``, the residual of a cancelled user against the model
-       (planned)
+     - ``+test=detect``, whose later reports rest on the residual of each
+       cancelled user and are compared with the model's. The residual itself
+       is not visible at the ports.
    * - R4
      - Squaring 32 correlations of 30 bits within three cycles needs 16
        squarers of about 2,000 cells each, more than a whole partition.
@@ -59,8 +61,8 @@ of them has run yet.
        magnitudes are formed during B's half of the pass, one magnitude unit
        serves two lanes, and four scales a cycle go to the top. The loop
        stays at 17 cycles.
-     - Cell count per unit after the first synthesis, and timing of the
-       loop's paths after placement (planned)
+     - Cell counts in run r01, and routed timing of the loop's paths at
+       both levels in run r04 (no negative slack)
    * - R5
      - Three power runs paced at one set per sample period need 4.1 million
        cycles each to fill the window, and the testbench cannot preload the
@@ -68,7 +70,8 @@ of them has run yet.
      - high
      - Every window is filled back to back. Full load, search-only and idle
        are phases of one sustained run, and at most six runs fill a window.
-     - Testbench run time printed in CI (planned)
+     - The bench check of the sign-off command, which runs all nine runs
+       within the limit (about 32 s in all)
    * - R6
      - A back-to-back run on noise does one search per set, so the
        throughput figure is met without a single cancellation.
@@ -76,8 +79,8 @@ of them has run yet.
      - ``period_cycles`` is measured in the full-load phase, where every
        pass detects, from a set's last word to the last report of its
        passes.
-     - ``+test=workload``, its ``FIGURE period_cycles`` line and the goal on
-       it (planned)
+     - ``+test=workload``, its ``FIGURE period_cycles`` line (5,296) and the
+       goal on it
    * - R7
      - An idle run that feeds one set per period still starts a search
        every period, about 19% of full-load cell power against a limit of
@@ -85,7 +88,8 @@ of them has run yet.
      - medium
      - In the idle phase the sample stream stops, and power is measured
        after the passes and the queue have drained.
-     - Idle power ratio from the idle window of ``+test=workload`` (planned)
+     - Idle power ratio from the idle window of ``+test=workload``, by the
+       project's power script
    * - R8
      - At 3 lanes the selected scale's correlations were formed in an
        earlier group and are overwritten before the decision, so nothing is
@@ -93,8 +97,8 @@ of them has run yet.
      - medium
      - Each group's finished correlations are kept until the decision and
        counted in the size at the chosen lane count.
-     - ``+test=detect`` at the chosen lane count, and the model compared at
-       3 lanes (planned)
+     - ``+test=detect`` at the chosen lane count (8), and the model compared
+       at 3 lanes in ``tests/test_model.py``. No RTL run at 3 lanes.
    * - R9
      - A replica or reciprocal-energy write between a search and its
        cancellation subtracts a replica that was not correlated, and leaves a
@@ -102,21 +106,21 @@ of them has run yet.
      - medium
      - These writes take effect only between periods, and the interface
        states the outcome.
-     - ``+test=midwrite`` (planned)
+     - ``+test=midwrite``
    * - R10
      - With ``tdo`` launched on the falling edge of a 40 ns ``tck``, an
        output delay of 20 ns leaves no time in scan shift.
      - medium
      - In ``shift`` every port carries the test budget. The TAP budget holds
        in ``func`` and ``bist``.
-     - Sign-off timing in mode ``shift`` (planned)
+     - Sign-off timing in mode ``shift`` at both levels, run r04
    * - R11
      - At the slow corner an SRAM read leaves about 0.5 ns of the cycle
        before derate and uncertainty.
      - medium
      - Read data is registered beside the macro's pins, and the macro is
        clocked no later than those registers.
-     - Slow-corner timing of every macro read path after placement (planned)
+     - Sign-off timing of every macro read path at both levels, run r04
    * - S1
      - An estimate that reaches zero after a silent input, or that starts at
        zero, stays there, because a metric clipped at twice zero is zero.
@@ -124,15 +128,15 @@ of them has run yet.
      - ``NOISE_FLOOR`` bounds the estimate from below, and the estimate is
        not updated, just as detection is held off, until the hold-off after
        reset ends.
-     - ``+test=fromreset``, a silent input (planned). A zero start value has
-       no run yet.
+     - ``+test=fromreset``, a silent input. A zero start value has no run
+       yet.
    * - S2
      - Contexts are never released, and the 65th allocation has no defined
        outcome.
      - high
      - The least recently matched context is reused and the detection is
        still reported. Valid flags clear at core reset.
-     - ``+test=contexts`` (planned)
+     - ``+test=contexts``
    * - S3
      - Metrics formed with different correlation shifts would be compared
        with one estimate, and a shift change would cause false detections or
@@ -141,8 +145,8 @@ of them has run yet.
      - One shift serves every pass and partition. It is taken from
        ``CORR_SHIFT`` only at reset and at LOAD release, when the estimate
        restarts.
-     - No run yet. A shift change at LOAD release has to join a filling run
-       (planned).
+     - No run yet. A shift change at LOAD release has to join a filling
+       run. Open.
    * - S4
      - After a core reset in the middle of a set, a set could mix samples of
        two instants.
@@ -150,22 +154,23 @@ of them has run yet.
      - A set is completed only from eight hydrophones with one sequence
        number, and an incomplete set is discarded when the number changes.
      - ``+test=fromreset`` for sequence changes, ``+test=resets`` for a core
-       reset in mid-set (planned)
+       reset in mid-set
    * - S5
      - A replica load spans several periods, so passes run with a partly new
        replica and old energies.
      - medium
      - ``CTRL.LOAD``, applied between periods, stops the passes until it is
        released, and the release restarts the estimate.
-     - ``+test=workload`` loads the replica under LOAD (planned). LOAD set
-       while a period runs has no run yet.
+     - ``+test=workload`` loads the replica under LOAD. LOAD set while a
+       period runs has no run yet. Open.
    * - S6
      - Memory BIST overwrites the history, replica, contexts and queue while
        they hold live data.
      - medium
      - BIST stops sample acceptance, completes the offered report and offers
        no more, answers ERROR on AHB, and resets the core at its end.
-     - ``+test=bist``, BIST against traffic (planned)
+     - ``+test=contexts`` ends with BIST after held reports, and
+       ``+test=tap`` starts BIST through the TAP
 
 The review also recomputed these figures and found them consistent with the
 plan: the macro sizes against their LEF views, the band height against the

@@ -282,8 +282,10 @@ Unused bits read as zero, and writes to them are ignored.
      - ``STATUS``
      - RO
      - 0x0000000A
-     - [0] LOAD active, [1] hold-off active, [2] period active, [3] queue
-       empty (no report held or offered)
+     - [0] LOAD active, [1] hold-off active, [2] period active (from the
+       set's write until its last pass has ended and the noise estimate and
+       threshold have been updated), [3] queue empty (no report held or
+       offered)
    * - 0x000C
      - ``THRESH_MULT``
      - RW
