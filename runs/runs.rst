@@ -68,6 +68,42 @@ Runs
      - not run
      - not run
      - not recorded
+   * - r04 first route, commit 0df010e
+     - partition
+     - routed, GDS
+     - +0.182
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 847,684 cells and macros
+   * - r04 first route, commit 0df010e
+     - top
+     - routed, GDS
+     - +0.695
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 6,184,414 with the partitions
+   * - r04 trial at 62%, band 341 um
+     - top
+     - detailed route
+     - +0.276
+     - 0
+     - +0.041
+     - 0
+     - 2 shorts over partitions
+     - die 6.65 mm2
+   * - r04 trial at 62% with obstructions
+     - top
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 30 on 19 tracks (GRT-0116)
+     - not reached
+     - die 6.65 mm2
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
