@@ -27,16 +27,16 @@ def read(path):
 
 misses = []
 
-drc = read(build / "reports" / "route_drc.rpt")
+drc = read(build / "reports" / "final_drc.rpt")
 violations = len(re.findall(r"^violation type:", drc, re.M))
 print(f"route check: {level}: {violations} router DRC violations")
 if violations and not listed("routing"):
     misses.append(f"{violations} router DRC violations")
 
-log = read(build / "run_droute.log")
+log = read(build / "run_final.log")
 found = re.findall(r"ANT-0002\] Found (\d+) net violations", log)
 if not found:
-    sys.exit(f"route check: {level}: no antenna count in {build / 'run_droute.log'}")
+    sys.exit(f"route check: {level}: no antenna count in {build / 'run_final.log'}")
 antennas = int(found[-1])
 print(f"route check: {level}: {antennas} nets with antenna violations")
 if antennas and not listed("antenna"):

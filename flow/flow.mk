@@ -54,7 +54,10 @@ $(1)_CLOCK_FILES := build/$(1)/place.odb $(FLOW_COMMON) flow/common/run_clock.tc
 
 $(1)_GROUTE_FILES := build/$(1)/clock.odb $(FLOW_COMMON) flow/common/run_route.tcl flow/$(1)/setup.tcl $($(1)_SDC)
 $(1)_ROUTE_FILES := build/$(1)/groute.odb $(FLOW_COMMON) flow/common/run_droute.tcl flow/$(1)/setup.tcl $($(1)_SDC)
-$(1)_FINAL_FILES := build/$(1)/route.odb $(FLOW_COMMON) flow/common/run_final.tcl flow/$(1)/setup.tcl $($(1)_SDC)
+$(1)_ECO_FILES := build/$(1)/route.odb $(FLOW_COMMON) flow/common/run_eco.tcl flow/common/parasitics.tcl \
+  flow/scale_spef.py flow/$(1)/setup.tcl $($(1)_SDC)
+$(1)_FINAL_FILES := build/$(1)/eco.odb $(FLOW_COMMON) flow/common/run_final.tcl flow/common/parasitics.tcl \
+  flow/scale_spef.py flow/$(1)/setup.tcl $($(1)_SDC)
 
 build/$(1)/floorplan.stamp: FORCE $$($(1)_FLOORPLAN_FILES)
 	$$(call stamp,$$($(1)_FLOORPLAN_FILES),$(PNR_VERSION) $(THREADS))
@@ -70,6 +73,9 @@ build/$(1)/groute.stamp: FORCE $$($(1)_GROUTE_FILES)
 
 build/$(1)/route.stamp: FORCE $$($(1)_ROUTE_FILES)
 	$$(call stamp,$$($(1)_ROUTE_FILES),$(PNR_VERSION) $(THREADS))
+
+build/$(1)/eco.stamp: FORCE $$($(1)_ECO_FILES)
+	$$(call stamp,$$($(1)_ECO_FILES),$(PNR_VERSION) $(THREADS))
 
 build/$(1)/final.stamp: FORCE $$($(1)_FINAL_FILES)
 	$$(call stamp,$$($(1)_FINAL_FILES),$(PNR_VERSION) $(THREADS))
@@ -90,6 +96,9 @@ build/$(1)/groute.odb: build/$(1)/groute.stamp
 
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call flow_run,$(1),run_droute)
+
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	$$(call flow_run,$(1),run_eco)
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.stamp
 	$$(call flow_run,$(1),run_final)
@@ -168,8 +177,10 @@ $(TOP_VIEW_FILES) &: build/morwell_det/abstract.stamp
 handoff: build/morwell_det/final.gds $(TOP_VIEW_FILES) build/corr_partition/final.v build/corr_partition/final.spef
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/partition
-	cp build/morwell_det/final.gds build/morwell_det/final.v build/morwell_det/final.spef $(HANDOFF_DIR)/
+	cp build/morwell_det/final.gds build/morwell_det/final.v $(HANDOFF_DIR)/
+	cp build/morwell_det/final_slow.spef build/morwell_det/final_fast.spef $(HANDOFF_DIR)/
 	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
-	cp build/corr_partition/final.v build/corr_partition/final.spef build/corr_partition/final.gds $(HANDOFF_DIR)/partition/
+	cp build/corr_partition/final.v build/corr_partition/final.gds $(HANDOFF_DIR)/partition/
+	cp build/corr_partition/final_slow.spef build/corr_partition/final_fast.spef $(HANDOFF_DIR)/partition/
 	cp constraints/morwell_det.sdc constraints/corr_partition.sdc $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS

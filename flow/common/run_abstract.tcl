@@ -8,7 +8,7 @@ set SDC_PORT_DRIVERS 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$corner.spef
 
 file mkdir $build_dir/views
 write_abstract_lef $build_dir/views/$top.lef

@@ -1,17 +1,13 @@
 source flow/common/setup.tcl
+source flow/common/parasitics.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-# routed parasitics at the kit's one extraction corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-# the file, read back, gives both corners the same wires
-read_spef $build_dir/final.spef
+read_routed_parasitics final
 
 report_design_area
 report_worst_slack -max -digits 3
@@ -19,6 +15,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3 > [report_file final_slack.rpt]
 report_worst_slack -min -digits 3 >> [report_file final_slack.rpt]
+
+# the router's and the antenna checker's count on the final wires
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -check_only -output_drc [report_file final_drc.rpt] -bottom_routing_layer Metal1 \
+  -top_routing_layer $top_layer
+check_antennas -report_file [report_file final_antenna.rpt]
 report_checks -path_delay max -group_path_count 5 -format end > [report_file final_endpoints.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > [report_file final_paths.rpt]
 report_checks -path_delay min -group_path_count 3 -digits 3 > [report_file final_hold.rpt]

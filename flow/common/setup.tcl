@@ -49,8 +49,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # macro channels by what is left.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# Hold into the kit's SRAMs needs a margin at the fast corner.
+# Hold into the kit's SRAMs needs a margin at the fast corner before routing. The ECO on the routed
+# design times at sign-off's RC corners, so it keeps only a small one.
 set hold_margin 0.1
+set eco_hold_margin 0.02
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc report_file {name} {
