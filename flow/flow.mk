@@ -52,7 +52,7 @@ $(1)_PLACE_FILES := build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_plac
 $(1)_CLOCK_FILES := build/$(1)/place.odb $(FLOW_COMMON) flow/common/run_clock.tcl flow/$(1)/setup.tcl \
   flow/$(1)/clock.tcl $($(1)_SDC)
 
-$(1)_GROUTE_FILES := build/$(1)/clock.odb $(FLOW_COMMON) flow/common/run_route.tcl flow/$(1)/setup.tcl $($(1)_SDC)
+$(1)_GROUTE_FILES := build/$(1)/clock.odb $(FLOW_COMMON) flow/common/run_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $($(1)_SDC)
 $(1)_ROUTE_FILES := build/$(1)/groute.odb $(FLOW_COMMON) flow/common/run_droute.tcl flow/$(1)/setup.tcl $($(1)_SDC)
 $(1)_ECO_FILES := build/$(1)/route.odb $(FLOW_COMMON) flow/common/run_eco.tcl flow/common/parasitics.tcl \
   flow/scale_spef.py flow/$(1)/setup.tcl $($(1)_SDC)

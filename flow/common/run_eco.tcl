@@ -14,9 +14,9 @@ report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-# Repair only where the routed timing misses. Every net whose pins change, or whose cells move,
+# Repair only where the routed timing misses, or setup comes within its margin. Every net whose pins change, or whose cells move,
 # loses its wires and is routed again; all other wires stay.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
   set block [ord::get_db_block]
   proc net_pins {net} {
     set pins {}
@@ -37,7 +37,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   detailed_placement
 
   set changed 0

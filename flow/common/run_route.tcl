@@ -11,13 +11,14 @@ set_routing_layers -signal $signal_layers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/$level/route.tcl
 global_route -congestion_iterations 50 -congestion_report_file [report_file route_congestion.rpt]
 
 # repair on global-route parasitics, then route again where cells moved
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,1 @@
+# nothing before global routing beyond the common steps
