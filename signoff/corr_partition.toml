@@ -62,3 +62,13 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[coverage.exclude]]
+module = "corr_config"
+text = ["end else if (busy) begin"]
+reason = "the unit's clock gate opens only while cfg_valid or busy is high, so every clock edge outside reset takes the accept or the busy branch"
+
+[[coverage.exclude]]
+module = "corr_config"
+text = ["end else if (request_recip) begin"]
+reason = "the top issues configuration accesses only to replica words and to RECIP at 0x400 to 0x407, so no other address is read through the top's ports"

@@ -103,3 +103,33 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[coverage.exclude]]
+module = "corr_config"
+text = ["end else if (busy) begin"]
+reason = "the unit's clock gate opens only while cfg_valid or busy is high, so every clock edge outside reset takes the accept or the busy branch"
+
+[[coverage.exclude]]
+module = "corr_config"
+text = ["end else if (request_recip) begin"]
+reason = "the top issues configuration accesses only to replica words and to RECIP at 0x400 to 0x407, so no other address is read through the top's ports"
+
+[[coverage.exclude]]
+module = "top_ahb_bridge"
+text = ["default: cstate <= C_IDLE;"]
+reason = "the clk half's state register is only ever written with C_IDLE, C_ACCESS or C_ACK, so the fourth code is never reached"
+
+[[coverage.exclude]]
+module = "top_context"
+text = ["default: state <= IDLE;"]
+reason = "the engine's state register is only ever written with its nine named states, so the other codes are never reached"
+
+[[coverage.exclude]]
+module = "top_regfile"
+text = ["default: rstate <= R_IDLE;"]
+reason = "the access state register is only ever written with R_IDLE, R_CONTEXT or R_PARTITION, so the fourth code is never reached"
+
+[[coverage.exclude]]
+module = "top_regfile"
+text = ["default: ;"]
+reason = "the write case runs only under sel_local_rw, which admits exactly the eight writable indices that the case lists"

@@ -685,14 +685,68 @@ def case_contexts():
     return case
 
 
+EDGE_TAPS = (0, 1, TAPS - 2, TAPS - 1)
+
+
+def edge_replica_words():
+    """Replica words for the first two and last two taps, non-zero at every scale and different between taps,
+    so that a pass that drops or repeats the tap at either end of its window changes every correlation."""
+    words = {}
+    for k, tap in enumerate(EDGE_TAPS):
+        pairs = []
+        for s in range(SCALES):
+            i = (s + 3 * k) % 15 - 7
+            q = 7 - (2 * s + 5 * k) % 15
+            pairs.append((i, q) if (i, q) != (0, 0) else (5, -3))
+        words[tap] = pack_replica(pairs)
+    for s in range(SCALES):
+        bytes_at = [(words[tap] >> (8 * s)) & 0xFF for tap in EDGE_TAPS]
+        assert len(set(bytes_at)) == len(EDGE_TAPS), f"edge replica bytes of scale {s} repeat"
+    return words
+
+
+def write_replica_taps(case, words):
+    for tap, word in words.items():
+        case.write(ADDR_REPLICA_ALL + 8 * tap, word & 0xFFFFFFFF)
+        case.write(ADDR_REPLICA_ALL + 8 * tap + 4, word >> 32)
+
+
 def case_midwrite():
-    """Full load with replica and RECIP writes issued during periods, including a RECIP that saturates the
-    gains and residuals."""
+    """Strong samples at both ends of the window with the replica's end taps loaded, then full load with replica
+    and RECIP writes issued during periods, including a RECIP that saturates the gains and residuals, and a
+    threshold product that saturates."""
     case = CaseBuilder("midwrite", Scene(seed=66))
+    strong = Scene(seed=67, sigma=1200.0)
     case.load_replica()
-    case.fill_under_load()
+
+    # fill, with strong sets at the oldest taps of the first three windows after it
+    case.quiesce()
+    case.write(ADDR_CTRL, 1)
+    case.send_sets(1)
+    for _ in range(3):
+        case.send_sets(1, samples=strong.samples(case.model.set_count))
+    case.send_sets(TAPS - 4)
+    case.quiesce()
+    case.read(ADDR_STATUS)
     case.write(ADDR_THRESH_MULT, 1)
     case.release_load()
+
+    # window ends: taps 0, 1, 510 and 511 of the replica loaded, strong sets at the newest taps
+    write_replica_taps(case, edge_replica_words())
+    first = case.model.set_count
+    for _ in range(3):
+        case.send_sets(1, samples=strong.samples(case.model.set_count))
+    case.quiesce()
+    preamble = PREAMBLE.replica_words()
+    write_replica_taps(case, {tap: preamble[tap] for tap in EDGE_TAPS})
+    for tap in EDGE_TAPS:
+        case.read(ADDR_REPLICA + 0x3000 + 8 * tap + 4)
+    edge_periods = [p for p in case.model.periods if p.time >= first]
+    selected = {p.scale for period in edge_periods for p in period.passes if p.report is not None}
+    case.check(len(edge_periods) == 3 and all(len(p.passes) == case.passes_per_period for p in edge_periods),
+               "every pass detects in the window-end periods")
+    case.check({SCALES - 2, SCALES - 1} <= selected, f"window-end periods select scales {sorted(selected)}")
+
     case.send_sets(4)
 
     def during_next_period(action):
@@ -738,6 +792,21 @@ def case_midwrite():
             case.read(ADDR_REPLICA + 0x1000 * part + 8 * tap + 4)
     for s in range(SCALES):
         case.read(ADDR_RECIP + 4 * s)
+
+    # K * N of 2^38 and above: the search that follows the reload detects nothing, where the product taken
+    # modulo 2^38 would give a threshold of M > 1024
+    case.write(ADDR_NOISE_INIT, (1 << 28) + 16)
+    case.write(ADDR_THRESH_MULT, 0x400)
+    case.write(ADDR_CTRL, 1)
+    case.read(ADDR_STATUS)
+    case.release_load()
+    reports = len(case.model.reports)
+    case.send_sets(1)
+    case.quiesce()
+    search = case.model.periods[-1].passes[0]
+    case.check(len(case.model.reports) == reports and 1024 < min(search.metrics) < 1 << 34,
+               "no detection with a threshold product of 2^38 or more")
+    case.read_noise()
     case.read_summary()
 
     coverage = case.model.coverage
