@@ -64,7 +64,7 @@ EARLY_FLAGS_morwell_det = -D partition_views=$(PARTITION_VIEWS)
 EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/views,$(PARTITION_VIEWS)),$(PARTITION_VIEW_FILES))
 
 # testbench on the rtl at both levels
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the set that continuous integration runs: the bench, the layout flow through detailed routing at
 # both levels with its checks, the early sign-off on the placed layouts, and the equivalence of the
@@ -76,6 +76,8 @@ CHECKS := bench flow-check early equiv
 
 # the project's own checks of the final layouts and netlists
 include checks/gatesim.mk
+include checks/power.mk
+include checks/flat.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
@@ -87,7 +89,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*) $$(EARLY_DEPS_$$*)
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/$*.bench
 
 ifneq ($(wildcard flow/flow.mk),)
 floorplan: flow-floorplan
@@ -97,6 +99,18 @@ floorplan place:
 	@echo "flow/flow.mk is missing, so there is no layout flow to run" >&2
 	@exit 1
 endif
+
+# Sign-off: both levels to GDS, the sign-off command on the partition and then on the top, and the
+# project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
+OWN_CHECKS := gatesim check-power check-flat
+
+.PHONY: signoff signoff-levels
+signoff: build/morwell_det/final.gds handoff
+	$(MAKE) -k signoff-levels $(OWN_CHECKS)
+
+signoff-levels:
+	$(SIGNOFF) run signoff/corr_partition.toml
+	$(SIGNOFF) run signoff/morwell_det.toml
 
 check: $(CHECKS)
 

@@ -1,0 +1,122 @@
+# targets that the sign-off command does not measure: check-power-ratios, check-gating, check-utilization
+# Each reads the final layout of both levels by default; the variables below name other inputs.
+
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+include tools/power.mk
+
+PYTHON ?= python3
+POWER_DIR ?= build/power
+
+POWER_TOP_NETLIST ?= build/morwell_det/final.v
+POWER_PARTITION_NETLIST ?= build/corr_partition/final.v
+POWER_TOP_SPEF ?= build/morwell_det/final.spef
+POWER_PARTITION_SPEF ?= build/corr_partition/final.spef
+
+POWER_CELL_LIBRARY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+POWER_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# limits of the specification
+IDLE_CELL_LIMIT_PCT := 15
+SEARCH_TOTAL_LIMIT_PCT := 35
+GATED_MIN_PCT := 92
+UTILIZATION_TARGET_corr_partition := 63
+UTILIZATION_TARGET_morwell_det := 62
+UTILIZATION_TOLERANCE_PCT ?= 2
+
+.PHONY: check-power check-power-ratios check-gating check-utilization \
+  check-utilization-corr_partition check-utilization-morwell_det
+
+check-power: check-power-ratios check-gating check-utilization
+
+# power ratios
+
+power_bench_field = $(shell $(PYTHON) -c 'import json, sys; b = json.load(open("design.json"))["bench"]; print(" ".join(b[sys.argv[1]]) if isinstance(b[sys.argv[1]], list) else b[sys.argv[1]])' $(1))
+POWER_BENCH_TOP := $(call power_bench_field,top)
+POWER_BENCH_FILES := $(call power_bench_field,files)
+POWER_BENCH_INC := $(call power_bench_field,inc)
+POWER_PACKAGES := $(filter %_pkg.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+POWER_PLUSARGS ?= +test=workload
+# window times are whole ns and the simulator counts 1 ps ticks
+POWER_TIMESCALE := 1ns/1ps
+POWER_SCOPE := morwell_det_tb/dut
+
+POWER_SOURCES := $(POWER_CELL_MODELS)/sg13g2_udp.v $(POWER_CELL_MODELS)/sg13g2_stdcell.v \
+  $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(POWER_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(addprefix $(POWER_SRAM_MODELS)/,$(addsuffix .v,$(POWER_MACROS))) \
+  $(POWER_PACKAGES) $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) $(POWER_BENCH_FILES)
+
+# the file list is rewritten only when it changes, so that an edit here redoes no simulation
+FORCE:
+$(POWER_DIR)/gate.f: FORCE $(POWER_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the whole run on the netlists, which must pass and gives the windows
+$(POWER_DIR)/gate_run.log: $(POWER_DIR)/gate.f tools/power.mk
+	$(call gate_sim,$<,$(POWER_BENCH_INC),$(POWER_TIMESCALE),$(POWER_BENCH_TOP),$(POWER_PLUSARGS),$@.new,$(POWER_DIR)/gate_run.status) \
+	  || { tail -n 20 $@.new; echo "power: the gate-level run failed" >&2; exit 1; }
+	grep -q '^BENCH PASS$$' $@.new && ! grep -q 'BENCH FAIL' $@.new \
+	  || { echo "power: the gate-level run did not pass" >&2; exit 1; }
+	mv $@.new $@
+
+power_figure = $(strip $(shell sed -n 's/^FIGURE $(1) \([0-9][0-9]*\)$$/\1/p' $(POWER_DIR)/gate_run.log))
+power_window_start = $(call power_figure,$(1)_start_ns)
+power_window_end = $(call power_figure,$(1)_end_ns)
+
+POWER_WINDOWS := full search idle
+
+# activity of one window: the run again, up to the window's end
+$(POWER_DIR)/%_nets.saif: $(POWER_DIR)/gate_run.log
+	@test -n "$(call power_window_start,$*)" -a -n "$(call power_window_end,$*)" \
+	  || { echo "power: the run printed no $*_start_ns or $*_end_ns" >&2; exit 1; }
+	$(call gate_activity,$(POWER_DIR)/gate.f,$(POWER_BENCH_INC),$(POWER_TIMESCALE),$(POWER_BENCH_TOP),$(POWER_PLUSARGS),$(POWER_DIR)/$*_activity.log,$(POWER_DIR)/$*_activity.status,$@.new,$(subst /,.,$(POWER_SCOPE)),$(call power_window_start,$*),$(call power_window_end,$*)) \
+	  || { tail -n 20 $(POWER_DIR)/$*_activity.log; echo "power: the $* window's run failed" >&2; exit 1; }
+	! grep -q 'BENCH FAIL' $(POWER_DIR)/$*_activity.log || { echo "power: the $* window's run failed" >&2; exit 1; }
+	mv $@.new $@
+
+$(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%_nets.saif checks/power/saif_pins.py checks/power/netlist.py
+	$(PYTHON) checks/power/saif_pins.py --saif $< --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \
+	  --scope $(POWER_SCOPE) --output $@ --stats $(POWER_DIR)/$*_activity.txt
+
+# Without parasitics (a stage netlist) wires are not counted, which the report states.
+$(POWER_DIR)/%_power.txt: $(POWER_DIR)/%_pins.saif checks/power/power.tcl $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF)
+	WINDOW=$* SAIF=$< SCOPE=$(POWER_SCOPE) REPORT=$@ TOP_NETLIST=$(POWER_TOP_NETLIST) PARTITION_NETLIST=$(POWER_PARTITION_NETLIST) \
+	  TOP_SPEF=$(POWER_TOP_SPEF) PARTITION_SPEF=$(POWER_PARTITION_SPEF) SDC=constraints/morwell_det.sdc \
+	  $(PNR_TOOL) -exit checks/power/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_power.log; echo "power: the $* window's power failed" >&2; exit 1; }
+
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_nets.saif $(POWER_DIR)/$(window)_pins.saif)
+
+check-power-ratios: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power.txt)
+	$(PYTHON) checks/power/ratios.py --log $(POWER_DIR)/gate_run.log --power-dir $(POWER_DIR) \
+	  --idle-limit-pct $(IDLE_CELL_LIMIT_PCT) --search-limit-pct $(SEARCH_TOTAL_LIMIT_PCT) \
+	  --report $(POWER_DIR)/power_ratios.txt
+
+# clock gating
+
+check-gating: $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) checks/power/gating.py --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \
+	  --liberty $(POWER_CELL_LIBRARY) --min-pct $(GATED_MIN_PCT) --report $(POWER_DIR)/gating.txt
+
+# utilization of each level, from the final database, else the placed one
+
+power_utilization_database = $(or $(UTILIZATION_DB_$(1)),$(wildcard build/$(1)/final.odb),build/$(1)/place.odb)
+
+check-utilization: check-utilization-corr_partition check-utilization-morwell_det
+
+check-utilization-corr_partition check-utilization-morwell_det: check-utilization-%:
+	@mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/utilization_$*.txt
+	status=0; \
+	DATABASE=$(call power_utilization_database,$*) TARGET_PCT=$(UTILIZATION_TARGET_$*) \
+	  TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) REPORT=$(POWER_DIR)/utilization_$*.txt \
+	  $(PNR_TOOL) -exit checks/power/utilization.tcl > $(POWER_DIR)/utilization_$*.log 2>&1 || status=$$?; \
+	  if [ -s $(POWER_DIR)/utilization_$*.txt ]; then cat $(POWER_DIR)/utilization_$*.txt; else tail -n 20 $(POWER_DIR)/utilization_$*.log; fi; \
+	  exit $$status
