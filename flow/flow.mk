@@ -114,8 +114,8 @@ check-layout-$(1): build/$(1)/place.odb
 check-route-$(1): build/$(1)/final.odb
 	$(PYTHON) flow/check_route.py $(1)
 
-picture-$(1): build/$(1)/place.odb flow/common/picture.tcl
-	for stage in floorplan placed; do \
+picture-$(1): build/$(1)/final.odb flow/common/picture.tcl
+	for stage in floorplan placed final; do \
 	  LEVEL=$(1) STAGE=$$$$stage QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init flow/common/picture.tcl \
 	    > build/$(1)/picture_$$$$stage.log 2>&1 || { tail -n 20 build/$(1)/picture_$$$$stage.log; exit 1; }; \
 	done
@@ -139,13 +139,13 @@ $(PARTITION_VIEW_FILES) &: build/corr_partition/abstract.stamp
 	CORNER=slow $(call flow_run,corr_partition,run_abstract)
 	touch $(PARTITION_VIEW_FILES)
 
-# small picture of the top for the readme
+# small pictures of the final layouts for the readme and the documents
 .PHONY: picture-readme
-picture-readme: build/morwell_det/layout_small.png
+picture-readme: $(foreach level,$(FLOW_LEVELS),build/$(level)/layout_small.png)
 
-build/morwell_det/layout_small.png: build/morwell_det/place.odb flow/common/picture.tcl
-	LEVEL=morwell_det STAGE=placed SMALL=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
-	  > build/morwell_det/picture_small.log 2>&1 || { tail -n 20 build/morwell_det/picture_small.log; exit 1; }
+build/%/layout_small.png: build/%/final.odb flow/common/picture.tcl
+	LEVEL=$* STAGE=final SMALL=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/common/picture.tcl \
+	  > build/$*/picture_small.log 2>&1 || { tail -n 20 build/$*/picture_small.log; exit 1; }
 
 .PHONY: flow-floorplan flow-place flow-clock flow-route flow-final flow-gds flow-check
 flow-route: $(addprefix route-,$(FLOW_LEVELS))

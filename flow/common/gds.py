@@ -69,5 +69,8 @@ top_cells = [cell.name for cell in layout.top_cells()]
 if top_cells != [top]:
     sys.exit(f"gds: top cells {top_cells}, expected {top}")
 
-layout.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}, {layout.cells()} cells, from {len(layouts)} layouts")

@@ -26,8 +26,9 @@ set cells_only {
 }
 
 if {[info exists ::env(SMALL)] && $::env(SMALL)} {
-  # readme picture: the whole die, about 800 pixels wide
-  save_image -resolution [expr {[$die dx] / 800000.0}] {*}$cells_only \
+  # readme picture: the whole die, about 800 pixels wide, wires but no supply
+  save_image -resolution [expr {[$die dx] / 800000.0}] -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Layers/TopMetal2 false} \
     [file normalize build/$level/layout_small.png]
 } elseif {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
   # a part of the die, in microns, for a closer look
@@ -39,6 +40,12 @@ if {[info exists ::env(SMALL)] && $::env(SMALL)} {
   set resolution [expr {max([$die dx], [$die dy]) / 1600000.0}]
   save_image -resolution $resolution {*}$cells_only -display_option {{Misc/Scale bar} true} \
     [file normalize build/$level/$stage.png]
+
+  # routed layers too, at the final stage
+  if {$stage eq "final"} {
+    save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+      -display_option {Layers/TopMetal2 false} [file normalize build/$level/${stage}_routed.png]
+  }
 
   # grid alone
   save_image -resolution $resolution \

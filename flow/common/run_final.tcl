@@ -29,11 +29,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-# fill, tap and antenna cells have no function, so the netlist leaves them out
+# fill and tap cells have no pins on signal nets, so the netlist leaves them out; antenna diodes stay,
+# since the parasitics and the layout have them
 set bare_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
       lappend bare_cells [$master getName]
     }
   }
