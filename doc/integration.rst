@@ -110,7 +110,9 @@ Scan is full, with the chains numbered as in the Morwell-DET
 Specification, section Scan. ``test_mode`` is held at 1 through scan test and
 at 0 otherwise, and ``scan_en`` is 1 only during shift. ``test_mode`` bypasses
 the reset synchronizers, so in scan test the three reset ports drive the
-flip-flops' resets directly. Chain lengths will be given with the netlist.
+flip-flops' resets directly. The chain lengths of the final netlist are given
+in the Morwell-DET Specification, section Scan. The longest chain has 1,577
+flip-flops.
 
 Memory BIST is run through the TAP, which answers IDCODE and BYPASS and can
 join the SoC's test access chain. The BIST runs at the core clock rate in
@@ -180,27 +182,32 @@ budget does not apply there.
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off layout. None has been
-built yet.
+``make handoff`` builds these views from the final layouts into
+``build/handoff`` with a list of checksums. The block is not signed off, and
+the views carry the open items listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 76
 
    * - View
      - Content
-   * - GDS
-     - The block's layout with both levels merged, the kit's macros and
-       cells as references
-   * - LEF
-     - Abstract with the outline, pins, supply taps and routing blockages
-   * - Liberty
-     - Timing model of the block, one file per corner (slow, typical and
-       fast)
-   * - Netlist
-     - Verilog of both levels after scan stitching
-   * - SPEF
-     - Parasitics of both levels, one file per corner
-   * - SDC
-     - Constraints of the block, one file per mode (``func``, ``shift``,
-       ``bist``)
+   * - ``final.gds``
+     - The block's layout with both levels merged and the kit's cells and
+       memories in place
+   * - ``morwell_det.lef``
+     - Abstract with the outline, pins, supply taps and obstructions
+   * - ``morwell_det_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the block, one file per corner, each written with that
+       corner alone
+   * - ``final.v``, ``partition/final.v``
+     - Verilog of both levels after scan stitching, with the clock trees,
+       repair buffers and antenna diodes. The top instantiates
+       ``corr_partition`` four times
+   * - ``final_slow.spef``, ``final_fast.spef`` and the same under
+       ``partition/``
+     - Parasitics of both levels at the slow (capacitance times 1.12) and fast
+       (times 0.88) RC corners of the kit's nominal extraction rules
+   * - ``morwell_det.sdc``, ``corr_partition.sdc``
+     - Constraints of each level, one file for all modes, selected by
+       ``SDC_MODE`` (``func``, ``shift``, ``bist``)
