@@ -104,6 +104,24 @@ Runs
      - 30 on 19 tracks (GRT-0116)
      - not reached
      - die 6.65 mm2
+   * - r05 first sign-off, flow of commit 681b408
+     - partition
+     - sign-off, OPEN
+     - +0.111
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 847,862 cells and macros
+   * - r05 first sign-off, flow of commit 681b408
+     - top
+     - sign-off, OPEN
+     - +0.471
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - die 6,989,007
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.

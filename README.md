@@ -3,34 +3,56 @@
 Morwell-DET is the multiuser packet-arrival detector and time-scale estimator of an acoustic-network
 gateway SoC, in IHP SG13G2 at 128 MHz. Eight hydrophones feed four hardened correlator partitions
 (`corr_partition`, 8 lanes each) that correlate a 512-sample window with a preamble at eight Doppler time
-scales; the top (`morwell_det`) sums the metrics, tracks the noise, selects the scale, cancels detected
-users from the history and reports each arrival through a 256-deep queue. The specification is
-`doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
+scales. The top (`morwell_det`) sums the metrics, tracks the noise, selects the scale, has the partitions
+cancel detected users from their history and reports each arrival through a 256-deep queue. The
+specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and
+`doc/integration.rst` has the notes for chip integration.
 
-![Top level after placement](doc/figures/morwell_det_placed.png)
+![Top level, routed (run r05)](doc/figures/morwell_det_final.png)
 
-The design is **not signed off**. RTL is not frozen and the layout has reached placement only.
+The design is **not signed off**. Both levels are routed to GDS and have been through the sign-off
+command in every mode (run r05): both end OPEN. The partition misses only its mutant score, and the top
+passes every check of its own and stays open because the partition does. RTL is frozen at commit
+d23be80. Figures come from the layouts of the flow of commit 681b408 and the bench of commit 3a623d5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles from a set to its last report at full load | at most 8,000 | 5,296 | bench `+test=workload`, commit 18124dd |
-| Partition cells (synthesis) | about 25,000 | 24,474 | synthesis of commit 18124dd |
-| Top cells of its own (synthesis) | about 18,000 | 14,583 | synthesis of commit 18124dd |
-| Partition utilization | 63% | 62.8% (placement, earlier RTL) | runs/r02 |
-| Placed worst setup slack, slow corner | no worse than -0.39 ns | partition +0.06 ns, top +0.76 ns (earlier RTL) | runs/r02 |
-| Setup and hold in all modes, clock insertion and skew, power ratios, IR drop, gated flops | see specification | not measured | |
+| Throughput, cycles from a set to its last report at full load | at most 8,000 | 5,296 | bench `+test=workload` |
+| Partition cells (synthesis) | about 25,000 | 24,480 | r05, sign-off of the partition |
+| Top cells of its own (synthesis) | about 18,000 | 14,763 | r05, sign-off of the top |
+| Setup and hold, every mode, slow and fast corners | no negative slack | partition +0.111 / +0.092 ns; top +0.471 / +0.073 ns; flat +0.069 / +0.063 ns | r05 sign-off; `make check-flat` |
+| Clock insertion delay, flat | at most 5.1 ns | 2.697 ns | r05, `make check-flat` |
+| Clock skew, flat | at most 0.7 ns | 0.418 ns | r05, `make check-flat` |
+| Flip-flops behind a clock gate | at least 92% | 93.96% | r05, `make check-power` |
+| Idle standard-cell power, share of full load | at most 15% | 7.31% | r05, `make check-power` |
+| Search-only total power, share of full load | at most 35% | 20.71% | r05, `make check-power` |
+| Static IR drop at 1.25 times full load, both levels added | at most 2% per rail | VDD 0.595%, VSS 0.581% | r05, `make check-flat` |
+| Partition utilization | 63% | 63.33% | r05 |
+| Top utilization | 62% | 51.51% (open) | r05, `make check-power` |
+| Die | 1.5:1, within 7 mm2 | 3,238.08 x 2,158.38 um, 6.989 mm2 | r04 |
+| Coverage, lines and branches | 90% | 100% at both levels | r05 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 70%; top 90% and 85% | r05 |
+| DRC, LVS, antennas | clean | no violation at either level | r05 |
+
+Open items stand in `signoff/pending` with their figures and causes: the partition's mutant score, whose
+survivors are equivalent or need a faulty memory, and the top's utilization, which the context macros'
+stack sets. The run records are in `runs/`.
 
 ## Use
 
-`make synth` synthesizes both levels, `make place` runs the layout flow through placement, `make ci` is the
-test command that CI runs (`.ci/run`): the testbench at both levels through the sign-off command, both
-syntheses, the early constraint checks, and the equivalence of both synthesized netlists with the RTL. The sign-off command `signoff` (installed on the build machine)
-is the project's sign-off and is needed for `make ci`. The tools that run synthesis, layout, simulation
-and equivalence, their versions and which step each runs are listed in `tools/README.rst`.
+| Command | What it does |
+|---|---|
+| `make synth` | synthesizes both levels |
+| `make flow-gds` | takes both levels from synthesis to GDS, the partition first |
+| `make handoff` | builds the hand-off views in `build/handoff` |
+| `make ci` | the test command that CI runs (`.ci/run`) |
+| `make signoff` | rebuilds everything, runs the sign-off command on both levels and the project's own checks |
 
-## Status
+`make ci` runs the testbench with coverage and mutants at both levels through the sign-off command, the
+layout flow through detailed routing at both levels with its layout and route checks, the early sign-off
+on the placed layouts, and the equivalence of both final netlists with the RTL. It takes about 25 minutes.
 
-Closed: reference model and generated cases (`model/`, `tests/`), RTL of both levels, self-checking
-testbench (nine runs, all pass on the RTL), constraints by mode, early sign-off at both levels (PARTIAL,
-no failing check), equivalence of both synthesized netlists with the RTL. Open: placement on the current RTL, clock trees, routing, GDS, full sign-off, mutants
-and coverage in CI, the layout flow in CI, power and IR figures. See `runs/` for the run records.
+The sign-off command `signoff` (installed on the build machine) is the project's sign-off and is needed
+for `make ci` and `make signoff`. The tools that run synthesis, layout, simulation and equivalence, their
+versions and which step each runs are listed in `tools/README.rst`. `build/` may be a link to a folder
+outside the checkout.
