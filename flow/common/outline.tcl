@@ -124,16 +124,15 @@ proc context_channels {netlist} {
   return $channels
 }
 
-# Band that the context stack needs: four macros, the widest channel twice, a row from each edge of
-# the band, two rows back to back between the pairs and two rows a channel for snapping to rows
+# Band that the context stack needs: four macros, two channels of the plan's 45 um with their halos,
+# a row from each edge of the band, two rows back to back between the pairs and two rows a channel
+# for snapping to rows. Channels sized for every net at the capacity that global routing leaves
+# (context_channels, about 78 um) routed, but so did 53 um; 30 um overflowed (runs r04 and r06).
+set context_channel_minimum 45.0
 proc context_band {netlist} {
-  global context_master row_height
-  set widest 0
-  foreach channel [context_channels $netlist] {
-    set widest [expr {max($widest, [lindex $channel 3])}]
-  }
+  global context_master row_height context_channel_minimum macro_halo
   set height [lindex [lef_size [macro_view $context_master lef]] 1]
-  return [expr {4 * $height + 2 * $widest + 8 * $row_height}]
+  return [expr {4 * $height + 2 * ($context_channel_minimum + 2 * $macro_halo) + 8 * $row_height}]
 }
 
 proc snap_up_to {value step} {

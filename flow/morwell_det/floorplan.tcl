@@ -78,11 +78,9 @@ lassign [master_size $context_master] context_width context_height
 set contexts [cells_of $context_master]
 
 # two facing pairs, lower macro flipped with its pins up, upper one pins down, back to back
-set needed {}
 foreach channel [context_channels $::env(NETLIST)] {
   lassign $channel lower upper nets height
   puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper $nets $height]
-  lappend needed $height
 }
 set back_gap [expr {2 * $row_height}]
 set stack_margin $row_height
@@ -90,9 +88,8 @@ set stack_margin $row_height
 # channels in whole rows, one row held back for the snapping of the macros to rows
 set context_channel [expr {$row_height * (floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 / $row_height) - 1)}]
 puts [format "floorplan: band %.1f um, context channels of %.1f um" [expr {$band_y1 - $band_y0}] $context_channel]
-if {$context_channel < [tcl::mathfunc::max {*}$needed]} {
-  puts [format "floorplan: context channels of %.1f um, less than the %.1f um that they need" \
-    $context_channel [tcl::mathfunc::max {*}$needed]]
+if {$context_channel < $context_channel_minimum} {
+  error [format "floorplan: context channels of %.1f um, less than %.1f um" $context_channel $context_channel_minimum]
 }
 
 # room between the west ports and the stack, where their wires spread out to the channels
