@@ -604,8 +604,8 @@ def case_fromreset():
 
 def case_contexts():
     """Low threshold with small context windows, so that more than 64 arrivals allocate and reuse contexts,
-    then two users tracked over several periods, a full report queue that drops reports during a hold, and
-    BIST requested while a report is held."""
+    then two users tracked over several periods, a full report queue that drops reports during a hold, with the
+    contexts of the dropped reports read back, and BIST requested while a report is held."""
 
     # sets for a number of reports when every pass detects, the same arrivals at every lane count
     per_period = max_cancel(CaseBuilder.lanes) + 1
@@ -657,6 +657,7 @@ def case_contexts():
     case.write(ADDR_THRESH_MULT, 1)
     case.hold()
     produced = len(case.model.reports)
+    first_period = len(case.model.periods)
     case.send_sets(sets_for(265))
     case.quiesce()
     case.read(ADDR_DROP_COUNT)
@@ -665,8 +666,15 @@ def case_contexts():
     case.quiesce()
     case.read(ADDR_DROP_COUNT)
     case.read(ADDR_STATUS)
+    offered = [entry.report for period in case.model.periods[first_period:] for entry in period.passes
+               if entry.report is not None]
     kept = len(case.model.reports) - produced
-    case.check(kept == 256 and case.model.drop_count >= 4, f"{case.model.drop_count} reports dropped")
+    case.check(kept == 256 and case.model.drop_count == len(offered) - 256 >= 4,
+               f"{len(offered)} reports during the hold, {case.model.drop_count} dropped")
+
+    # dropped reports still update their contexts
+    dropped_contexts = sorted({report >> 58 for report in offered[kept:]})
+    case.read_contexts(dropped_contexts)
 
     # BIST while a report is held at the port
     case.hold()
@@ -906,7 +914,7 @@ Each case is one testbench run from reset. The testbench executes ``commands.hex
 ``words.hex`` when a SEND command asks for them, and checks every report that arrives against the next word of
 ``reports.hex``. The expected results depend only on the order of the commands, never on cycle timing, so
 the testbench may leave any gaps between words and commands and may stall ``rpt_ready``, as long as the report
-queue never overflows (DROP_COUNT is expected to read 0).
+queue never overflows outside a HOLD.
 
 The reports also depend on ``LANES`` in ``rtl/morwell_pkg.sv``, because the lane count sets how many
 cancellation passes a period may run (four at 8 lanes, two at 4 to 7 lanes, one at 3 lanes). The generator
