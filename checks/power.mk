@@ -57,8 +57,9 @@ $(POWER_DIR)/gate.f: FORCE $(POWER_SOURCES)
 	@printf '%s\n' $(POWER_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the whole run on the netlists, which must pass and gives the windows
-$(POWER_DIR)/gate_run.log: $(POWER_DIR)/gate.f tools/power.mk
+# the whole run on the netlists, which must pass and gives the windows; it is redone when a netlist
+# or a bench file is newer
+$(POWER_DIR)/gate_run.log: $(POWER_DIR)/gate.f $(POWER_SOURCES) tools/power.mk
 	$(call gate_sim,$<,$(POWER_BENCH_INC),$(POWER_TIMESCALE),$(POWER_BENCH_TOP),$(POWER_PLUSARGS),$@.new,$(POWER_DIR)/gate_run.status) \
 	  || { tail -n 20 $@.new; echo "power: the gate-level run failed" >&2; exit 1; }
 	grep -q '^BENCH PASS$$' $@.new && ! grep -q 'BENCH FAIL' $@.new \
