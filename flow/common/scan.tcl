@@ -125,6 +125,41 @@ proc first_stage {inst domain_of} {
   return 0
 }
 
+# A synchronizer's first stage: D comes, through buffers and inverters, from another clock's register.
+proc crossing_stage {inst domain_of} {
+  set net [[$inst findITerm D] getNet]
+  set name [$inst getName]
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set driver_name [$driver getName]
+      if {[dict exists $domain_of $driver_name]} {
+        return [expr {[dict get $domain_of $driver_name] ne [dict get $domain_of $name]}]
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# the flop whose D is a first stage's Q: the synchronizer's second stage
+proc second_stage {inst members} {
+  foreach iterm [[output_net $inst] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $members $load] >= 0} {
+      return $load
+    }
+  }
+  return ""
+}
+
 # the scan outputs are tied low in the netlist: drop the tie and any buffers that then drive nothing
 proc drive_scan_out {port_name net} {
   set block [ord::get_db_block]
@@ -181,6 +216,7 @@ proc stitch_scan_chains {domains first_chain} {
     set falling [expr {[dict exists $members "$clock falling"] ? [dict get $members "$clock falling"] : {}}]
 
     # upright strips of equal count; falling-edge flops close the last chain, so no lockup is needed
+    set orders {}
     set by_x {}
     foreach inst $rising {
       lappend by_x [list [lindex [inst_centre $inst] 0] $inst]
@@ -198,7 +234,36 @@ proc stitch_scan_chains {domains first_chain} {
       if {$k == $count - 1} {
         set order [concat $order [serpentine $falling $band]]
       }
+      lappend orders $order
+    }
 
+    # A synchronizer's first stage may feed its second stage alone, so the second follows it in the
+    # chain, taken from whichever chain of the clock it was in.
+    set all [concat {*}$orders]
+    foreach first $all {
+      if {![crossing_stage $first $domain_of]} {
+        continue
+      }
+      set second [second_stage $first $all]
+      if {$second eq ""} {
+        continue
+      }
+      set moved {}
+      foreach order $orders {
+        set at [lsearch -exact $order $second]
+        if {$at >= 0} {
+          set order [lreplace $order $at $at]
+        }
+        set at [lsearch -exact $order $first]
+        if {$at >= 0} {
+          set order [linsert $order [expr {$at + 1}] $second]
+        }
+        lappend moved $order
+      }
+      set orders $moved
+    }
+
+    foreach order $orders {
       # no chain ends on a synchronizer's first stage
       set end [expr {[llength $order] - 1}]
       while {$end > 0 && [first_stage [lindex $order $end] $domain_of]} {
