@@ -122,6 +122,24 @@ Runs
      - 0
      - 0
      - die 6,989,007
+   * - r06 45 um context channels, flow of commit a8166da
+     - partition
+     - sign-off, OPEN
+     - +0.065
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 850,775 cells and macros
+   * - r06 45 um context channels, flow of commit a8166da
+     - top
+     - sign-off, OPEN
+     - +0.178
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - die 6,821,462
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.

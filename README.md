@@ -8,31 +8,31 @@ cancel detected users from their history and reports each arrival through a 256-
 specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and
 `doc/integration.rst` has the notes for chip integration.
 
-![Top level, routed (run r05)](doc/figures/morwell_det_final.png)
+![Top level, routed (run r06)](doc/figures/morwell_det_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been through the sign-off
-command in every mode (run r05): both end OPEN. The partition misses only its mutant score, and the top
+command in every mode (run r06): both end OPEN. The partition misses only its mutant score, and the top
 passes every check of its own and stays open because the partition does. RTL is frozen at commit
-d23be80. Figures come from the layouts of the flow of commit 681b408 and the bench of commit 3a623d5.
+d23be80. Figures come from the layouts of the flow of commit a8166da and the bench of commit cf21b0c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles from a set to its last report at full load | at most 8,000 | 5,296 | bench `+test=workload` |
-| Partition cells (synthesis) | about 25,000 | 24,480 | r05, sign-off of the partition |
-| Top cells of its own (synthesis) | about 18,000 | 14,763 | r05, sign-off of the top |
-| Setup and hold, every mode, slow and fast corners | no negative slack | partition +0.111 / +0.092 ns; top +0.471 / +0.073 ns; flat +0.069 / +0.063 ns | r05 sign-off; `make check-flat` |
-| Clock insertion delay, flat | at most 5.1 ns | 2.697 ns | r05, `make check-flat` |
-| Clock skew, flat | at most 0.7 ns | 0.418 ns | r05, `make check-flat` |
-| Flip-flops behind a clock gate | at least 92% | 93.96% | r05, `make check-power` |
-| Idle standard-cell power, share of full load | at most 15% | 7.31% | r05, `make check-power` |
-| Search-only total power, share of full load | at most 35% | 20.71% | r05, `make check-power` |
-| Static IR drop at 1.25 times full load, both levels added | at most 2% per rail | VDD 0.595%, VSS 0.581% | r05, `make check-flat` |
-| Partition utilization | 63% | 63.33% | r05 |
-| Top utilization | 62% | 51.51% (open) | r05, `make check-power` |
-| Die | 1.5:1, within 7 mm2 | 3,238.08 x 2,158.38 um, 6.989 mm2 | r04 |
-| Coverage, lines and branches | 90% | 100% at both levels | r05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 70%; top 90% and 85% | r05 |
-| DRC, LVS, antennas | clean | no violation at either level | r05 |
+| Partition cells (synthesis) | about 25,000 | 24,480 | r06, sign-off of the partition |
+| Top cells of its own (synthesis) | about 18,000 | 14,763 | r06, sign-off of the top |
+| Setup and hold, every mode, slow and fast corners | no negative slack | partition +0.065 / +0.085 ns; top +0.178 / +0.076 ns; flat +0.042 / +0.066 ns | r06 sign-off; `make check-flat` |
+| Clock insertion delay, flat | at most 5.1 ns | 2.781 ns | r06, `make check-flat` |
+| Clock skew, flat | at most 0.7 ns | 0.383 ns | r06, `make check-flat` |
+| Flip-flops behind a clock gate | at least 92% | 93.96% | r06, `make check-power` |
+| Idle standard-cell power, share of full load | at most 15% | 6.93% | r06, `make check-power` |
+| Search-only total power, share of full load | at most 35% | 20.51% | r06, `make check-power` |
+| Static IR drop at 1.25 times full load, both levels added | at most 2% per rail | VDD 0.556%, VSS 0.671% | r06, `make check-flat` |
+| Partition utilization | 63% | 63.48% | r06, `make check-power` |
+| Top utilization | 62% | 58.34% (open) | r06, `make check-power` |
+| Die | 1.5:1, within 7 mm2 | 3,199.68 x 2,131.92 um, 6.821 mm2 | r06 |
+| Coverage, lines and branches | 90% | 100% at both levels | r06 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 70%; top 90% and 85% | r06 |
+| DRC, LVS, antennas | clean | no violation at either level | r06 |
 
 Open items stand in `signoff/pending` with their figures and causes: the partition's mutant score, whose
 survivors are equivalent or need a faulty memory, and the top's utilization, which the context macros'
@@ -50,7 +50,7 @@ stack sets. The run records are in `runs/`.
 
 `make ci` runs the testbench with coverage and mutants at both levels through the sign-off command, the
 layout flow through detailed routing at both levels with its layout and route checks, the early sign-off
-on the placed layouts, and the equivalence of both final netlists with the RTL. It takes about 25 minutes.
+on the placed layouts, and the equivalence of both final netlists with the RTL. It takes about 27 minutes.
 
 The sign-off command `signoff` (installed on the build machine) is the project's sign-off and is needed
 for `make ci` and `make signoff`. The tools that run synthesis, layout, simulation and equivalence, their
