@@ -78,6 +78,7 @@ CHECKS := bench flow-check early equiv
 include checks/gatesim.mk
 include checks/power.mk
 include checks/flat.mk
+include checks/views.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
@@ -102,7 +103,7 @@ endif
 
 # Sign-off: both levels to GDS, the sign-off command on the partition and then on the top, and the
 # project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
-OWN_CHECKS := gatesim check-power check-flat
+OWN_CHECKS := gatesim check-power check-flat check-views
 
 .PHONY: signoff signoff-levels
 signoff: build/morwell_det/final.gds handoff

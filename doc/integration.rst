@@ -3,10 +3,32 @@ Morwell-DET Integration Notes
 =============================
 
 Morwell-DET is delivered to the gateway SoC as one hard block with its own
-power grid and clock tree. Its outline, pin sides and supply taps follow the
-floorplan of the Morwell-DET Specification, section Floorplan, which is a
-first cut until RTL freeze. The ports and registers are specified in the
-Morwell-DET Interface.
+power grid and clock tree. The block is the top level ``morwell_det`` with
+four placed copies of the hardened partition ``corr_partition`` inside it.
+Its outline, pin sides and supply taps follow the floorplan of the
+Morwell-DET Specification, section Floorplan. The ports and registers are
+specified in the Morwell-DET Interface, and power and IR drop are reported in
+the Morwell-DET Power and IR Report.
+
+The figures below that describe the layout are read from the hand-off views
+of run r06 and change with the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Size (um), run r06
+     - Pins in the LEF, run r06
+   * - ``morwell_det``
+     - 3,199.68 x 2,131.92
+     - 241 signal pins, 175 on the west edge and 66 (the report port) on the
+       east edge, on Metal3 and Metal5. Six supply taps per rail on
+       TopMetal1.
+   * - ``corr_partition``
+     - 1,567.68 x 865.62
+     - 284 signal pins on the south edge as drawn (R0), on Metal2 and
+       Metal4. 21 TopMetal1 supply stripes per rail.
 
 
 Ports and edges
@@ -94,30 +116,77 @@ section Start-up. The same load follows every memory BIST.
 Supply
 ======
 
-Supply enters at six taps per rail, three on
-the north edge and three on the south edge, at the positions given in the
-Morwell-DET Specification, section Power and clock. TopMetal2 is used for
-power only, as horizontal stripes over the whole block, and the SoC routes no
-signal over the block on TopMetal2. The static IR-drop limit of the block
-covers its own grid from the taps inward. The SoC ring must add its own drop
-within the SoC's budget.
+The block has one supply, ``VDD`` and ``VSS``. Supply enters at six taps per
+rail, three on the north edge and three on the south edge. Each tap is the
+end of one of the top's TopMetal1 straps, 10 um long, on the strap nearest a
+sixth, a half and five sixths of the block's width, as the top's power grid
+script places them. TopMetal2 is used for power only, as horizontal stripes
+over the whole block, and the SoC routes no signal over the block on
+TopMetal2 (the LEF obstructs that layer over the block).
+
+.. list-table:: Supply taps, from the top's LEF of run r06 (um)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - West tap, x
+     - Middle tap, x
+     - East tap, x
+   * - ``VDD``
+     - 545.52 to 549.52
+     - 1,603.92 to 1,607.92
+     - 2,662.32 to 2,666.32
+   * - ``VSS``
+     - 553.52 to 557.52
+     - 1,611.92 to 1,615.92
+     - 2,670.32 to 2,674.32
+
+Every tap lies at y 0 to 10 on the south edge and at y 2,121.92 to 2,131.92
+on the north edge. The static IR-drop limit of the block covers its own grid
+from the taps inward. The SoC ring must add its own drop within the SoC's
+budget. The grid of both levels is tabulated in the Morwell-DET Power and IR
+Report.
 
 
 Scan and BIST
 =============
 
-Scan is full, with the chains numbered as in the Morwell-DET
-Specification, section Scan. ``test_mode`` is held at 1 through scan test and
-at 0 otherwise, and ``scan_en`` is 1 only during shift. ``test_mode`` bypasses
-the reset synchronizers, so in scan test the three reset ports drive the
-flip-flops' resets directly. The chain lengths of the final netlist are given
-in the Morwell-DET Specification, section Scan. The longest chain has 1,577
-flip-flops.
+Scan is full, with 20 chains numbered as in the Morwell-DET Specification,
+section Scan. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+``test_mode`` is held at 1 through scan test and at 0 otherwise, and
+``scan_en`` is 1 only during shift. ``test_mode`` bypasses the reset
+synchronizers, so in scan test the three reset ports drive the flip-flops'
+resets directly. Every clock shifts at the shift rate, and each chain stays
+in one clock domain.
+
+.. list-table:: Chains of the final netlists, run r06
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 15
+     - ``clk``
+     - 582 and 583 alternately (partition p holds chains 4p to 4p + 3)
+   * - 16, 17
+     - ``clk``
+     - 1,577 each
+   * - 18
+     - ``hclk``
+     - 91
+   * - 19
+     - ``tck``
+     - 75
+
+The longest chain takes 1,577 shift cycles to load.
 
 Memory BIST is run through the TAP, which answers IDCODE and BYPASS and can
-join the SoC's test access chain. The BIST runs at the core clock rate in
-functional configuration, with ``test_mode`` and ``scan_en`` at 0 and all
-three clocks running.
+join the SoC's test access chain. The instructions and the test sequence are
+given in the Morwell-DET Interface, sections Test access port and Memory
+BIST. The BIST runs at the core clock rate in functional configuration, with
+``test_mode`` and ``scan_en`` at 0 and all three clocks running, and ends
+with a core reset.
 
 
 Port timing
@@ -150,8 +219,8 @@ and outputs drive 20 fF.
      - 3.9 ns
      - ``func``, ``bist``
    * - AHB
-     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
-       ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      - 9 ns
      - 10 ns
@@ -164,7 +233,7 @@ and outputs drive 20 fF.
      - ``func``, ``bist``
    * - Test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - each domain's clock
+     - each chain's clock (``test_mode`` and ``scan_en`` with ``clk``)
      - 25% of the period
      - 25% of the period
      - ``func``, ``bist``
@@ -176,38 +245,192 @@ and outputs drive 20 fF.
      - ``shift``
 
 In ``shift`` the test budget replaces every other budget, so the TAP's 20 ns
-budget does not apply there.
+budget does not apply there. ``rst_n`` and ``trst_n`` carry no port delay.
+Each is bounded to one period of its clock from the port, ``rst_n`` because
+its release passes a synchronizer and ``trst_n`` because IEEE 1149.1 releases
+it with ``tms`` high.
+
+A Liberty view alone cannot place the budgets' reference, a register inside
+the block, so each SDC comes with the mean clock arrival from which its
+budgets count. In ``func`` and ``bist`` these are:
+
+.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r06
+   :header-rows: 1
+   :widths: 28 14 14 14
+
+   * - Level and clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``morwell_det``, ``clk``
+     - 2.696
+     - 1.676
+     - 1.091
+   * - ``morwell_det``, ``hclk``
+     - 0.620
+     - 0.382
+     - 0.245
+   * - ``morwell_det``, ``tck``
+     - 0.953
+     - 0.602
+     - 0.408
+   * - ``corr_partition``, ``clk``
+     - 1.255
+     - 0.788
+     - 0.518
+
+Every port of ``corr_partition`` is budgeted against a register of the top
+in the band. The top keeps 35% of the clock period for its clock-to-output,
+the wire to the partition's port section and its setup, and the partition
+keeps 65%, so every partition port has an input and output delay of 2.734 ns
+in ``func`` and ``bist`` and 14 ns in ``shift``.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds these views from the final layouts into
-``build/handoff`` with a list of checksums. The block is not signed off, and
-the views carry the open items listed in ``signoff/pending``.
+``make handoff`` builds the views below from the final layouts of both
+levels into ``build/handoff``, one folder for each level, and writes the
+checksum of every file into ``build/handoff/SHA256SUMS``. Each view is
+rebuilt only when the content of its inputs changes. The block is not signed
+off, and the views carry the open items listed in ``signoff/pending``.
+
+In the table, ``L`` stands for the level's folder and name, ``morwell_det``
+or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - View
-     - Content
-   * - ``final.gds``
-     - The block's layout with both levels merged and the kit's cells and
-       memories in place
-   * - ``morwell_det.lef``
-     - Abstract with the outline, pins, supply taps and obstructions
-   * - ``morwell_det_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing model of the block, one file per corner, each written with that
-       corner alone
-   * - ``final.v``, ``partition/final.v``
-     - Verilog of both levels after scan stitching, with the clock trees,
-       repair buffers and antenna diodes. The top instantiates
-       ``corr_partition`` four times
-   * - ``final_slow.spef``, ``final_fast.spef`` and the same under
-       ``partition/``
-     - Parasitics of both levels at the slow (capacitance times 1.12) and fast
-       (times 0.88) RC corners of the kit's nominal extraction rules
-   * - ``morwell_det.sdc``, ``corr_partition.sdc``
-     - Constraints of each level, one file for all modes, selected by
-       ``SDC_MODE`` (``func``, ``shift``, ``bist``)
+     - Content and how it is made
+   * - ``L/L.gds``
+     - The layout. The routed DEF is merged with the kit's cell and memory
+       layouts by KLayout (``flow/common/gds.py``), and the top's layout
+       takes in the partition's, so ``morwell_det.gds`` is complete. It holds
+       no metal fill. Every pin carries its name as a text on its layer's
+       label purpose.
+   * - ``L/L.lef``
+     - Abstract with the outline, the signal pins, the supply pins and the
+       obstructions, written from the final database by
+       ``write_abstract_lef``.
+   * - ``L/L_slow.lib``, ``L_typ.lib``, ``L_fast.lib``
+     - Timing model of the level at the slow (1.08 V, 125 C), typical (1.2
+       V, 25 C) and fast (1.32 V, -40 C) corners, written by
+       ``write_timing_model`` with the functional constraints and that
+       corner's parasitics, one corner per session. With several corners
+       loaded, every view would take the slow clock-to-output. The views are
+       written without the SDC's port drivers, which the SoC's own cells
+       replace. Their early and late clock-to-output times agree within a
+       picosecond, so they carry no on-chip variation, and they leave out
+       path exceptions with ``-through`` or ``-to``.
+   * - ``L/L.v``
+     - Verilog netlist of the final layout, after scan stitching, with the
+       clock tree, repair buffers and antenna diodes, and without fill and
+       tap cells. The top instantiates ``corr_partition`` four times.
+   * - ``L/L_slow.spef``, ``L_typ.spef``, ``L_fast.spef``
+     - Parasitics of the final layout, extracted with the kit's nominal
+       rules and scaled in capacitance by 1.12 (slow), 1.0 (typical) and 0.88
+       (fast), the RC corners of the sign-off command
+       (``flow/scale_spef.py``).
+   * - ``L/L_func.sdc``, ``L_shift.sdc``, ``L_bist.sdc``
+     - Constraints of one mode each, in plain SDC. The project's constraints
+       are read in a layout session on the final database with every corner's
+       parasitics loaded and the mode set, and written out with ``write_sdc``.
+       Writing them out resolves the mode switch and the helper that places
+       each port budget at the register nearest the mean clock arrival, which
+       a copy of the project's file would still need. The port delays
+       therefore name that register's clock pin (``-reference_pin``), which
+       only a timer with the netlist can resolve. Wildcards are expanded, the
+       driving cell is written without a library name, and the comments that
+       give each exception's reason are lost. Those reasons stand in the
+       project's ``constraints/`` folder. The ``func`` and ``bist`` files are
+       equal.
+   * - ``L/L_func.arrival``, ``L_shift.arrival``, ``L_bist.arrival``
+     - The mean clock arrival at the registers, in ns, one line per clock and
+       corner, written in the same session as the SDC.
+
+The views were written from the final layouts of run r06 (flow of commit
+a8166da). The files are not committed.
+
+
+View checks
+===========
+
+``make check-views`` compares the views in ``build/handoff`` with each other
+and with the Morwell-DET Interface, as chip integration reads them.
+``VIEWS_DIR`` names another hand-off folder. Every comparison runs, and the
+target fails if a view file is missing, differs from its checksum or cannot
+be read, or if any comparison finds a difference. An SDC command or option, a
+LEF statement, a port declaration, an arrival line or a port table row that
+the reader does not know fails it. Reports go to ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Comparison
+     - What is compared
+     - What is not compared
+   * - LEF against GDS (``checks/views/layout_pins.py``)
+     - The top cell's name and outline against the LEF's macro and size.
+       Every rectangle of every LEF pin is drawn on its layer's pin and
+       drawing purposes, and every signal rectangle holds a text of the pin's
+       name on the layer's label purpose. A supply pin needs its name in one
+       of its rectangles. No pin label of the GDS is missing from the LEF.
+     - Obstructions, antenna figures, vias and shapes below the top cell.
+   * - Liberty against SDC (``checks/views/port_timing.py``)
+     - For ``func`` and ``bist`` and each corner's view: every port with a
+       port delay has a pin of its direction, every input has setup and hold
+       arcs and every output late and early clock-to-output arcs from the
+       source of the delay's clock, and no arc comes from another clock. Each
+       budget is then timed. Data leaves or is captured at the mean clock
+       arrival scaled by the SDC's early or late derate, plus the port
+       delay, against the view's setup, hold or clock-to-output (the last
+       derated) and the SDC's uncertainty. The driving cell's slew and
+       delay and the output load come from the SDC, and each clock's
+       minimum period in the view must lie within the SDC's period.
+     - The ``shift`` mode, since the views hold functional timing.
+       ``test_mode`` and ``scan_en`` (constant in these modes), ``htrans[0]``
+       (listed as an unread input in the sign-off configuration), and
+       ``rst_n`` and ``trst_n``, which have arcs but no port delay. Paths
+       inside the block, the exceptions and the view's own tables.
+   * - Netlist against the interface (``checks/views/netlist_ports.py``)
+     - Every port of the port table of the Morwell-DET Interface (sections
+       Top ports and Partition ports) is a port of the final netlist with
+       that direction and width, and the netlist has no other port except
+       those that the sign-off configuration lists as inserted by the
+       layout (the scan ports).
+     - Bit order within a vector, port order, supply pins, and whether the
+       LEF's pins match the netlist's.
+
+The check passes on the views of run r06. The smallest margins were:
+
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r06
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup, slow
+     - Port
+     - Hold, fast
+     - Port
+   * - ``morwell_det``
+     - 1.143
+     - ``smp_valid``
+     - 0.094
+     - ``rpt_data[23]``
+   * - ``corr_partition``
+     - 0.288
+     - ``cxl_scale[1]``
+     - 0.087
+     - ``smp_a[16]``
+
+The check takes no credit for clock reconvergence. For ``smp_valid`` at the
+slow corner, a timer session on the top's netlist and SPEF with the same SDC
+gave a setup slack of 1.139 ns against the check's 1.143 ns. The check was
+seen to fail on a copy of the views with
+one partition pin moved by 10 um in the LEF, one setup arc of the top's slow
+view related to ``hclk``, ``haddr`` one bit narrower in the top's netlist,
+an SDC command that the reader does not know, one SPEF removed, and an input
+delay raised until the budget could not be met.

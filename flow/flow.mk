@@ -156,31 +156,4 @@ flow-place: $(addprefix place-,$(FLOW_LEVELS))
 flow-clock: $(addprefix clock-,$(FLOW_LEVELS))
 flow-check: $(addprefix check-layout-,$(FLOW_LEVELS)) $(addprefix check-route-,$(FLOW_LEVELS))
 
-# hand-off views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of the top,
-# with the partition's netlist and SPEF that the top's flat views need
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typ fast
-TOP_VIEW_FILES := build/morwell_det/views/morwell_det.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/morwell_det/views/morwell_det_$(corner).lib)
-
-TOP_ABSTRACT_FILES := build/morwell_det/final.odb build/morwell_det/final.spef $(FLOW_COMMON) \
-  flow/common/run_abstract.tcl flow/morwell_det/setup.tcl constraints/morwell_det.sdc
-
-build/morwell_det/abstract.stamp: FORCE $(TOP_ABSTRACT_FILES)
-	$(call stamp,$(TOP_ABSTRACT_FILES),$(PNR_VERSION) $(HANDOFF_CORNERS))
-
-$(TOP_VIEW_FILES) &: build/morwell_det/abstract.stamp
-	$(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) $(call flow_run,morwell_det,run_abstract) &&) true
-	touch $(TOP_VIEW_FILES)
-
-.PHONY: handoff
-handoff: build/morwell_det/final.gds $(TOP_VIEW_FILES) build/corr_partition/final.v build/corr_partition/final.spef
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/partition
-	cp build/morwell_det/final.gds build/morwell_det/final.v $(HANDOFF_DIR)/
-	cp build/morwell_det/final_slow.spef build/morwell_det/final_fast.spef $(HANDOFF_DIR)/
-	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
-	cp build/corr_partition/final.v build/corr_partition/final.gds $(HANDOFF_DIR)/partition/
-	cp build/corr_partition/final_slow.spef build/corr_partition/final_fast.spef $(HANDOFF_DIR)/partition/
-	cp constraints/morwell_det.sdc constraints/corr_partition.sdc $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+include flow/handoff.mk

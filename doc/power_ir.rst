@@ -1,0 +1,375 @@
+===============================
+Morwell-DET Power and IR Report
+===============================
+
+Morwell-DET runs from one supply, ``VDD`` and ``VSS``, at 128 MHz. Its power
+comes from four copies of the correlator partition ``corr_partition`` and
+from the top level ``morwell_det``, which hold three and six SRAM macros. The
+clock is gated at the top's root gates for each partition and for the top's
+datapath, and inside each partition for every lane, the pass engine and the
+cancel unit. Every macro's enable is low when it is not accessed. The power
+limits and the IR-drop limit are those of the Morwell-DET Specification,
+sections Budgets and Power and clock.
+
+Every figure below is of run r06, read from its outputs in ``build/``, and
+names the command that made it. Power is given at the typical corner (1.2 V,
+25 C) with the routed parasitics at nominal resistance and capacitance. A
+figure marked *estimate* rests on a partition's abstract or on the
+macros' power as the timer counts it (see Not analysed).
+
+
+Workloads
+=========
+
+The activity comes from one gate-level run of the testbench's sustained
+workload (``+test=workload``) on the final netlists of both levels, with the
+kit's cell and memory models and no cell delays. Its ``FIGURE`` lines give
+three windows of 624.96 us each, about ten sample periods.
+
+.. list-table:: Windows of the gate-level run, run r06 (``make check-power-ratios``)
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Workload
+     - Activity
+     - Window (ns)
+   * - Full load
+     - A search and four cancellations in every sample period, every pass
+       detecting
+     - 329,610 to 954,570
+   * - Search-only
+     - One set per sample period and no arrival, so one search pass a period
+     - 954,570 to 1,579,530
+   * - Idle
+     - The sample stream stopped, after the passes and the report queue have
+       drained
+     - 1,579,534 to 2,204,494
+
+Every window annotates all pins with activity. The share of net time spent
+unknown, which the timer counts as neither level, is 1.74% at full load and
+1.48% in the other two windows.
+
+
+Power of the block
+==================
+
+The block's power is analysed flat, with the partitions' netlists inside the
+top's and each level's parasitics. Standard cells are the sequential,
+combinational and clock groups of the timer's report, and the clock group
+holds the clock tree and the clock gates.
+
+.. list-table:: Power of the whole block (mW), run r06 (``make check-power-ratios``)
+   :header-rows: 1
+   :widths: 16 14 14 12 14 16 14
+
+   * - Workload
+     - Sequential
+     - Combinational
+     - Clock
+     - Standard cells
+     - Memories (estimate)
+     - Total
+   * - Full load
+     - 19.333
+     - 23.111
+     - 14.795
+     - 57.240
+     - 14.825
+     - 72.064
+   * - Search-only
+     - 5.226
+     - 4.538
+     - 4.720
+     - 14.484
+     - 0.296
+     - 14.780
+   * - Idle
+     - 1.769
+     - 0.014
+     - 2.181
+     - 3.965
+     - 0.005
+     - 3.969
+
+Leakage is 0.030 mW in every window.
+
+
+Power of each level
+===================
+
+The sign-off command analyses each level on its own over the full-load
+window. The top's analysis counts each partition as a load of the
+partition's own figure, so the top's figures with the partitions are
+estimates.
+
+.. list-table:: Power at full load by level (mW), run r06 (``signoff run``, check power)
+   :header-rows: 1
+   :widths: 30 12 14 14 14 16
+
+   * - Level
+     - Clock
+     - Sequential
+     - Combinational
+     - Memories (estimate)
+     - Total
+   * - ``corr_partition``, one copy
+     - 2.780
+     - 5.769
+     - 5.711
+     - 3.703
+     - 17.963
+   * - ``morwell_det``, own cells and macros
+     - 3.491
+     - 5.902
+     - 0.019
+     - 0.015
+     - 9.428
+   * - ``morwell_det`` with four partitions (estimate)
+     -
+     -
+     -
+     - 71.868
+     - 81.280
+
+The top's own memory power and total are the command's figures less the four
+partitions (4 x 17.963 mW). The two analyses differ by 9.2 mW at full load,
+almost all of it in the sequential group (19.333 mW flat against 28.978 mW
+from the levels). The difference is not yet explained. The power ratios take
+both their terms from the flat analysis.
+
+Search-only and idle power by level are not yet measured. The flat analysis
+of ``make check-power-ratios`` reports the whole block only, and the sign-off
+command analyses the full-load window only.
+
+
+Power targets
+=============
+
+.. list-table:: Power targets, run r06 (``make check-power``)
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Target
+     - Measured
+     - Limit
+     - Source
+   * - Idle standard-cell power over full-load standard-cell power
+     - 6.93%
+     - at most 15%
+     - 3.965 / 57.240 mW
+   * - Search-only total power over full-load total power
+     - 20.51%
+     - at most 35%
+     - 14.780 / 72.064 mW
+   * - Bound on the search-only ratio
+     - 25.30%
+     - at most 35%
+     - see below
+   * - Flip-flops behind a clock gate
+     - 93.96%
+     - at least 92%
+     - 11,877 of 12,640
+
+Because the memories' power is undercounted (see Not analysed), the
+search-only ratio is also judged against a bound: the larger of the
+standard-cell ratio (25.30%) and each macro type's ratio of enabled time
+(replica 20.00%, history 11.13%, context and queue 0%).
+
+Every flip-flop of the partitions is behind a gate: 2,173 of the 2,330 in a
+copy behind the partition's own gates and the other 157 behind the top's root
+gate of that copy. The top has 2,557 of its own 3,320 behind a gate. Its
+ungated flip-flops are in the scheduler (154), the register file (151), the
+report queue (148), the AHB bridge (87 in ``clk``, 86 in ``hclk``), the TAP
+(72), the BIST controller (34), the sample input (15) and the clock and reset
+control (16).
+
+
+Static IR drop
+==============
+
+The sign-off command solves the static drop of each level at that level's
+full-load power. The partition is fed with ideal supplies at its 21
+TopMetal1 pins per rail, and the top at its six taps per rail, with each
+partition as a load at its pins. Because a static drop is linear in the
+current, the drop at 1.25 times full-load power is the measured drop times
+1.25. The 2% limit at 1.25 times full load is shared as 0.8% in a partition
+and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
+
+.. list-table:: Static IR drop (% of 1.2 V), run r06 (``signoff run``, check ir, and ``make check-ir-sum``)
+   :header-rows: 1
+   :widths: 20 8 12 12 12 12 24
+
+   * - Level
+     - Rail
+     - Full load
+     - Limit
+     - 1.25 x full load
+     - Limit
+     - Worst spot (um, in the level's own frame)
+   * - ``corr_partition``
+     - VDD
+     - 0.089 (1.07 mV)
+     - 0.64
+     - 0.112
+     - 0.8
+     - ``_24622_`` (772.95, 370.72)
+   * - ``corr_partition``
+     - VSS
+     - 0.041 (0.49 mV)
+     - 0.64
+     - 0.051
+     - 0.8
+     - ``_25504_`` (773.32, 487.47)
+   * - ``morwell_det`` (estimate)
+     - VDD
+     - 0.356 (4.27 mV)
+     - 0.96
+     - 0.444
+     - 1.2
+     - ``clkbuf_1_0_0_clk`` (9.08, 847.17)
+   * - ``morwell_det`` (estimate)
+     - VSS
+     - 0.495 (5.94 mV)
+     - 0.96
+     - 0.619
+     - 1.2
+     - ``clkbuf_3_1_0__01091_`` (450.60, 986.96)
+   * - Sum of the levels
+     - VDD
+     - 0.445
+     - 1.6
+     - 0.556
+     - 2.0
+     -
+   * - Sum of the levels
+     - VSS
+     - 0.537
+     - 1.6
+     - 0.671
+     - 2.0
+     -
+
+The sum adds each level's worst spot. The two need not lie on one path, so
+the sum is an upper bound of the drop at any cell. The partition's worst
+spots lie near its middle, and the top's on the clock trunk in the west
+margin (VDD) and at the west end of the band, beside the context macros
+(VSS).
+
+
+Power grid
+==========
+
+.. list-table:: Grid of ``corr_partition`` (``flow/corr_partition/pdn.tcl``; um)
+   :header-rows: 1
+   :widths: 16 14 10 12 10 38
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Placement and use
+   * - Metal1
+     - along rows
+     - 0.44
+     -
+     - row
+     - Cell rails on every row
+   * - Metal5
+     - across the macros' pins
+     - 2.0
+     - 2.0
+     - 15.0
+     - Over each macro from an offset of 5.0, crossing its Metal4 supply
+       pins
+   * - TopMetal1
+     - upright
+     - 4.0
+     - 4.0
+     - 75.6
+     - A VDD and VSS pair per pitch, the first centred 25.8 from the west
+       edge. The stripes are the partition's supply pins (21 per rail in run
+       r06).
+
+.. list-table:: Grid of ``morwell_det`` (``flow/morwell_det/pdn.tcl``; um)
+   :header-rows: 1
+   :widths: 16 14 10 12 10 38
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Placement and use
+   * - Metal1
+     - along rows
+     - 0.44
+     -
+     - row
+     - Cell rails on every row
+   * - Metal5
+     - across the macros' pins
+     - 2.0
+     - 2.0
+     - 15.0
+     - Over each of the six macros, as in the partition
+   * - TopMetal1
+     - upright
+     - 4.0
+     - 4.0
+     - 75.6
+     - Pairs from edge to edge, half a pitch from the partitions' own pairs,
+       so that they pass over the partitions in the lanes those leave free
+   * - TopMetal2
+     - horizontal
+     - 10.0
+     - 5.0
+     - 60.0
+     - Over the whole die from an offset of 20.0, joined to the top's and
+       the partitions' TopMetal1. Power only.
+
+The vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2 at the top,
+Metal1 to TopMetal1 in the partition, and Metal4 to Metal5 and Metal5 to
+TopMetal1 over the macros at both levels. The TopMetal2 stripes keep the 5 um
+that the kit's rule TM2.bR asks beside lines wider than 5 um, which
+``make check-tm2-spacing`` confirmed on run r06's layout.
+
+.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of run r06; um)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Near a sixth of the width
+     - Near the middle
+     - Near five sixths
+   * - VDD
+     - x 545.52 to 549.52
+     - x 1,603.92 to 1,607.92
+     - x 2,662.32 to 2,666.32
+   * - VSS
+     - x 553.52 to 557.52
+     - x 1,611.92 to 1,615.92
+     - x 2,670.32 to 2,674.32
+
+Each tap is a TopMetal1 rectangle 4 um wide and 10 um long at the south edge
+(y 0 to 10) and again at the north edge (y 2,121.92 to 2,131.92), on the top
+strap nearest its place.
+
+
+Not analysed
+============
+
+- Dynamic IR drop. Only the static drop at the workload's average power was
+  solved.
+- Glitch power. The gate-level run has no cell delays.
+- Power in the ``shift`` and ``bist`` modes, power at the slow and fast
+  corners, and leakage at 125 C.
+- Current density and electromigration. The sign-off command writes each
+  segment's current, which nobody has judged.
+- The drop of the SoC ring up to the taps.
+- Memory power in full. The timer takes a macro's enable as independent of
+  its gated clock, so it undercounts accesses, and most where they are rare.
+  Every memory figure is therefore an estimate.
+- The partition's drop with the top's grid in series at one spot. The top
+  sees each partition as a load at its pins, so the levels' drops are only
+  added.
