@@ -345,8 +345,8 @@ if {$level eq "corr_partition"} {
   set contexts [macro_boxes RM_IHPSG13_1P_64x64_c2_bm_bist]
   foreach box $contexts {
     lassign $box x0 y0 x1 y1
-    check [expr {$x0 >= $west_margin && $x0 <= $west_margin + 40.0 && $y0 >= $band_y0 && $y1 <= $band_y1}] \
-      "context macro at the band's west end: x $x0 to $x1, y $y0 to $y1"
+    check [expr {$x0 >= $west_margin + 60.0 && $x0 <= $west_margin + 120.0 && $y0 >= $band_y0 && $y1 <= $band_y1}] \
+      "context macro at the band's west end, east of the wiring corridor: x $x0 to $x1, y $y0 to $y1"
   }
   foreach {lower upper} $contexts {
     set channel [expr {[lindex $upper 1] - [lindex $lower 3]}]

@@ -108,8 +108,9 @@ build/$(1)/final.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUTS
 	$$(GDS_MERGE) $(1) build/$(1)/final.def $$@ $$($(1)_GDS_INPUTS) > build/$(1)/gds.log 2>&1 \
 	  || (tail -n 20 build/$(1)/gds.log; false)
 
-check-layout-$(1): build/$(1)/place.odb
-	$$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
+# the floorplan and scan targets on the final layout, whose cell area the utilization target counts
+check-layout-$(1): build/$(1)/final.odb
+	DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
 
 check-route-$(1): build/$(1)/final.odb
 	$(PYTHON) flow/check_route.py $(1)

@@ -1,7 +1,7 @@
-# Utilization of one level is its standard-cell area (no fill or decap) over the area where its cells
-# may stand: the core, less the hardened partitions, the hard placement blockages outside them (the
-# plain channels between partitions and the strips beside the queue macros) and the kit macros.
-# Soft blockages stay in.
+# Utilization of one level is its standard-cell area (no fill or decap) and its kit macros over the
+# area that it owns: the core, less the hardened partitions. The level's own keep-outs (hard blockages
+# such as the plain channels between partitions and the wiring corridor) stay in that area, as the
+# outline is sized.
 read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
@@ -111,7 +111,7 @@ set partition_area [union_area $partitions]
 set macro_area [union_area $macros]
 set outside_area [union_area [concat $partitions $hard]]
 set blockage_area [expr {$outside_area - $partition_area}]
-set owned_area [expr {$core_area - $outside_area}]
+set owned_area [expr {$core_area - $partition_area}]
 if {$owned_area <= 0.0} {
   puts "utilization: $level owns no area"
   exit 1
@@ -121,8 +121,8 @@ if {$placeable_area <= 0.0} {
   puts "utilization: $level has no area left beside its macros"
   exit 1
 }
-# Cells and the level's own macros over the area that the level owns, as the outline is sized and
-# as the layout tools report it. The share of the area beside the macros is printed too.
+# Cells and the level's own macros over the area that the level owns, as the outline is sized. The
+# share of the area beside the macros and outside the blockages is printed too.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $owned_area}]
 set beside_macros [expr {100.0 * $cell_area / $placeable_area}]
 set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
@@ -135,11 +135,11 @@ lappend lines [format "partition_area_um2 %.1f (%d)" $partition_area [llength $p
 lappend lines [format "macro_area_um2 %.1f (%d)" $macro_area [llength $macros]]
 lappend lines [format "hard_blockage_area_um2 %.1f (%d hard blockages, area outside the partitions; %d soft blockages kept)" \
   $blockage_area [llength $hard] $soft]
-lappend lines [format "owned_area_um2 %.1f (core less partitions and hard blockages)" $owned_area]
-lappend lines [format "placeable_area_um2 %.1f (owned less macros)" $placeable_area]
+lappend lines [format "owned_area_um2 %.1f (core less partitions)" $owned_area]
+lappend lines [format "placeable_area_um2 %.1f (owned less hard blockages and macros)" $placeable_area]
 lappend lines [format "cell_area_um2 %.1f (%d cells)" $cell_area $cell_count]
 lappend lines [format "utilization_pct %.2f (cell and macro area over owned area)" $utilization]
-lappend lines [format "beside_macros_pct %.2f (cell area over owned area less macros, not judged)" $beside_macros]
+lappend lines [format "beside_macros_pct %.2f (cell area over placeable area, not judged)" $beside_macros]
 lappend lines [format "target_pct %.1f +- %.1f" $target $tolerance]
 lappend lines "$verdict utilization $level"
 

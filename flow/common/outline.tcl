@@ -1,14 +1,14 @@
 # A level needs (standard-cell area x growth + macro area) / utilization. In the partition that is its
 # core; at the top it is the core less the four partitions. The die is 1.5 times as wide as high, with
 # the partitions in two rows and the band between them, so the die's area sets its width, the width
-# sets the partition's width, and the partition's area sets its height. The band takes the rest of
-# the height, and no less than the context stack needs. The partition is never narrower than its two
-# history macros side by side.
+# sets the partition's width, and the partition's area sets its height, to the nearest row. The band
+# takes the rest of the height. The partition is never narrower than its two history macros side by
+# side.
 #
-# Growth as this flow measured it at placement, and about 3 % more for the clock tree: the partition
-# grew by 15 % (scan flops 10 %, repair 3 %, timing repair 2 %), the top by 28 %, most of it buffers and
-# sizing on the wires across the band and ties at its macros' unused pins.
-set outline_growth {corr_partition 1.18 morwell_det 1.32}
+# Growth from the synthesized to the final cell area, as the final layouts of run r06 measured it: the
+# partition grew by 20.8 % (scan flops, clock tree, repair and antenna diodes), the top by 39.7 %, most
+# of it buffers and sizing on the wires across the band and ties at its macros' unused pins.
+set outline_growth {corr_partition 1.21 morwell_det 1.40}
 set partition_utilization 0.63
 set top_utilization 0.62
 set die_aspect 1.5
@@ -124,17 +124,6 @@ proc context_channels {netlist} {
   return $channels
 }
 
-# Band that the context stack needs: four macros, two channels of the plan's 45 um with their halos,
-# a row from each edge of the band, two rows back to back between the pairs and two rows a channel
-# for snapping to rows. Channels sized for every net at the capacity that global routing leaves
-# (context_channels, about 78 um) routed, but so did 53 um; 30 um overflowed (runs r04 and r06).
-set context_channel_minimum 45.0
-proc context_band {netlist} {
-  global context_master row_height context_channel_minimum macro_halo
-  set height [lindex [lef_size [macro_view $context_master lef]] 1]
-  return [expr {4 * $height + 2 * ($context_channel_minimum + 2 * $macro_halo) + 8 * $row_height}]
-}
-
 proc snap_up_to {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -195,19 +184,13 @@ proc derive_outline {partition_netlist top_netlist} {
   # die height at which the top keeps exactly its own area
   set die_height [bisect_die_height [list top_own_area $partition_core] $top_own]
 
-  # The band must hold the context stack. Where the top's own area leaves it too low, the die grows
-  # at 1.5:1 until the band is high enough, and the top's utilization falls below its target.
-  set band_needed [context_band $top_netlist]
-  if {[band_height $die_height $partition_core] < $band_needed} {
-    set die_height [bisect_die_height [list band_height $partition_core] $band_needed]
-  }
   set die_width [expr {$die_aspect * $die_height}]
 
   # partition on the site and row grid
   set history_width [lindex [lef_size [macro_view $history_master lef]] 0]
   set minimum_width [expr {2 * $history_width + $history_gap + 2 * $core_margin_x}]
   set core_width [snap_up_to [expr {max($minimum_width, ($die_width - $west_margin - $east_margin - $partition_channel) / 2) - 2 * $core_margin_x}] $site_width]
-  set core_height [snap_up_to [expr {$partition_core / $core_width}] $row_height]
+  set core_height [expr {round($partition_core / $core_width / $row_height) * $row_height}]
   set partition_width [expr {$core_width + 2 * $core_margin_x}]
   set partition_height [expr {$core_height + 2 * $core_margin_y}]
 
@@ -221,13 +204,13 @@ proc derive_outline {partition_netlist top_netlist} {
     corr_partition_cells $partition_cells partition_macros $partition_macros partition_core $partition_core \
     morwell_det_cells $top_cells top_macros $top_macros top_own $top_own \
     partition_width $partition_width partition_height $partition_height \
-    die_width $die_width die_height $die_height band_height $band_height band_needed $band_needed]
+    die_width $die_width die_height $die_height band_height $band_height]
   puts [format "outline: partition cells %.0f um2 x %.2f + macros %.0f um2, over %.2f: core %.0f um2" \
     $partition_cells $partition_growth $partition_macros $partition_utilization $partition_core]
   puts [format "outline: top cells %.0f um2 x %.2f + macros %.0f um2, over %.2f: own area %.0f um2" \
     $top_cells $top_growth $top_macros $top_utilization $top_own]
-  puts [format "outline: partition %.2f x %.2f um (no narrower than %.2f), die %.2f x %.2f um (%.2f mm2, %.3f:1), band %.2f um (context stack %.2f um)" \
-    $partition_width $partition_height $minimum_width $die_width $die_height \
-    [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}] $band_height $band_needed]
+  puts [format "outline: partition %.2f x %.2f um (%.0f um2, no narrower than %.2f), die %.2f x %.2f um (%.0f um2, %.3f:1), band %.2f um" \
+    $partition_width $partition_height [expr {$partition_width * $partition_height}] $minimum_width $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $band_height]
   return $outline
 }

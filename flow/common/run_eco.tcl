@@ -14,9 +14,19 @@ report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
+# nets that the router left with a violation lose their wires too, for a new route
+set drc_nets {}
+set report [open [report_file route_drc.rpt]]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  lappend drc_nets $name
+}
+close $report
+set drc_nets [lsort -unique $drc_nets]
+puts "eco: [llength $drc_nets] nets with router violations: $drc_nets"
+
 # Repair only where the routed timing misses, or setup comes within its margin. Every net whose pins change, or whose cells move,
 # loses its wires and is routed again; all other wires stay.
-if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [llength $drc_nets] > 0} {
   set block [ord::get_db_block]
   proc net_pins {net} {
     set pins {}
@@ -43,7 +53,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
   set changed 0
   foreach net [$block getNets] {
     set name [$net getName]
-    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $drc_nets}]
     if {!$moved} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]

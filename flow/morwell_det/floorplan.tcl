@@ -82,24 +82,29 @@ foreach channel [context_channels $::env(NETLIST)] {
   lassign $channel lower upper nets height
   puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper $nets $height]
 }
-set back_gap [expr {2 * $row_height}]
-set stack_margin $row_height
+# The stack fills the band's height: a micron from each partition and between the pairs, the rest
+# shared by the two channels.
+set stack_margin 1.0
+set back_gap 1.0
 
-# channels in whole rows, one row held back for the snapping of the macros to rows
-set context_channel [expr {$row_height * (floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 / $row_height) - 1)}]
-puts [format "floorplan: band %.1f um, context channels of %.1f um" [expr {$band_y1 - $band_y0}] $context_channel]
+# The west ports' wires spread out over the band's height in a corridor west of the stack, and cross
+# it in the channels and on Metal5 over the macros. Without the corridor they met the channels' own
+# nets at the stack's west end and overflowed there (run r04). Cells stay out of the corridor: logic
+# there pulled the context nets west and loaded the channels from both ends.
+set corridor 100.0
+set context_x [snap_down [expr {$core_x0 + $corridor}] $core_x0 $site_width]
+set context_channel [expr {floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 * 100) / 100}]
+puts [format "floorplan: band %.2f um, context channels of %.2f um" [expr {$band_y1 - $band_y0}] $context_channel]
+set context_channel_minimum 45.0
 if {$context_channel < $context_channel_minimum} {
-  error [format "floorplan: context channels of %.1f um, less than %.1f um" $context_channel $context_channel_minimum]
+  error [format "floorplan: context channels of %.2f um, less than %.2f um" $context_channel $context_channel_minimum]
 }
-
-# room between the west ports and the stack, where their wires spread out to the channels
-set context_x [snap_down [expr {$west_margin + 30.0}] $core_x0 $site_width]
-set y [snap_up [expr {$band_y0 + $stack_margin}] $core_y0 $row_height]
-foreach {lower upper} $contexts {
-  place_macro -macro_name $lower -location [list $context_x $y] -orientation MX -exact
-  set y [snap_down [expr {$y + $context_height + $context_channel}] $core_y0 $row_height]
-  place_macro -macro_name $upper -location [list $context_x $y] -orientation R0 -exact
-  set y [snap_up [expr {$y + $context_height + $back_gap}] $core_y0 $row_height]
+set y [expr {$band_y0 + $stack_margin}]
+set context_y [list $y [expr {$y + $context_height + $context_channel}] \
+  [expr {$y + 2 * $context_height + $context_channel + $back_gap}] \
+  [expr {$y + 3 * $context_height + 2 * $context_channel + $back_gap}]]
+foreach inst $contexts y $context_y orient {MX R0 MX R0} {
+  place_macro -macro_name $inst -location [list $context_x $y] -orientation $orient -exact
 }
 
 # queue macros at the east end, facing each other across the output register
@@ -121,6 +126,16 @@ foreach {lower upper} $contexts {
   lassign [inst_box $upper] x0 upper_bottom
   create_blockage -region [list $x0 [expr {$lower_top + $macro_halo}] $x1 [expr {$upper_bottom - $macro_halo}]] -soft
 }
+
+# corridor west of the stack, wires only
+create_blockage -region [list $core_x0 $band_y0 [expr {$context_x - $macro_halo}] $band_y1]
+
+# The same holds for the west margin beside the partitions, where the ports' logic went once the
+# corridor was closed. Only the clock and reset entry at the south-west corner keeps its rows.
+set entry_height 60.0
+lassign [inst_box [lindex $partitions 0]] partition_x0
+create_blockage -region [list $core_x0 [expr {$core_y0 + $entry_height}] $partition_x0 $band_y0]
+create_blockage -region [list $core_x0 $band_y1 $partition_x0 $core_y1]
 
 # The north row of partitions reaches past the core, where the placer no longer sees it as fixed:
 # a blockage over each partition keeps cells out.
