@@ -33,7 +33,8 @@ if {[info exists ::env(SMALL)] && $::env(SMALL)} {
 } elseif {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
   # a part of the die, in microns, for a closer look
   lassign $::env(AREA) x0 y0 x1 y1
-  save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {max($x1 - $x0, $y1 - $y0) / 1600.0}] \
+  set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1600}]
+  save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {max($x1 - $x0, $y1 - $y0) / double($pixels)}] \
     -display_option {Nets/Signal false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
     [file normalize build/$level/${stage}_area.png]
 } else {
