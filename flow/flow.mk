@@ -140,6 +140,13 @@ $(PARTITION_VIEW_FILES) &: build/corr_partition/abstract.stamp
 	CORNER=slow $(call flow_run,corr_partition,run_abstract)
 	touch $(PARTITION_VIEW_FILES)
 
+# global-route congestion over the placed layout: make build/LEVEL/congestion.png
+CONGESTION_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef) build/corr_partition/views/corr_partition.lef
+
+build/%/congestion.png: build/%/groute.odb flow/common/congestion_map.py
+	MAP_LEFS="$(CONGESTION_LEFS)" $(KLAYOUT_PYTHON) flow/common/congestion_map.py build/$*/placed.def \
+	  build/$*/reports/route_congestion_repaired.rpt $@
+
 # small pictures of the final layouts for the readme and the documents
 .PHONY: picture-readme
 picture-readme: $(foreach level,$(FLOW_LEVELS),build/$(level)/layout_small.png)
