@@ -53,12 +53,35 @@ gatesim-scan: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	$(call gatesim_verdict,$(GATESIM_DIR)/scan_morwell_det.log,SCAN)
 	@grep -h '^SCAN chain' $(GATESIM_DIR)/scan_corr_partition.log $(GATESIM_DIR)/scan_morwell_det.log
 
+# Four-state reset runs, one a case and seed. x_all starts from X with all three resets together. The other
+# cases start every flop, latch and memory in a random state. A random_ case then asserts its resets, and an
+# x_ case first takes the design through a reset of all three and makes the domain of its one reset unknown.
+# Every run prints its verdict, and the check fails at the end if one of them failed.
+XPROP_RANDOM_CASES := x_rst_n x_hresetn x_trst_n random_rst_n random_hresetn random_trst_n random_all
+XPROP_SEEDS ?= 1 2 3 4
+
 gatesim-xprop: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)
-	@start=$$SECONDS; status=0; \
-	$(call gatesim,xprop_tb,$(GATESIM_INCLUDES),$(GATESIM_TOP) checks/gatesim/xprop_tb.sv,,, \
-	  $(GATESIM_DIR)/xprop.log) || status=$$?; \
-	$(call gatesim_verdict,$(GATESIM_DIR)/xprop.log,XPROP)
+	$(PYTHON) checks/gatesim/xprop_domains.py $(GATESIM_TOP_NETLIST) morwell_det $(GATESIM_PART_NETLIST) \
+	  $(GATESIM_DIR)/xprop_start
+	@failed=0; runs=0; begin=$$SECONDS; \
+	log=$(GATESIM_DIR)/xprop_x_all.log; start=$$SECONDS; status=0; runs=$$((runs + 1)); \
+	echo "+case=x_all" > $(GATESIM_DIR)/xprop_x_all.f; \
+	$(call gatesim,xprop_tb,$(GATESIM_INCLUDES) $(GATESIM_DIR)/xprop_start/none,$(GATESIM_TOP) checks/gatesim/xprop_tb.sv, \
+	  $(GATESIM_DIR)/xprop_x_all.f,,$$log) || status=$$?; \
+	( $(call gatesim_verdict,$$log,XPROP) ) || failed=$$((failed + 1)); \
+	for case in $(XPROP_RANDOM_CASES); do \
+	  case $$case in x_rst_n) domain=clk;; x_hresetn) domain=hclk;; x_trst_n) domain=tck;; *) domain=none;; esac; \
+	  echo "+case=$$case" > $(GATESIM_DIR)/xprop_$$case.f; \
+	  for seed in $(XPROP_SEEDS); do \
+	    log=$(GATESIM_DIR)/xprop_$${case}_$$seed.log; start=$$SECONDS; status=0; runs=$$((runs + 1)); \
+	    $(call gatesim,xprop_tb,$(GATESIM_INCLUDES) $(GATESIM_DIR)/xprop_start/$$domain, \
+	      $(GATESIM_TOP) checks/gatesim/xprop_tb.sv,$(GATESIM_DIR)/xprop_$$case.f,,$$log,$$seed,random) || status=$$?; \
+	    ( $(call gatesim_verdict,$$log,XPROP) ) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "gatesim: $$((runs - failed)) of $$runs four-state runs passed in $$(( SECONDS - begin )) s"; \
+	[ $$failed -eq 0 ]
 
 # GATESIM_BIST_FAULT=K sticks one read data bit of macro K, numbered as in the BIST status, at 0
 gatesim-bist: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
