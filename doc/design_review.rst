@@ -71,7 +71,7 @@ Layout figures come from runs r04 to r06.
      - Every window is filled back to back. Full load, search-only and idle
        are phases of one sustained run, and at most six runs fill a window.
      - The bench check of the sign-off command, which runs all nine runs
-       within the limit (about 32 s in all)
+       within the limit (31.8 s in all at the top level)
    * - R6
      - A back-to-back run on noise does one search per set, so the
        throughput figure is met without a single cancellation.
@@ -128,8 +128,8 @@ Layout figures come from runs r04 to r06.
      - ``NOISE_FLOOR`` bounds the estimate from below, and the estimate is
        not updated, just as detection is held off, until the hold-off after
        reset ends.
-     - ``+test=fromreset``, a silent input. A zero start value has no run
-       yet.
+     - ``+test=fromreset``, a silent input, and a zero start value at a LOAD
+       release, after which the estimate rises from the floor
    * - S2
      - Contexts are never released, and the 65th allocation has no defined
        outcome.
@@ -145,8 +145,8 @@ Layout figures come from runs r04 to r06.
      - One shift serves every pass and partition. It is taken from
        ``CORR_SHIFT`` only at reset and at LOAD release, when the estimate
        restarts.
-     - No run yet. A shift change at LOAD release has to join a filling
-       run. Open.
+     - ``+test=noisestep``, a shift from 10 to 8 taken at a LOAD release:
+       metrics and estimates against the model, and no detection from noise
    * - S4
      - After a core reset in the middle of a set, a set could mix samples of
        two instants.
@@ -161,8 +161,9 @@ Layout figures come from runs r04 to r06.
      - medium
      - ``CTRL.LOAD``, applied between periods, stops the passes until it is
        released, and the release restarts the estimate.
-     - ``+test=workload`` loads the replica under LOAD. LOAD set while a
-       period runs has no run yet. Open.
+     - ``+test=workload`` loads the replica under LOAD. ``+test=noisestep``
+       sets LOAD while a full-load period runs, which keeps all its passes,
+       and changes the replica over three periods under LOAD with no pass
    * - S6
      - Memory BIST overwrites the history, replica, contexts and queue while
        they hold live data.
