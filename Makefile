@@ -109,9 +109,13 @@ OWN_CHECKS := gatesim check-power check-flat check-views
 signoff: build/morwell_det/final.gds handoff
 	$(MAKE) -k signoff-levels $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, SIGNOFF_FLAGS=--release applies
+# the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-levels:
-	$(SIGNOFF) run signoff/corr_partition.toml
-	$(SIGNOFF) run signoff/morwell_det.toml
+	$(SIGNOFF) run signoff/corr_partition.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/morwell_det.toml $(SIGNOFF_FLAGS)
 
 check: $(CHECKS)
 
