@@ -79,6 +79,7 @@ include checks/gatesim.mk
 include checks/power.mk
 include checks/flat.mk
 include checks/views.mk
+include tests/formal/formal.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
@@ -105,7 +106,7 @@ endif
 # project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
 OWN_CHECKS := gatesim check-power check-flat check-views
 
-.PHONY: signoff signoff-levels
+.PHONY: signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
 signoff: build/morwell_det/final.gds handoff
 	$(MAKE) -k signoff-levels $(OWN_CHECKS)
 
@@ -113,9 +114,12 @@ signoff: build/morwell_det/final.gds handoff
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-levels:
-	$(SIGNOFF) run signoff/corr_partition.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/morwell_det.toml $(SIGNOFF_FLAGS)
+# The partition runs first, since the top's levels check reads its verdict. Under make -k the top
+# runs even when the partition's run fails.
+signoff-levels: $(addprefix signoff-level-,$(LEVELS))
+
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 check: $(CHECKS)
 
