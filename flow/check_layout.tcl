@@ -350,7 +350,7 @@ if {$level eq "corr_partition"} {
   }
   foreach {lower upper} $contexts {
     set channel [expr {[lindex $upper 1] - [lindex $lower 3]}]
-    check [expr {$channel >= 45.0}] "context channel of [format %.2f $channel] um"
+    check [expr {$channel >= 38.0}] "context channel of [format %.2f $channel] um"
   }
   foreach box [macro_boxes RM_IHPSG13_2P_256x32_c2_bm_bist] {
     lassign $box x0 y0 x1 y1

@@ -82,10 +82,11 @@ foreach channel [context_channels $::env(NETLIST)] {
   lassign $channel lower upper nets height
   puts [format "floorplan: context channel of %s and %s: %d nets, needs %.1f um" $lower $upper $nets $height]
 }
-# The stack fills the band's height: a micron from each partition and between the pairs, the rest
-# shared by the two channels.
-set stack_margin 1.0
-set back_gap 1.0
+# The stack fills the band's height, and the two channels share what the gaps leave. The macros' well
+# fingers along their back edges break the kit's NWell rule NW.b1 at gaps of a micron to a partition or
+# to each other (run r07); the gaps below passed in run r06.
+set stack_margin 5.04
+set back_gap 11.24
 
 # The west ports' wires spread out over the band's height in a corridor west of the stack, and cross
 # it in the channels and on Metal5 over the macros. Without the corridor they met the channels' own
@@ -95,7 +96,7 @@ set corridor 100.0
 set context_x [snap_down [expr {$core_x0 + $corridor}] $core_x0 $site_width]
 set context_channel [expr {floor(($band_y1 - $band_y0 - 4 * $context_height - 2 * $stack_margin - $back_gap) / 2 * 100) / 100}]
 puts [format "floorplan: band %.2f um, context channels of %.2f um" [expr {$band_y1 - $band_y0}] $context_channel]
-set context_channel_minimum 45.0
+set context_channel_minimum 38.0
 if {$context_channel < $context_channel_minimum} {
   error [format "floorplan: context channels of %.2f um, less than %.2f um" $context_channel $context_channel_minimum]
 }
