@@ -48,11 +48,16 @@ global route. All runs used the flow of commit 463cef7 or the change stated, at 
      - no overflow; 1,511 edges over the adjusted capacity by 2,158 tracks
      - +0.338 / +0.099
      - clean, +0.108 / +0.075 after the ECO
-   * - A: as A3, with a micron between the pairs and from the partitions (chosen)
+   * - A48: as A3, with a micron between the pairs and from the partitions
      - 48.06
      - no overflow; 1,229 edges over the adjusted capacity by 1,647 tracks
      - +0.695 / +0.100
      - clean, +0.414 / +0.079
+   * - A: as A3, with the r06 gaps of 5.04 um to the partitions and 11.24 um between the pairs (taken)
+     - 38.90
+     - no overflow; 1,253 edges over the adjusted capacity by 1,716 tracks
+     - +0.677 / +0.099
+     - clean, +0.454 / +0.082
    * - B1: stack at x 40, west ports on Metal5 over the context macros between the macro grid's straps,
        logic east of the stack, west margin free of cells
      - 48.06
@@ -66,9 +71,9 @@ spread over the band's height in the 30 um west margin, which overflowed. A corr
 (A1) drew 1,762 cells of the port logic and 193 of the context engine into it, so that the context
 nets ran west and the channels were loaded from both ends. A corridor kept free of cells (A2) moved
 that logic into the west margin beside the partitions instead, where 267 nets had to run north and
-south over 76 tracks. With both kept free (A3, A), the port logic stands east of the stack and only
-wires cross it, in the channels and on Metal5 over the macros. Gaps of a micron instead of a row add
-6.6 um to each channel, which then meet the plan's 45 um. B1 keeps the channels to the macros' own
+south over 76 tracks. With both kept free (A3, A48, A), the port logic stands east of the stack and
+only wires cross it, in the channels and on Metal5 over the macros. Gaps of a micron gave channels of
+48.06 um, but failed the sign-off DRC (below), so A keeps the gaps of run r06. B1 keeps the channels to the macros' own
 nets by bringing the west ports in on Metal5 straight over the macros, but its port logic then stands
 in the centre of the band with the metric sum, and it routes with more edges over capacity and
 0.26 ns less setup slack than A. A was taken.
@@ -80,7 +85,7 @@ in the centre of the band with the metric sum, and it routes with more edges ove
 
 .. figure:: figures/r07_congestion_a_corridor.png
 
-   A, the arrangement taken.
+   A48, the corridor arrangement with 48.06 um channels; A differs only in its gaps.
 
 .. figure:: figures/r07_congestion_b_metal5_ports.png
 
@@ -88,7 +93,7 @@ in the centre of the band with the metric sum, and it routes with more edges ove
 
 .. figure:: figures/r07_band_a_corridor.png
 
-   A, placed band: the corridor and the west margin without cells, the context stack, the centre
+   A48, placed band: the corridor and the west margin without cells, the context stack, the centre
    logic and the queue macros at the east end. Drawn by ``flow/common/picture.tcl``.
 
 The partition on this outline met setup by only +0.001 ns after the ECO with the earlier margins.
@@ -97,3 +102,20 @@ margin at global route rose from 0.1 to 0.25 ns and the ECO's from 0.03 to 0.06 
 then ended at +0.080 / +0.093 ns. One run of the top with these margins left one Metal4 spacing
 violation at a pin of ``u_part2``. The ECO now also removes and reroutes the wires of the nets that
 the router reports with a violation, and that run ended clean.
+
+A trial sign-off of A48 (flow of commit 463cef7, from a clean clone) ended with the partition OPEN on
+its mutant score and FAIL on ``record`` only (the figures moved from r06: wire length 2.5% shorter),
+setup +0.121 ns and hold +0.086 ns. The top failed ``drc``: the kit's rule NW.b1, PWell under 1.8 um
+between NWells of different nets, at 1,292 places in five rows along the back edges of the four
+context macros, where they stood a micron from each other and from the partitions:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1507 s
+           fail rule/NW.b1: 260 of '5.1.NW.b1 : Min. PWell width between NWell regions (different
+           net) is 1.8 um' at (884.18, 1065.32) in morwell_det, ... and 257 more
+
+Its other checks passed (setup +0.468 ns, hold +0.078 ns, 80.78 mW, both die-area goals), apart from
+``levels`` and ``record``. The r06 layout, with 5.04 um to the partitions and 11.24 um between the
+pairs, had passed that rule, so A takes those gaps back and its channels become 38.90 um. Its flat
+timing on A48 was +0.080 / +0.069 ns, insertion 2.553 ns and skew 0.314 ns (``make check-flat``).

@@ -140,6 +140,78 @@ Runs
      - 0
      - 0
      - die 6,821,462
+   * - r07 B0, r06 stack at the 62% outline
+     - top
+     - global route
+     - +0.036
+     - 0
+     - +0.093
+     - 16 edges over free tracks, west margin
+     - not reached
+     - die 6,744,462
+   * - r07 A1, corridor with cells
+     - top
+     - global route
+     - +0.944
+     - 0
+     - +0.098
+     - 0 (2,013 edges over adjusted capacity)
+     - not run
+     - die 6,744,462
+   * - r07 A2, corridor without cells
+     - top
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 267 nets on 76 tracks, west margin (GRT-1285)
+     - not reached
+     - die 6,744,462
+   * - r07 A3, corridor and margin without cells, 41.4 um channels
+     - top
+     - ECO and final extraction
+     - +0.108
+     - 0
+     - +0.075
+     - 0 (1,511 edges over adjusted capacity)
+     - 0
+     - die 6,744,462
+   * - r07 B1, west ports on Metal5 over the stack
+     - top
+     - global route
+     - +0.440
+     - 0
+     - +0.095
+     - 0 (1,862 edges over adjusted capacity)
+     - not run
+     - die 6,744,462
+   * - r07 A48 trial sign-off, flow of commit 463cef7
+     - partition
+     - sign-off, FAIL (record) and OPEN (mutants)
+     - +0.121
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - die 1,366,374
+   * - r07 A48 trial sign-off, flow of commit 463cef7
+     - top
+     - sign-off, FAIL (drc NW.b1, levels, record)
+     - +0.468
+     - 0
+     - +0.078
+     - 0
+     - 1,292 (NW.b1)
+     - die 6,744,462
+   * - r07 A, flow of commit 9e4ee7e
+     - top
+     - ECO and final extraction
+     - +0.454
+     - 0
+     - +0.082
+     - 0 (1,253 edges over adjusted capacity)
+     - 0 (router)
+     - die 6,744,462
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
