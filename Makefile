@@ -80,6 +80,7 @@ include checks/power.mk
 include checks/flat.mk
 include checks/views.mk
 include tests/formal/formal.mk
+include checks/sram_model.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
@@ -104,7 +105,7 @@ endif
 
 # Sign-off: both levels to GDS, the sign-off command on the partition and then on the top, and the
 # project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
-OWN_CHECKS := gatesim check-power check-flat check-views
+OWN_CHECKS := gatesim check-power check-flat check-views check-sram-model
 
 .PHONY: signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
 signoff: build/morwell_det/final.gds handoff

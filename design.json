@@ -70,6 +70,7 @@
   "bench": {
     "top": "morwell_det_tb",
     "files": [
+      "tb/sram_fault_pkg.sv",
       "tb/morwell_tb_pkg.sv",
       "tb/tb_sample_source.sv",
       "tb/tb_report_sink.sv",

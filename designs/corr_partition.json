@@ -48,6 +48,7 @@
       "rtl/top_bist_ctrl.sv",
       "rtl/top_clock_reset.sv",
       "rtl/morwell_det.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/morwell_tb_pkg.sv",
       "tb/tb_sample_source.sv",
       "tb/tb_report_sink.sv",

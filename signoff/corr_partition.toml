@@ -38,6 +38,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_replica_model.sv"]
 
 # memories of the top, which the testbench simulates around the partition
 [[macro]]
