@@ -12,7 +12,7 @@ part of the Morwell-DET Specification and the Morwell-DET Interface.
 
 The last column names the testbench run or the layout run that covers each
 case. Every testbench run named there passes on the RTL of commit d23be80.
-Layout figures come from runs r04 to r06.
+Layout figures come from runs r04 to r08.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Layout figures come from runs r04 to r06.
        serves two lanes, and four scales a cycle go to the top. The loop
        stays at 17 cycles.
      - Cell counts in run r01, and routed timing of the loop's paths at
-       both levels in runs r04 to r06 (no negative slack)
+       both levels in runs r04 to r08 (no negative slack)
    * - R5
      - Three power runs paced at one set per sample period need 4.1 million
        cycles each to fill the window, and the testbench cannot preload the
@@ -113,14 +113,14 @@ Layout figures come from runs r04 to r06.
      - medium
      - In ``shift`` every port carries the test budget. The TAP budget holds
        in ``func`` and ``bist``.
-     - Sign-off timing in mode ``shift`` at both levels, runs r05 and r06
+     - Sign-off timing in mode ``shift`` at both levels, runs r05, r06 and r08
    * - R11
      - At the slow corner an SRAM read leaves about 0.5 ns of the cycle
        before derate and uncertainty.
      - medium
      - Read data is registered beside the macro's pins, and the macro is
        clocked no later than those registers.
-     - Sign-off timing of every macro read path at both levels, runs r05 and r06
+     - Sign-off timing of every macro read path at both levels, runs r05, r06 and r08
    * - S1
      - An estimate that reaches zero after a silent input, or that starts at
        zero, stays there, because a metric clipped at twice zero is zero.

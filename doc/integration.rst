@@ -11,22 +11,22 @@ specified in the Morwell-DET Interface, and power and IR drop are reported in
 the Morwell-DET Power and IR Report.
 
 The figures below that describe the layout are read from the hand-off views
-of run r06 and change with the layout.
+of run r08 and change with the layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
    * - Level
-     - Size (um), run r06
-     - Pins in the LEF, run r06
+     - Size (um), run r08
+     - Pins in the LEF, run r08
    * - ``morwell_det``
-     - 3,199.68 x 2,131.92
+     - 3,180.48 x 2,120.58
      - 241 signal pins, 175 on the west edge and 66 (the report port) on the
        east edge, on Metal3 and Metal5. Six supply taps per rail on
        TopMetal1.
    * - ``corr_partition``
-     - 1,567.68 x 865.62
+     - 1,558.08 x 876.96
      - 284 signal pins on the south edge as drawn (R0), on Metal2 and
        Metal4. 21 TopMetal1 supply stripes per rail.
 
@@ -124,7 +124,7 @@ script places them. TopMetal2 is used for power only, as horizontal stripes
 over the whole block, and the SoC routes no signal over the block on
 TopMetal2 (the LEF obstructs that layer over the block).
 
-.. list-table:: Supply taps, from the top's LEF of run r06 (um)
+.. list-table:: Supply taps, from the top's LEF of run r08 (um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -133,15 +133,15 @@ TopMetal2 (the LEF obstructs that layer over the block).
      - Middle tap, x
      - East tap, x
    * - ``VDD``
-     - 545.52 to 549.52
-     - 1,603.92 to 1,607.92
-     - 2,662.32 to 2,666.32
+     - 535.92 to 539.92
+     - 1,594.32 to 1,598.32
+     - 2,652.72 to 2,656.72
    * - ``VSS``
-     - 553.52 to 557.52
-     - 1,611.92 to 1,615.92
-     - 2,670.32 to 2,674.32
+     - 543.92 to 547.92
+     - 1,602.32 to 1,606.32
+     - 2,660.72 to 2,664.72
 
-Every tap lies at y 0 to 10 on the south edge and at y 2,121.92 to 2,131.92
+Every tap lies at y 0 to 10 on the south edge and at y 2,110.58 to 2,120.58
 on the north edge. The static IR-drop limit of the block covers its own grid
 from the taps inward. The SoC ring must add its own drop within the SoC's
 budget. The grid of both levels is tabulated in the Morwell-DET Power and IR
@@ -159,7 +159,7 @@ synchronizers, so in scan test the three reset ports drive the flip-flops'
 resets directly. Every clock shifts at the shift rate, and each chain stays
 in one clock domain.
 
-.. list-table:: Chains of the final netlists, run r06
+.. list-table:: Chains of the final netlists, run r08
    :header-rows: 1
    :widths: 24 26 50
 
@@ -254,7 +254,7 @@ A Liberty view alone cannot place the budgets' reference, a register inside
 the block, so each SDC comes with the mean clock arrival from which its
 budgets count. In ``func`` and ``bist`` these are:
 
-.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r06
+.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r08
    :header-rows: 1
    :widths: 28 14 14 14
 
@@ -263,21 +263,21 @@ budgets count. In ``func`` and ``bist`` these are:
      - Typical
      - Fast
    * - ``morwell_det``, ``clk``
-     - 2.696
-     - 1.676
-     - 1.091
+     - 2.503
+     - 1.561
+     - 1.021
    * - ``morwell_det``, ``hclk``
-     - 0.620
-     - 0.382
-     - 0.245
+     - 0.637
+     - 0.405
+     - 0.276
    * - ``morwell_det``, ``tck``
-     - 0.953
-     - 0.602
-     - 0.408
+     - 0.926
+     - 0.584
+     - 0.389
    * - ``corr_partition``, ``clk``
-     - 1.255
-     - 0.788
-     - 0.518
+     - 1.268
+     - 0.790
+     - 0.514
 
 Every port of ``corr_partition`` is budgeted against a register of the top
 in the band. The top keeps 35% of the clock period for its clock-to-output,
@@ -292,8 +292,9 @@ Hand-off views
 ``make handoff`` builds the views below from the final layouts of both
 levels into ``build/handoff``, one folder for each level, and writes the
 checksum of every file into ``build/handoff/SHA256SUMS``. Each view is
-rebuilt only when the content of its inputs changes. The block is not signed
-off, and the views carry the open items listed in ``signoff/pending``.
+rebuilt only when the content of its inputs changes. In run r08 both levels
+ended with SIGNOFF PASS and every check of the project's own that ``make
+signoff`` runs passed. ``signoff/pending`` lists no open item.
 
 In the table, ``L`` stands for the level's folder and name, ``morwell_det``
 or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``).
@@ -350,8 +351,8 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views were written from the final layouts of run r06 (flow of commit
-a8166da). The files are not committed.
+The views were written from the final layouts of run r08 (flow of commit
+2668b52). The files are not committed.
 
 
 View checks
@@ -404,9 +405,9 @@ the reader does not know fails it. Reports go to ``build/views``.
      - Bit order within a vector, port order, supply pins, and whether the
        LEF's pins match the netlist's.
 
-The check passes on the views of run r06. The smallest margins were:
+The check passes on the views of run r08. The smallest margins were:
 
-.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r06
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r08
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -416,21 +417,22 @@ The check passes on the views of run r06. The smallest margins were:
      - Hold, fast
      - Port
    * - ``morwell_det``
-     - 1.143
-     - ``smp_valid``
-     - 0.094
-     - ``rpt_data[23]``
+     - 0.495
+     - ``smp_data[25]``
+     - 0.067
+     - ``rpt_data[63]``
    * - ``corr_partition``
-     - 0.288
-     - ``cxl_scale[1]``
-     - 0.087
-     - ``smp_a[16]``
+     - 0.504
+     - ``cxl_valid``
+     - 0.099
+     - ``smp_valid``
 
 The check takes no credit for clock reconvergence. For ``smp_valid`` at the
-slow corner, a timer session on the top's netlist and SPEF with the same SDC
-gave a setup slack of 1.139 ns against the check's 1.143 ns. The check was
-seen to fail on a copy of the views with
-one partition pin moved by 10 um in the LEF, one setup arc of the top's slow
-view related to ``hclk``, ``haddr`` one bit narrower in the top's netlist,
-an SDC command that the reader does not know, one SPEF removed, and an input
-delay raised until the budget could not be met.
+slow corner of run r06, a timer session on the top's netlist and SPEF with the
+same SDC gave a setup slack of 1.139 ns against the check's 1.143 ns. This
+comparison was not repeated on run r08, where the check gives ``smp_valid`` a
+setup margin of 0.890 ns. The check was seen to fail on a copy of the views of
+run r06 with one partition pin moved by 10 um in the LEF, one setup arc of the
+top's slow view related to ``hclk``, ``haddr`` one bit narrower in the top's
+netlist, an SDC command that the reader does not know, one SPEF removed, and
+an input delay raised until the budget could not be met.

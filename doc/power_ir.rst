@@ -11,7 +11,7 @@ cancel unit. Every macro's enable is low when it is not accessed. The power
 limits and the IR-drop limit are those of the Morwell-DET Specification,
 sections Budgets and Power and clock.
 
-Every figure below is of run r06, read from its outputs in ``build/``, and
+Every figure below is of run r08, read from its outputs in ``build/``, and
 names the command that made it. Power is given at the typical corner (1.2 V,
 25 C) with the routed parasitics at nominal resistance and capacitance. A
 figure marked *estimate* rests on a partition's abstract or on the
@@ -26,7 +26,7 @@ workload (``+test=workload``) on the final netlists of both levels, with the
 kit's cell and memory models and no cell delays. Its ``FIGURE`` lines give
 three windows of 624.96 us each, about ten sample periods.
 
-.. list-table:: Windows of the gate-level run, run r06 (``make check-power-ratios``)
+.. list-table:: Windows of the gate-level run, run r08 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 16 54 30
 
@@ -46,8 +46,8 @@ three windows of 624.96 us each, about ten sample periods.
      - 1,579,534 to 2,204,494
 
 Every window annotates all pins with activity. The share of net time spent
-unknown, which the timer counts as neither level, is 1.74% at full load and
-1.48% in the other two windows.
+unknown, which the timer counts as neither level, is 1.77% at full load and
+1.50% in the other two windows.
 
 
 Power of the block
@@ -58,7 +58,7 @@ top's and each level's parasitics. Standard cells are the sequential,
 combinational and clock groups of the timer's report, and the clock group
 holds the clock tree and the clock gates.
 
-.. list-table:: Power of the whole block (mW), run r06 (``make check-power-ratios``)
+.. list-table:: Power of the whole block (mW), run r08 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 16 14 14 12 14 16 14
 
@@ -70,28 +70,28 @@ holds the clock tree and the clock gates.
      - Memories (estimate)
      - Total
    * - Full load
-     - 19.333
-     - 23.111
-     - 14.795
-     - 57.240
-     - 14.825
-     - 72.064
+     - 19.518
+     - 22.360
+     - 15.072
+     - 56.950
+     - 14.818
+     - 71.767
    * - Search-only
-     - 5.226
-     - 4.538
-     - 4.720
-     - 14.484
-     - 0.296
-     - 14.780
+     - 5.254
+     - 4.407
+     - 4.719
+     - 14.380
+     - 0.294
+     - 14.674
    * - Idle
      - 1.769
      - 0.014
-     - 2.181
-     - 3.965
+     - 2.109
+     - 3.892
      - 0.005
-     - 3.969
+     - 3.897
 
-Leakage is 0.030 mW in every window.
+Leakage is 0.029 to 0.030 mW in every window.
 
 
 Power of each level
@@ -102,7 +102,7 @@ window. The top's analysis counts each partition as a load of the
 partition's own figure, so the top's figures with the partitions are
 estimates.
 
-.. list-table:: Power at full load by level (mW), run r06 (``signoff run``, check power)
+.. list-table:: Power at full load by level (mW), run r08 (``signoff run``, check power)
    :header-rows: 1
    :widths: 30 12 14 14 14 16
 
@@ -113,27 +113,27 @@ estimates.
      - Memories (estimate)
      - Total
    * - ``corr_partition``, one copy
-     - 2.780
-     - 5.769
-     - 5.711
-     - 3.703
-     - 17.963
+     - 2.829
+     - 5.817
+     - 5.527
+     - 3.701
+     - 17.874
    * - ``morwell_det``, own cells and macros
-     - 3.491
-     - 5.902
-     - 0.019
+     - 3.579
+     - 5.905
+     - 0.020
      - 0.015
-     - 9.428
+     - 9.518
    * - ``morwell_det`` with four partitions (estimate)
      -
      -
      -
-     - 71.868
-     - 81.280
+     - 71.510
+     - 81.013
 
 The top's own memory power and total are the command's figures less the four
-partitions (4 x 17.963 mW). The two analyses differ by 9.2 mW at full load,
-almost all of it in the sequential group (19.333 mW flat against 28.978 mW
+partitions (4 x 17.874 mW). The two analyses differ by 9.2 mW at full load,
+almost all of it in the sequential group (19.518 mW flat against 29.174 mW
 from the levels). The difference is not yet explained. The power ratios take
 both their terms from the flat analysis.
 
@@ -145,7 +145,7 @@ command analyses the full-load window only.
 Power targets
 =============
 
-.. list-table:: Power targets, run r06 (``make check-power``)
+.. list-table:: Power targets, run r08 (``make check-power``)
    :header-rows: 1
    :widths: 44 18 18 20
 
@@ -154,15 +154,15 @@ Power targets
      - Limit
      - Source
    * - Idle standard-cell power over full-load standard-cell power
-     - 6.93%
+     - 6.83%
      - at most 15%
-     - 3.965 / 57.240 mW
+     - 3.892 / 56.950 mW
    * - Search-only total power over full-load total power
-     - 20.51%
+     - 20.45%
      - at most 35%
-     - 14.780 / 72.064 mW
+     - 14.674 / 71.767 mW
    * - Bound on the search-only ratio
-     - 25.30%
+     - 25.25%
      - at most 35%
      - see below
    * - Flip-flops behind a clock gate
@@ -172,7 +172,7 @@ Power targets
 
 Because the memories' power is undercounted (see Not analysed), the
 search-only ratio is also judged against a bound: the larger of the
-standard-cell ratio (25.30%) and each macro type's ratio of enabled time
+standard-cell ratio (25.25%) and each macro type's ratio of enabled time
 (replica 20.00%, history 11.13%, context and queue 0%).
 
 Every flip-flop of the partitions is behind a gate: 2,173 of the 2,330 in a
@@ -195,7 +195,7 @@ current, the drop at 1.25 times full-load power is the measured drop times
 1.25. The 2% limit at 1.25 times full load is shared as 0.8% in a partition
 and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
 
-.. list-table:: Static IR drop (% of 1.2 V), run r06 (``signoff run``, check ir, and ``make check-ir-sum``)
+.. list-table:: Static IR drop (% of 1.2 V), run r08 (``signoff run``, check ir, and ``make check-ir-sum``)
    :header-rows: 1
    :widths: 20 8 12 12 12 12 24
 
@@ -208,52 +208,51 @@ and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
      - Worst spot (um, in the level's own frame)
    * - ``corr_partition``
      - VDD
-     - 0.089 (1.07 mV)
+     - 0.050 (0.60 mV)
      - 0.64
-     - 0.112
+     - 0.063
      - 0.8
-     - ``_24622_`` (772.95, 370.72)
+     - ``clkbuf_leaf_1__00226_`` (756.437, 445.587)
    * - ``corr_partition``
      - VSS
-     - 0.041 (0.49 mV)
+     - 0.065 (0.78 mV)
      - 0.64
-     - 0.051
+     - 0.081
      - 0.8
-     - ``_25504_`` (773.32, 487.47)
+     - ``rebuffer2299`` (764.125, 487.407)
    * - ``morwell_det`` (estimate)
      - VDD
-     - 0.356 (4.27 mV)
+     - 0.478 (5.73 mV)
      - 0.96
-     - 0.444
+     - 0.597
      - 1.2
-     - ``clkbuf_1_0_0_clk`` (9.08, 847.17)
+     - ``_16069_`` (1339.69, 1065.57)
    * - ``morwell_det`` (estimate)
      - VSS
-     - 0.495 (5.94 mV)
+     - 0.470 (5.64 mV)
      - 0.96
-     - 0.619
+     - 0.588
      - 1.2
-     - ``clkbuf_3_1_0__01091_`` (450.60, 986.96)
+     - ``clkbuf_leaf_41_clk`` (1257.96, 1069.36)
    * - Sum of the levels
      - VDD
-     - 0.445
+     - 0.528
      - 1.6
-     - 0.556
+     - 0.659
      - 2.0
      -
    * - Sum of the levels
      - VSS
-     - 0.537
+     - 0.535
      - 1.6
-     - 0.671
+     - 0.669
      - 2.0
      -
 
 The sum adds each level's worst spot. The two need not lie on one path, so
 the sum is an upper bound of the drop at any cell. The partition's worst
-spots lie near its middle, and the top's on the clock trunk in the west
-margin (VDD) and at the west end of the band, beside the context macros
-(VSS).
+spots lie near its middle, and the top's at mid-height of the band, between
+the context macros and the die's centre line.
 
 
 Power grid
@@ -289,7 +288,7 @@ Power grid
      - 75.6
      - A VDD and VSS pair per pitch, the first centred 25.8 from the west
        edge. The stripes are the partition's supply pins (21 per rail in run
-       r06).
+       r08).
 
 .. list-table:: Grid of ``morwell_det`` (``flow/morwell_det/pdn.tcl``; um)
    :header-rows: 1
@@ -332,9 +331,9 @@ The vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2 at the top,
 Metal1 to TopMetal1 in the partition, and Metal4 to Metal5 and Metal5 to
 TopMetal1 over the macros at both levels. The TopMetal2 stripes keep the 5 um
 that the kit's rule TM2.bR asks beside lines wider than 5 um, which
-``make check-tm2-spacing`` confirmed on run r06's layout.
+``make check-tm2-spacing`` confirmed on run r08's layout.
 
-.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of run r06; um)
+.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of run r08; um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -343,16 +342,16 @@ that the kit's rule TM2.bR asks beside lines wider than 5 um, which
      - Near the middle
      - Near five sixths
    * - VDD
-     - x 545.52 to 549.52
-     - x 1,603.92 to 1,607.92
-     - x 2,662.32 to 2,666.32
+     - x 535.92 to 539.92
+     - x 1,594.32 to 1,598.32
+     - x 2,652.72 to 2,656.72
    * - VSS
-     - x 553.52 to 557.52
-     - x 1,611.92 to 1,615.92
-     - x 2,670.32 to 2,674.32
+     - x 543.92 to 547.92
+     - x 1,602.32 to 1,606.32
+     - x 2,660.72 to 2,664.72
 
 Each tap is a TopMetal1 rectangle 4 um wide and 10 um long at the south edge
-(y 0 to 10) and again at the north edge (y 2,121.92 to 2,131.92), on the top
+(y 0 to 10) and again at the north edge (y 2,110.58 to 2,120.58), on the top
 strap nearest its place.
 
 

@@ -212,6 +212,24 @@ Runs
      - 0 (1,253 edges over adjusted capacity)
      - 0 (router)
      - die 6,744,462
+   * - r08 release 1.0, clean checkout of commit 2668b52
+     - partition
+     - sign-off, PASS (record run and release run)
+     - +0.121
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - die 1,366,374
+   * - r08 release 1.0, clean checkout of commit 2668b52
+     - top
+     - sign-off, PASS (record run and release run)
+     - +0.509
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - die 6,744,462
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
