@@ -92,6 +92,22 @@ $(POWER_DIR)/%_power.txt: $(POWER_DIR)/%_pins.saif checks/power/power.tcl $(POWE
 	  $(PNR_TOOL) -exit checks/power/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/$*_power.log; echo "power: the $* window's power failed" >&2; exit 1; }
 
+# The same analysis in OpenSTA, the sign-off command's power engine, for comparison only: its
+# flip-flops take twice the clock-pin internal power at the same activity (doc/power_ir.rst).
+STA ?= sta
+
+.PHONY: power-sta
+power-sta: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power_sta.txt)
+	@for window in $(POWER_WINDOWS); do \
+	  grep -H '_mw ' $(POWER_DIR)/$${window}_power_sta.txt; \
+	done
+
+$(POWER_DIR)/%_power_sta.txt: $(POWER_DIR)/%_pins.saif checks/power/power.tcl $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF)
+	WINDOW=$* SAIF=$< SCOPE=$(POWER_SCOPE) REPORT=$@ TOP_NETLIST=$(POWER_TOP_NETLIST) PARTITION_NETLIST=$(POWER_PARTITION_NETLIST) \
+	  TOP_SPEF=$(POWER_TOP_SPEF) PARTITION_SPEF=$(POWER_PARTITION_SPEF) SDC=constraints/morwell_det.sdc \
+	  $(STA) -no_splash -exit checks/power/power.tcl > $(POWER_DIR)/$*_power_sta.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*_power_sta.log; echo "power: the $* window's OpenSTA power failed" >&2; exit 1; }
+
 .SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_nets.saif $(POWER_DIR)/$(window)_pins.saif)
 
 check-power-ratios: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power.txt)
