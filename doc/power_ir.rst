@@ -132,14 +132,55 @@ estimates.
      - 81.013
 
 The top's own memory power and total are the command's figures less the four
-partitions (4 x 17.874 mW). The two analyses differ by 9.2 mW at full load,
-almost all of it in the sequential group (19.518 mW flat against 29.174 mW
-from the levels). The difference is not yet explained. The power ratios take
-both their terms from the flat analysis.
+partitions (4 x 17.874 mW).
 
-Search-only and idle power by level are not yet measured. The flat analysis
-of ``make check-power-ratios`` reports the whole block only, and the sign-off
-command analyses the full-load window only.
+The flat analysis of ``make check-power-ratios`` also splits each window by
+level, from the power of every leaf cell and macro below each partition
+instance and outside them. The table gives the top's own share and that of
+``u_part0``. The other three partitions lie within 0.07 mW of it at full and
+search-only load.
+
+.. list-table:: Power by level and window, flat analysis (mW), run r08
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Share
+     - Full load
+     - Search-only
+     - Idle
+   * - ``morwell_det``, own cells and macros
+     - 6.803
+     - 4.495
+     - 3.872
+   * - ``corr_partition`` (``u_part0``)
+     - 16.237
+     - 2.581
+     - 0.006
+   * - Whole block
+     - 71.767
+     - 14.674
+     - 3.897
+
+The idle partitions draw only leakage, because the top's clock gate stops
+their clock. At full load the flat analysis gives 9.2 mW less than the sign-off
+command's levels added (81.013 mW), almost all of it sequential (19.518 mW
+flat against 29.174 mW). The two power engines differ there, not the
+activity. The flat analysis runs in the layout tool's timer, and the sign-off
+command in OpenSTA. Both annotate a flip-flop's clock pin with the same
+activity (for ``u_part0/cancel_start``, 104,080 transitions in the window),
+but OpenSTA gives that flip-flop 3.59 uW of internal power and the layout
+tool's timer 1.78 uW. The kit's clock-pin tables for ``sg13g2_sdfrbpq_1`` hold
+about 11 fJ for each rising or falling transition, which the lower figure
+matches. Combinational and memory power agree between the two within 1%.
+
+``make power-sta`` runs the same script in OpenSTA on the same activity. On
+run r08 it gives 81.355 mW at full load, with 9.646 mW for the top's own cells
+and macros and 17.928 mW for ``u_part0``, within 1.4% of the sign-off
+command's figures for each level. Its ratios are 8.52% for idle standard-cell
+power (5.677 of 66.596 mW) and 22.53% for search-only total power (18.326 of
+81.355 mW), both within their limits. The power ratios below take both terms
+from the flat analysis of the layout tool. Which engine reads the clock-pin
+tables as the kit intends has not been settled.
 
 
 Power targets

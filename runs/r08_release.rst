@@ -81,5 +81,7 @@ run ran all 862 rules of the deck without a violation); neither run checks metal
 memories are black boxes inside DRC and LVS. A stricter copy of the kit's antenna deck, which does not
 count a driver that only a higher metal joins as a diode, was run outside the flow on the top's merged GDS of
 this run (partitions included) and found no violation. It is not part of ``make signoff``. The power of the levels added (81.01 mW) is 9.2 mW above
-the flat analysis (71.77 mW), almost all in sequential power, and that difference is not explained.
+the flat analysis (71.77 mW), almost all in sequential power. The same script in OpenSTA (``make
+power-sta``, run afterwards on this run's activity files) gives 81.36 mW, so the difference lies in the
+two engines' clock-pin internal power of the flip-flops, not in the activity.
 Dynamic IR drop and glitch power are not analysed.

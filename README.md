@@ -51,7 +51,10 @@ Still open, or not measured:
   run of r08 ran all 862 rules of the deck at both levels without a violation. Neither run checks metal
   density.
 - The full-load power of both levels added (81.01 mW) exceeds the flat analysis (71.77 mW) by 9.2 mW,
-  almost all of it sequential power. The difference is not explained.
+  all of it in the flip-flops' clock-pin internal power, which the sign-off command's engine (OpenSTA)
+  counts twice as high as the layout tool's timer at the same activity. `make power-sta` gives 81.36 mW
+  flat, and both power ratios stay within their limits with either engine (`doc/power_ir.rst`). Which
+  reading of the kit's tables is right has not been settled.
 - Dynamic IR drop and glitch power are not analysed, and the Liberty views carry no on-chip variation.
 
 The run records are in `runs/`.
@@ -67,6 +70,7 @@ The run records are in `runs/`.
 | `make signoff` | rebuilds everything, runs the sign-off command on both levels and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and writes the run's figures to `runs/signoff.csv` (`--release` applies the release bars; the two go in separate runs) |
 | `make gatesim`, `make check-power`, `make check-flat`, `make check-views`, `make check-sram-model` | the project's own checks of what the sign-off command does not measure, which `make signoff` runs |
+| `make power-sta` | the flat power analysis again in OpenSTA, the sign-off command's power engine, for comparison |
 | `make prove` | the formal proof of `DROP_COUNT` saturation (about a minute, not part of CI) |
 
 `make ci` runs the testbench with coverage and mutants at both levels through the sign-off command, the
