@@ -309,8 +309,9 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The layout. The routed DEF is merged with the kit's cell and memory
        layouts by KLayout (``flow/common/gds.py``), and the top's layout
        takes in the partition's, so ``morwell_det.gds`` is complete. It holds
-       no metal fill. Every pin carries its name as a text on its layer's
-       label purpose.
+       no metal fill, so the kit's density rules fail until the chip's fill
+       is added (see below). Every pin carries its name as a text on its
+       layer's label purpose.
    * - ``L/L.lef``
      - Abstract with the outline, the signal pins, the supply pins and the
        obstructions, written from the final database by
@@ -353,6 +354,55 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
 
 The views were written from the final layouts of run r08 (flow of commit
 2668b52). The files are not committed.
+
+The block carries no metal or active fill, and the chip's fill step must
+cover its area. The kit's density deck, run on the GDS of run r08 outside the
+sign-off command (``run_drc.py --density_only``), gives these global
+densities against its minimums:
+
+.. list-table:: Global density without fill (%), run r08
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Layer
+     - ``morwell_det``
+     - ``corr_partition``
+     - Minimum
+   * - Activ
+     - 34.20
+     - 35.04
+     - 35
+   * - Metal1
+     - 28.69
+     - 28.81
+     - 35
+   * - Metal2
+     - 18.12
+     - 18.44
+     - 35
+   * - Metal3
+     - 23.05
+     - 22.84
+     - 35
+   * - Metal4
+     - 19.75
+     - 19.81
+     - 35
+   * - Metal5
+     - 13.91
+     - 12.70
+     - 35
+   * - TopMetal1
+     - 20.00
+     - 10.70
+     - 25
+   * - TopMetal2
+     - 33.01
+     - 0.00
+     - 25
+
+The fill-window rules (``M1Fil.h`` to ``M5Fil.h`` and ``AFil.g``) fail as
+well. Fill adds wire capacitance that the SPEF views do not hold.
 
 
 View checks

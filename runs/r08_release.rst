@@ -76,12 +76,19 @@ to 61.1%, the flat setup margin grows from +0.042 to +0.080 ns, and the partitio
 set aside by the sign-off command's own rule (a RAM's idle pins, unused reads, word order or scan mode)
 and redrawn. The bench's nine runs took 36.0 s at the partition and 35.3 s at the top.
 
-Not run or not judged: the release runs leave out the kit's extra DRC rules at this size (the record
-run ran all 862 rules of the deck without a violation); neither run checks metal density; the kit's
-memories are black boxes inside DRC and LVS. A stricter copy of the kit's antenna deck, which does not
-count a driver that only a higher metal joins as a diode, was run outside the flow on the top's merged GDS of
-this run (partitions included) and found no violation. It is not part of ``make signoff``. The power of the levels added (81.01 mW) is 9.2 mW above
-the flat analysis (71.77 mW), almost all in sequential power. The same script in OpenSTA (``make
-power-sta``, run afterwards on this run's activity files) gives 81.36 mW, so the difference lies in the
-two engines' clock-pin internal power of the flip-flops, not in the activity.
-Dynamic IR drop and glitch power are not analysed.
+Not run or not judged:
+
+- The release runs leave out the kit's extra DRC rules at this size. The record run ran all 862 rules
+  of the deck without a violation.
+- Neither run checks density. The kit's density deck (``run_drc.py --density_only``, run outside the
+  flow on this run's GDS) fails at both levels on Metal1 to Metal5, TopMetal1 and the fill windows,
+  since the block holds no fill (Metal5 at 13.9% at the top and 12.7% in the partition, against 35%).
+- The kit's memories are black boxes inside DRC and LVS.
+- A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
+  joins as a diode, was run outside the flow on the top's merged GDS of this run (partitions included)
+  and found no violation. It is not part of ``make signoff``.
+- The power of the levels added (81.01 mW) is 9.2 mW above the flat analysis (71.77 mW), almost all in
+  sequential power. The same script in OpenSTA (``make power-sta``, run afterwards on this run's
+  activity files) gives 81.36 mW, so the difference lies in the two engines' clock-pin internal power
+  of the flip-flops, not in the activity.
+- Dynamic IR drop and glitch power are not analysed.

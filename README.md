@@ -48,8 +48,10 @@ Still open, or not measured:
 - The top's utilization measures 61.08% against the 62% for which the outline was derived. The
   project's check allows two points either way, and the sign-off command's die-area goal passes.
 - The release runs of the sign-off command leave out the kit's extra DRC rules at this size. The record
-  run of r08 ran all 862 rules of the deck at both levels without a violation. Neither run checks metal
-  density.
+  run of r08 ran all 862 rules of the deck at both levels without a violation. Neither run checks
+  density. The block holds no fill, and the kit's density deck fails at the top on Activ and Metal1 to
+  TopMetal1 (Metal5 at 13.9% against 35%). The chip's fill step must cover the block
+  (`doc/integration.rst`).
 - The full-load power of both levels added (81.01 mW) exceeds the flat analysis (71.77 mW) by 9.2 mW,
   all of it in the flip-flops' clock-pin internal power, which the sign-off command's engine (OpenSTA)
   counts twice as high as the layout tool's timer at the same activity. `make power-sta` gives 81.36 mW
