@@ -352,8 +352,9 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views were written from the final layouts of run r08 (flow of commit
-2668b52). The files are not committed.
+The views were written from the final layouts of run r08 (a clean checkout
+of commit 2668b52, whose flow is that of commit 9e4ee7e). The files are not
+committed.
 
 The block carries no metal or active fill, and the chip's fill step must
 cover its area. The kit's density deck, run on the GDS of run r08 outside the
