@@ -442,18 +442,23 @@ proc driver_of {net} {
   return ""
 }
 
-# scan: no plain flop left, every scan flop enabled by scan_en and on one chain
+# scan: no plain flop left, every scan flop enabled by scan_en and on one chain; spare flops stay off
+# the chains, with their inputs tied (make check-spares)
 set plain 0
 set scan {}
+set spare_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[string match sg13g2_dfrbp* $name]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* $name]
+  } elseif {[string match sg13g2_dfrbp* $name]} {
     incr plain
   } elseif {[string match sg13g2_sdf* $name]} {
     lappend scan $inst
   }
 }
 check [expr {$plain == 0}] "$plain flops without scan"
+puts "info: $spare_flops spare flops left out of the chains"
 check [expr {[llength $scan] > 0 || [llength $cells] == 0}] "[llength $scan] scan flops"
 set enable [[$block findBTerm scan_en] getNet]
 set unenabled 0

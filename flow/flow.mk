@@ -37,7 +37,8 @@ flow_run = $(call flow_env,$(1)) $(PNR_TOOL) -exit flow/common/$(2).tcl > build/
 # A stage is redone when the content of its inputs changes: each database has a stamp of the
 # files and settings that made it, rewritten only when these differ.
 define flow_level
-.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) check-layout-$(1) check-route-$(1) picture-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) check-layout-$(1) check-route-$(1) picture-$(1) \
+  check-spares-$(1) check-spares-negative-$(1)
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/place.odb
 clock-$(1): build/$(1)/clock.odb
@@ -47,7 +48,7 @@ gds-$(1): build/$(1)/final.gds
 
 $(1)_FLOORPLAN_FILES := $(FLOW_COMMON) flow/common/run_floorplan.tcl flow/common/outline.tcl flow/common/tracks.tcl \
   flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $($(1)_SDC) $($(1)_FLOORPLAN_INPUTS)
-$(1)_PLACE_FILES := build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_place.tcl flow/common/scan.tcl \
+$(1)_PLACE_FILES := build/$(1)/floorplan.odb $(FLOW_COMMON) flow/common/run_place.tcl flow/common/scan.tcl flow/common/spares.tcl \
   flow/common/guides.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl $($(1)_SDC)
 $(1)_CLOCK_FILES := build/$(1)/place.odb $(FLOW_COMMON) flow/common/run_clock.tcl flow/$(1)/setup.tcl \
   flow/$(1)/clock.tcl $($(1)_SDC)
@@ -112,6 +113,16 @@ build/$(1)/final.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUTS
 check-layout-$(1): build/$(1)/final.odb
 	DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
 
+# spare cells of the routed layout: the mix, the ties and the reach from every register; the negative
+# run deletes one cluster and must fail
+check-spares-$(1): build/$(1)/final.odb flow/check_spares.tcl
+	DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_spares.tcl
+
+check-spares-negative-$(1): build/$(1)/final.odb flow/check_spares.tcl
+	! DROP_CLUSTER=spare_05 DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_spares.tcl \
+	  > build/$(1)/check_spares_negative.log 2>&1
+	grep FAIL build/$(1)/check_spares_negative.log
+
 check-route-$(1): build/$(1)/final.odb
 	$(PYTHON) flow/check_route.py $(1)
 
@@ -162,6 +173,6 @@ flow-gds: $(addprefix gds-,$(FLOW_LEVELS))
 flow-floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 flow-place: $(addprefix place-,$(FLOW_LEVELS))
 flow-clock: $(addprefix clock-,$(FLOW_LEVELS))
-flow-check: $(addprefix check-layout-,$(FLOW_LEVELS)) $(addprefix check-route-,$(FLOW_LEVELS))
+flow-check: $(addprefix check-layout-,$(FLOW_LEVELS)) $(addprefix check-route-,$(FLOW_LEVELS)) $(addprefix check-spares-,$(FLOW_LEVELS))
 
 include flow/handoff.mk

@@ -34,7 +34,8 @@ class Level:
                     elif output is None:
                         self.loads[net].append(instance)
 
-    # where the clock of a pin comes from: ("gate", instance), ("port", name) or ("other", master)
+    # where the clock of a pin comes from: ("gate", instance), ("port", name), ("tied", instance) for a
+    # spare flop, or ("other", master)
     def clock_source(self, net):
         seen = set()
         while True:
@@ -57,6 +58,8 @@ class Level:
                 return "other", instance.master
             if master.is_clock_gate:
                 return "gate", instance.name
+            if master.is_tie:
+                return "tied", instance.name
             if master.is_buffer or master.is_inverter:
                 net = instance.pins[master.inputs[0]][0]
                 continue
@@ -102,7 +105,11 @@ def main():
         # partition flops, by the partition port that clocks them
         partition_counts = collections.Counter()
         partition_groups = collections.defaultdict(collections.Counter)
+        partition_tied = 0
         for instance, (kind, source) in partition.flops():
+            if kind == "tied":
+                partition_tied += 1
+                continue
             key = source if kind == "port" else kind
             partition_counts[key] += 1
             if kind != "gate":
@@ -111,9 +118,13 @@ def main():
         # the top's own flops, and what clocks each partition instance
         top_flops = 0
         top_gated = 0
+        top_tied = 0
         top_ungated = collections.Counter()
         partition_ungated = collections.Counter()
         for instance, (kind, source) in top.flops():
+            if kind == "tied":
+                top_tied += 1
+                continue
             top_flops += 1
             if kind == "gate":
                 top_gated += 1
@@ -153,12 +164,16 @@ def main():
         lines.append(f"{args.top_module} own flops {top_flops}, behind a gate {top_gated}")
         latches = top.latches() + len(placements) * partition.latches()
         total_flops = top_flops + len(placements) * partition_flops
+        spare_flops = top_tied + len(placements) * partition_tied
+        lines.append(f"spare flops with a tied clock (not counted) {spare_flops}: {args.top_module} {top_tied}, "
+                     f"{args.partition_module} {partition_tied} each")
     except (NetlistError, OSError, KeyError) as error:
         print(f"gating: {error}", file=sys.stderr)
         return 2
 
     share = 100.0 * gated_flops / total_flops if total_flops else 0.0
-    verdict = "PASS" if total_flops and share >= args.min_pct else "FAIL"
+    share_with_spares = 100.0 * gated_flops / (total_flops + spare_flops) if total_flops else 0.0
+    verdict = "PASS" if total_flops and min(share, share_with_spares) >= args.min_pct else "FAIL"
     if top_ungated or partition_ungated:
         lines.append("ungated flops by group:")
         for group, count in top_ungated.most_common():
@@ -168,6 +183,7 @@ def main():
     lines.append(f"latches (not counted) {latches}")
     lines.append(f"flops {total_flops}, behind a clock gate {gated_flops}")
     lines.append(f"gated_share_pct {share:.2f}")
+    lines.append(f"gated_share_spares_ungated_pct {share_with_spares:.2f} (the spare flops counted as not gated)")
     lines.append(f"minimum_pct {args.min_pct:.1f}")
     lines.append(f"{verdict} clock gating")
     text = "\n".join(lines) + "\n"

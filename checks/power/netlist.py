@@ -36,6 +36,10 @@ class LibraryCell:
         return self._single_input_function() == "{0}"
 
     @property
+    def is_tie(self):
+        return not self.inputs and list(self.outputs.values()) in (["0"], ["1"])
+
+    @property
     def is_inverter(self):
         return self._single_input_function() in ("!{0}", "{0}'", "!({0})", "({0})'")
 

@@ -14,6 +14,10 @@ write_db $build_dir/place_global.odb
 source flow/common/scan.tcl
 stitch_scan_chains $scan_domains $first_scan_chain
 
+# spare clusters over the placed registers, off the chains
+source flow/common/spares.tcl
+insert_spare_clusters
+
 # a buffer at every port, so that the level's ports see one known cell, then electrical repair and
 # setup at the slow corner with ideal clocks
 buffer_ports -inputs -outputs

@@ -58,7 +58,7 @@ set eco_hold_margin 0.02
 # view gives the top its internal worst path as the clock pin's minimum period, so the partition
 # must not end at zero slack either.
 set setup_margin 0.25
-set eco_setup_margin 0.06
+set eco_setup_margin 0.2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc report_file {name} {
