@@ -5,6 +5,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_max_transition $repair_max_slew [current_design]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
@@ -46,6 +47,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [llength $drc_nets] >
 
   remove_fillers
   global_route -start_incremental
+  repair_design
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   detailed_placement

@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $::env(SDC)
+set_max_transition $repair_max_slew [current_design]
 source $platform_dir/setRC.tcl
 
 source flow/common/guides.tcl

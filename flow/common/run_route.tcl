@@ -4,6 +4,7 @@ read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_max_transition $repair_max_slew [current_design]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 

@@ -59,6 +59,10 @@ set eco_hold_margin 0.02
 # must not end at zero slack either.
 set setup_margin 0.25
 set eco_setup_margin 0.2
+
+# Repair keeps data slews under this at the slow corner, far below the kit's limit: a weak driver on a
+# long net is what the fill's capacitance slows most (run r09).
+set repair_max_slew 0.5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc report_file {name} {
