@@ -78,6 +78,7 @@ CHECKS := bench flow-check early equiv
 include checks/gatesim.mk
 include checks/power.mk
 include checks/flat.mk
+include checks/fill.mk
 include checks/views.mk
 include tests/formal/formal.mk
 include checks/sram_model.mk
@@ -105,7 +106,8 @@ endif
 
 # Sign-off: both levels to GDS, the sign-off command on the partition and then on the top, and the
 # project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
-OWN_CHECKS := gatesim check-power check-flat check-views check-sram-model
+OWN_CHECKS := gatesim check-power check-flat check-fill-timing check-views check-sram-model \
+  $(addprefix check-spares-,$(LEVELS))
 
 .PHONY: signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
 signoff: build/morwell_det/final.gds handoff

@@ -24,6 +24,7 @@ FLOW_COMMON := flow/flow.mk flow/common/setup.tcl
 # the layouts that a level's GDS takes in besides the kit's: the partition's for the top
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 GDS_MERGE := $(KLAYOUT_PYTHON) flow/common/gds.py
+FILL := $(KLAYOUT_PYTHON) flow/common/fill.py
 corr_partition_GDS_INPUTS :=
 morwell_det_GDS_INPUTS := build/corr_partition/final.gds
 
@@ -104,10 +105,19 @@ build/$(1)/eco.odb: build/$(1)/eco.stamp
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.stamp
 	$$(call flow_run,$(1),run_final)
 
-# GDS: the routed DEF with the cells' and macros' own layouts
-build/$(1)/final.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUTS)
+# GDS: the routed DEF with the cells' and macros' own layouts, then the level's fill in its top cell
+build/$(1)/routed.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUTS)
 	$$(GDS_MERGE) $(1) build/$(1)/final.def $$@ $$($(1)_GDS_INPUTS) > build/$(1)/gds.log 2>&1 \
 	  || (tail -n 20 build/$(1)/gds.log; false)
+
+build/$(1)/final.gds build/$(1)/fill_shapes.txt &: build/$(1)/routed.gds flow/common/fill.py
+	$$(FILL) $(1) build/$(1)/routed.gds build/$(1)/final.gds build/$(1)/reports/fill.txt \
+	  build/$(1)/fill_shapes.txt > build/$(1)/fill.log 2>&1 || (tail -n 20 build/$(1)/fill.log; false)
+
+# the routed parasitics again, with the fill's metal
+build/$(1)/fill_slow.spef build/$(1)/fill_typ.spef build/$(1)/fill_fast.spef &: build/$(1)/final.odb \
+  build/$(1)/fill_shapes.txt flow/common/run_fill_rc.tcl flow/common/parasitics.tcl flow/scale_spef.py
+	$$(call flow_run,$(1),run_fill_rc)
 
 # the floorplan and scan targets on the final layout, whose cell area the utilization target counts
 check-layout-$(1): build/$(1)/final.odb

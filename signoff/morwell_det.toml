@@ -11,6 +11,10 @@ def = "$layout_dir/final.def"
 gds = "$layout_dir/final.gds"
 
 # hresetn is released on an hclk edge, as AHB-Lite requires, so it carries the bus inputs' budget
+# the GDS carries the fill of both levels, so the kit's density rules are judged on the top with its partitions
+[decks]
+density = true
+
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func", "bist"]
