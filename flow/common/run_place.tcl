@@ -22,6 +22,20 @@ insert_spare_clusters
 # a buffer at every port, so that the level's ports see one known cell, then electrical repair and
 # setup at the slow corner with ideal clocks
 buffer_ports -inputs -outputs
+# the port buffers stay through every repair, which the slew limit would otherwise fold into the logic
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "place: $port_buffers port buffers kept"
 estimate_parasitics -placement
 repair_design
 join_fences
