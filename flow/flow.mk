@@ -124,12 +124,12 @@ check-layout-$(1): build/$(1)/final.odb
 	DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_layout.tcl
 
 # spare cells of the routed layout: the mix, the ties and the reach from every register; the negative
-# run deletes one cluster and must fail
+# run deletes the cluster nearest to the least-served register and must fail
 check-spares-$(1): build/$(1)/final.odb flow/check_spares.tcl
 	DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_spares.tcl
 
 check-spares-negative-$(1): build/$(1)/final.odb flow/check_spares.tcl
-	! DROP_CLUSTER=spare_05 DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_spares.tcl \
+	! DROP_CLUSTER=nearest DB=build/$(1)/final.odb $$(call flow_env,$(1)) $$(PNR_TOOL) -exit flow/check_spares.tcl \
 	  > build/$(1)/check_spares_negative.log 2>&1
 	grep FAIL build/$(1)/check_spares_negative.log
 
@@ -167,6 +167,13 @@ CONGESTION_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_
 build/%/congestion.png: build/%/groute.odb flow/common/congestion_map.py
 	MAP_LEFS="$(CONGESTION_LEFS)" $(KLAYOUT_PYTHON) flow/common/congestion_map.py build/$*/placed.def \
 	  build/$*/reports/route_congestion_repaired.rpt $@
+
+# spare clusters and registers over the final layout: make build/LEVEL/spares.png
+SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(CONGESTION_LEFS)
+SPARE_REACH_UM := 150
+
+build/%/spares.png: build/%/final.def flow/common/spare_map.py flow/common/congestion_map.py
+	MAP_LEFS="$(SPARE_LEFS)" $(KLAYOUT_PYTHON) flow/common/spare_map.py build/$*/final.def $@ $(SPARE_REACH_UM)
 
 # small pictures of the final layouts for the readme and the documents
 .PHONY: picture-readme

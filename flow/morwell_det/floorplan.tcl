@@ -132,8 +132,9 @@ foreach {lower upper} $contexts {
 create_blockage -region [list $core_x0 $band_y0 [expr {$context_x - $macro_halo}] $band_y1]
 
 # The same holds for the west margin beside the partitions, where the ports' logic went once the
-# corridor was closed. Only the clock and reset entry at the south-west corner keeps its rows.
-set entry_height 60.0
+# corridor was closed. Only the clock and reset entry at the south-west corner keeps its rows, 80 um
+# of them, so that a spare cluster fits beside the entry's registers.
+set entry_height 80.0
 lassign [inst_box [lindex $partitions 0]] partition_x0
 create_blockage -region [list $core_x0 [expr {$core_y0 + $entry_height}] $partition_x0 $band_y0]
 create_blockage -region [list $core_x0 $band_y1 $partition_x0 $core_y1]
