@@ -22,12 +22,14 @@ if level not in levels:
 
 # fill rules in um: size is the largest box (x, y), width the narrowest side, gap the space between
 # fill boxes, space the space to every other shape of the layer and to the outlines that bound the fill.
-# Metal1 to Metal3 take a gap of 0.6, because their routing leaves mostly narrow free strips.
+# Metal1 to Metal3 take a gap of 0.6, because their routing leaves mostly narrow free strips. Metal2
+# and Metal3 also keep only 0.6 from other shapes: at 1.0 the top's worst window of Metal2 fell to
+# 23.8% against the 25% that the kit wants.
 rules = {
     "Activ": {"size": (4.0, 4.0), "width": 1.0, "gap": 1.2, "space": 1.0},
     "Metal1": {"size": (5.0, 5.0), "width": 1.0, "gap": 0.6, "space": 1.0},
-    "Metal2": {"size": (5.0, 5.0), "width": 1.0, "gap": 0.6, "space": 1.0},
-    "Metal3": {"size": (5.0, 5.0), "width": 1.0, "gap": 0.6, "space": 1.0},
+    "Metal2": {"size": (5.0, 5.0), "width": 1.0, "gap": 0.6, "space": 0.6},
+    "Metal3": {"size": (5.0, 5.0), "width": 1.0, "gap": 0.6, "space": 0.6},
     "Metal4": {"size": (5.0, 5.0), "width": 1.0, "gap": 1.2, "space": 1.0},
     "Metal5": {"size": (5.0, 5.0), "width": 1.0, "gap": 1.2, "space": 1.0},
     "TopMetal1": {"size": (10.0, 10.0), "width": 5.0, "gap": 3.0, "space": 4.9},
@@ -202,11 +204,34 @@ def rectangles(pieces, gap, width):
     return sorted(found, key=lambda box: (box.left, box.bottom, box.right, box.top))
 
 
+# Boxes from neighbouring pieces can touch or come closer than the gap, and merged they break the
+# kit's filler width and space rules: of each such pair only the first box is kept.
+def spaced(boxes, gap):
+    bin_size = micron(10.0)
+    kept = []
+    bins = {}
+    for box in boxes:
+        x0, x1 = (box.left - gap) // bin_size, (box.right + gap) // bin_size
+        y0, y1 = (box.bottom - gap) // bin_size, (box.top + gap) // bin_size
+        near = {index for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) for index in bins.get((x, y), ())}
+        if any(math.hypot(max(0, kept[index].left - box.right, box.left - kept[index].right),
+                          max(0, kept[index].bottom - box.top, box.bottom - kept[index].top)) < gap
+               for index in near):
+            continue
+        for x in range(box.left // bin_size, box.right // bin_size + 1):
+            for y in range(box.bottom // bin_size, box.top // bin_size + 1):
+                bins.setdefault((x, y), []).append(len(kept))
+        kept.append(box)
+    return kept
+
+
 fill = {}
 for name in levels[level]:
     rule = rules[name]
     pieces = fill_pieces(name)
-    fill[name] = rectangles(pieces, micron(rule["gap"]), micron(rule["width"]))
+    boxes = rectangles(pieces, micron(rule["gap"]), micron(rule["width"]))
+    fill[name] = spaced(boxes, micron(rule["gap"]))
+    print(f"fill: {name} {len(boxes) - len(fill[name])} boxes dropped for the gap")
     shapes = top.shapes(filler_layer(name))
     for box in fill[name]:
         shapes.insert(box)
