@@ -21,6 +21,7 @@ from scan_chains import PARTITION, Netlist
 CLOCK_PORTS = ("clk", "hclk", "tck")
 SEQUENTIAL = re.compile(r"sg13g2_(sdfrbpq?|dfrbpq?|sdfbbp|dlhq|dlhrq?|dllrq?|slgcp)_\d+$")
 MACRO = re.compile(r"RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_\w+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 THROUGH = {
     re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$"): ["A"],
     re.compile(r"sg13g2_slgcp_\d+$"): ["CLK"],
@@ -64,12 +65,15 @@ class ClockTracer:
         elif net in self.driver:
             master, name = self.driver[net]
             inputs = next((pins for pattern, pins in THROUGH.items() if pattern.match(master)), None)
-            if inputs is None:
+            if TIE.match(master):
+                found = "tied"
+            elif inputs is None:
                 sys.exit(f"xprop: clock net {net} is driven by {master} {name}")
-            domains = {self.domain(self.netlist.pin_net(name, pin), path) for pin in inputs}
-            if len(domains) != 1:
-                sys.exit(f"xprop: {master} {name} mixes the clocks {', '.join(sorted(domains))}")
-            found = domains.pop()
+            else:
+                domains = {self.domain(self.netlist.pin_net(name, pin), path) for pin in inputs}
+                if len(domains) != 1:
+                    sys.exit(f"xprop: {master} {name} mixes the clocks {', '.join(sorted(domains))}")
+                found = domains.pop()
         else:
             sys.exit(f"xprop: clock net {net} has no driver")
         self.domain_of_net[net] = found
@@ -84,16 +88,23 @@ def clock_pins(master):
     return ["CLK"]
 
 
+# Spare flip-flops and clock gates have their clock on a tie cell and belong to no domain; they are
+# held in reset or closed, so they are left out.
 def classify(netlist, ports):
     tracer = ClockTracer(netlist, ports)
     cells = []
+    tied = 0
     for master, name, pins in netlist.instances:
         if not (SEQUENTIAL.match(master) or MACRO.match(master)):
             continue
         domains = {tracer.domain(pins[pin][0]) for pin in clock_pins(master) if pin in pins}
-        if len(domains) != 1:
+        if domains == {"tied"}:
+            tied += 1
+            continue
+        if len(domains) != 1 or "tied" in domains:
             sys.exit(f"xprop: {master} {name} has the clocks {', '.join(sorted(domains)) or 'none'}")
         cells.append((master, name, domains.pop()))
+    print(f"xprop: {tied} cells with a tied clock left out")
     return cells
 
 
