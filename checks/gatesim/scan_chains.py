@@ -226,7 +226,7 @@ def main():
         count = len(bits("scan_in", partition.widths))
         partition_lengths = [trace(partition, c, None, on_chain) for c in range(count)]
         missing = len(partition.scan_flops()) - len(on_chain)
-        print(f"scan: {PARTITION} has {len(partition.spare_flops())} spare flops off the chains")
+        print(f"scan: {PARTITION} has {len(partition.spare_flops())} spare flops off the chains", file=sys.stderr)
         if missing or partition.plain_flops():
             sys.exit(f"scan: {PARTITION} has {missing} scan flops and {len(partition.plain_flops())} plain flops "
                      "on no chain")
@@ -236,7 +236,7 @@ def main():
     for chain in range(len(bits("scan_in", netlist.widths))):
         print(f"+length{chain}={trace(netlist, chain, partition_lengths, on_chain)}")
     missing = len(netlist.scan_flops()) - len(on_chain)
-    print(f"scan: {top} has {len(netlist.spare_flops())} spare flops off the chains")
+    print(f"scan: {top} has {len(netlist.spare_flops())} spare flops off the chains", file=sys.stderr)
     if missing or netlist.plain_flops():
         sys.exit(f"scan: {top} has {missing} scan flops and {len(netlist.plain_flops())} plain flops on no chain")
 
