@@ -11,15 +11,15 @@ specified in the Morwell-DET Interface, and power and IR drop are reported in
 the Morwell-DET Power and IR Report.
 
 The figures below that describe the layout are read from the hand-off views
-of run r08 and change with the layout.
+of run r09 and change with the layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
    * - Level
-     - Size (um), run r08
-     - Pins in the LEF, run r08
+     - Size (um), run r09
+     - Pins in the LEF, run r09
    * - ``morwell_det``
      - 3,180.48 x 2,120.58
      - 241 signal pins, 175 on the west edge and 66 (the report port) on the
@@ -124,7 +124,7 @@ script places them. TopMetal2 is used for power only, as horizontal stripes
 over the whole block, and the SoC routes no signal over the block on
 TopMetal2 (the LEF obstructs that layer over the block).
 
-.. list-table:: Supply taps, from the top's LEF of run r08 (um)
+.. list-table:: Supply taps, from the top's LEF of run r09 (um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -159,7 +159,7 @@ synchronizers, so in scan test the three reset ports drive the flip-flops'
 resets directly. Every clock shifts at the shift rate, and each chain stays
 in one clock domain.
 
-.. list-table:: Chains of the final netlists, run r08
+.. list-table:: Chains of the final netlists, run r09
    :header-rows: 1
    :widths: 24 26 50
 
@@ -187,6 +187,194 @@ given in the Morwell-DET Interface, sections Test access port and Memory
 BIST. The BIST runs at the core clock rate in functional configuration, with
 ``test_mode`` and ``scan_en`` at 0 and all three clocks running, and ends
 with a core reset.
+
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells for changes made in metal alone.
+The mix of a cluster, the reasons for it and the rules of their placement are
+given in the Morwell-DET Specification, section Engineering changes.
+
+.. list-table:: Spare cells of the final layouts, run r09
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - ``corr_partition`` (each copy)
+     - ``morwell_det`` (own)
+   * - Clusters
+     - 32
+     - 30
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 64 each
+     - 60 each
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``,
+       ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_mux2_1``
+     - 32 each
+     - 30 each
+   * - ``sg13g2_sdfrbp_1`` (scan flip-flop with reset)
+     - 32
+     - 30
+   * - ``sg13g2_slgcp_1`` (clock gate with test enable)
+     - 32
+     - 30
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 160, 32
+     - 150, 30
+
+Every spare cell is named ``spare_NN_KIND_I`` after its cluster ``NN``, its
+cell without the library prefix and its index in the cluster (for example
+``spare_07_nand2_1_0``), and its inputs are on the nets ``spare_NN_low_J``
+of the cluster's tie-low cells. The centre of every cluster is listed in
+``doc/spares/corr_partition.csv`` and ``doc/spares/morwell_det.csv``, which
+``make check-spares-LEVEL`` writes (partition coordinates as drawn, R0).
+Every register lies within 150 um of a cluster's centre (132.4 um at most in
+the partition and 128.0 um at the top), and every cell within 50 um of its
+cluster's centre.
+
+A change in metal cuts a spare input off its tie net and wires it to its new
+signal, and takes the spare output to its loads. The spare flip-flop and
+clock gate are clocked from the nearest leaf net of their clock's tree, and
+the flip-flop's ``RESET_B`` goes to the level's reset net. Spare flip-flops
+are not on the scan chains. The spare cells, their ties and their tie nets are
+in the netlist view, the LEF and the SPEF, and their leakage is in the power
+figures.
+
+
+Fill
+====
+
+The GDS of each level holds its fill, on the kit's filler purpose, in the
+level's own top cell. The partition fills Activ and Metal1 to Metal5 inside
+its outline, and the top fills Activ and Metal1 to Metal5 outside the
+partitions and TopMetal1 and TopMetal2 over the whole die, partitions
+included. The chip's fill step must leave the block's area alone. Fill keeps
+1.0 um from every other shape of its layer on Metal1, Metal4 and Metal5,
+0.6 um on Metal2 and Metal3 and 4.9 um on TopMetal1 and TopMetal2, and the
+same distances inside the block's edge, so shapes of the SoC placed outside
+the outline keep the kit's spacing to the block's fill.
+
+The kit's density deck (``run_drc.py --density_only``) on the GDS of run r09
+gives these global densities. The partition's own GDS leaves TopMetal1 and
+TopMetal2 to the top, so its density is judged at the top, where the
+sign-off command runs the deck (``[decks] density``).
+
+.. list-table:: Global density (%), run r09
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layer
+     - ``morwell_det`` without fill
+     - ``morwell_det``
+     - ``corr_partition`` without fill
+     - ``corr_partition``
+     - Minimum
+   * - Activ
+     - 34.40
+     - 37.32
+     - 35.21
+     - 36.44
+     - 35
+   * - GatPoly
+     - 21.55
+     - 21.55
+     - 22.72
+     - 22.72
+     - 15
+   * - Metal1
+     - 29.08
+     - 37.13
+     - 29.19
+     - 36.54
+     - 35
+   * - Metal2
+     - 18.28
+     - 40.55
+     - 18.59
+     - 40.66
+     - 35
+   * - Metal3
+     - 23.22
+     - 42.23
+     - 22.86
+     - 42.86
+     - 35
+   * - Metal4
+     - 19.94
+     - 40.68
+     - 20.00
+     - 41.24
+     - 35
+   * - Metal5
+     - 14.22
+     - 45.02
+     - 13.08
+     - 46.80
+     - 35
+   * - TopMetal1
+     - 20.11
+     - 41.78
+     - 10.70
+     - 10.70
+     - 25
+   * - TopMetal2
+     - 33.01
+     - 51.05
+     - 0.00
+     - 0.00
+     - 25
+
+The columns without fill are the drawn shapes' density from the fill
+stage's summary (``build/LEVEL/reports/fill.txt``), the others the deck's.
+GatPoly gets no fill. The partition's TopMetal1 and TopMetal2 are filled by
+the top. Every maximum holds (the highest 800 um window is Metal3 at 55.5% at
+the top, against 75%). The least dense 800 um windows with fill, which the
+deck wants at 25% or more, are these (%, from the fill stage's summary,
+which places the windows as the deck does):
+
+.. list-table:: Least dense 800 um window with fill (%), run r09
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Layer
+     - ``morwell_det``
+     - ``corr_partition``
+   * - Activ
+     - 34.35
+     - 36.29
+   * - Metal1
+     - 36.38
+     - 36.08
+   * - Metal2
+     - 30.79
+     - 31.24
+   * - Metal3
+     - 30.49
+     - 33.16
+   * - Metal4
+     - 31.63
+     - 33.70
+   * - Metal5
+     - 31.01
+     - 38.73
+   * - TopMetal1
+     - 37.86
+     - left to the top
+   * - TopMetal2
+     - 50.53
+     - left to the top
+
+The fill adds capacitance that the SPEF views do not hold. Its effect on
+timing is measured by ``make check-fill-timing`` (the Morwell-DET
+Specification, section Fill): in run r09 every mode keeps positive setup and
+hold slack at both levels and flat with it. The fill takes 0.017 ns of
+setup from the partition and 0.050 ns from the top in ``func`` at the slow
+corner (0.146 ns in ``shift``, with 7.3 ns left), flat setup falls from
+0.046 to 0.029 ns, and hold gains 0.008 to 0.028 ns everywhere. The fill
+is taken as grounded metal, the upper bound of its capacitance.
 
 
 Port timing
@@ -254,7 +442,7 @@ A Liberty view alone cannot place the budgets' reference, a register inside
 the block, so each SDC comes with the mean clock arrival from which its
 budgets count. In ``func`` and ``bist`` these are:
 
-.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r08
+.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r09
    :header-rows: 1
    :widths: 28 14 14 14
 
@@ -263,21 +451,21 @@ budgets count. In ``func`` and ``bist`` these are:
      - Typical
      - Fast
    * - ``morwell_det``, ``clk``
-     - 2.503
-     - 1.561
-     - 1.021
+     - 2.535
+     - 1.581
+     - 1.038
    * - ``morwell_det``, ``hclk``
-     - 0.637
-     - 0.405
-     - 0.276
+     - 0.687
+     - 0.429
+     - 0.282
    * - ``morwell_det``, ``tck``
-     - 0.926
-     - 0.584
-     - 0.389
+     - 0.984
+     - 0.619
+     - 0.417
    * - ``corr_partition``, ``clk``
-     - 1.268
-     - 0.790
-     - 0.514
+     - 1.326
+     - 0.821
+     - 0.530
 
 Every port of ``corr_partition`` is budgeted against a register of the top
 in the band. The top keeps 35% of the clock period for its clock-to-output,
@@ -292,9 +480,12 @@ Hand-off views
 ``make handoff`` builds the views below from the final layouts of both
 levels into ``build/handoff``, one folder for each level, and writes the
 checksum of every file into ``build/handoff/SHA256SUMS``. Each view is
-rebuilt only when the content of its inputs changes. In run r08 both levels
-ended with SIGNOFF PASS and every check of the project's own that ``make
-signoff`` runs passed. ``signoff/pending`` lists no open item.
+rebuilt only when the content of its inputs changes. In run r09 both levels
+ended with SIGNOFF PASS, with density judged at the top, and every check of
+the project's own that ``make signoff`` runs passed but one four-state run
+(``random_hresetn`` with seed 1), which ``signoff/pending`` lists with its
+trace. The run record r09 says how the scan and four-state scripts were
+fixed for the spare cells during the run.
 
 In the table, ``L`` stands for the level's folder and name, ``morwell_det``
 or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``).
@@ -307,11 +498,11 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - Content and how it is made
    * - ``L/L.gds``
      - The layout. The routed DEF is merged with the kit's cell and memory
-       layouts by KLayout (``flow/common/gds.py``), and the top's layout
-       takes in the partition's, so ``morwell_det.gds`` is complete. It holds
-       no metal fill, so the kit's density rules fail until the chip's fill
-       is added (see below). Every pin carries its name as a text on its
-       layer's label purpose.
+       layouts by KLayout (``flow/common/gds.py``), the level's fill is added
+       in its top cell (``flow/common/fill.py``, section Fill), and the top's
+       layout takes in the partition's, so ``morwell_det.gds`` is complete
+       with the fill of both levels. Every pin carries its name as a text on
+       its layer's label purpose.
    * - ``L/L.lef``
      - Abstract with the outline, the signal pins, the supply pins and the
        obstructions, written from the final database by
@@ -328,8 +519,8 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
        path exceptions with ``-through`` or ``-to``.
    * - ``L/L.v``
      - Verilog netlist of the final layout, after scan stitching, with the
-       clock tree, repair buffers and antenna diodes, and without fill and
-       tap cells. The top instantiates ``corr_partition`` four times.
+       clock tree, repair buffers, antenna diodes and the spare cells with
+       their tie cells, and without filler and tap cells. The top instantiates ``corr_partition`` four times.
    * - ``L/L_slow.spef``, ``L_typ.spef``, ``L_fast.spef``
      - Parasitics of the final layout, extracted with the kit's nominal
        rules and scaled in capacitance by 1.12 (slow), 1.0 (typical) and 0.88
@@ -352,59 +543,8 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views were written from the final layouts of run r08 (a clean checkout
-of commit 2668b52, whose flow is that of commit 9e4ee7e). The files are not
-committed.
-
-The block carries no metal or active fill, and the chip's fill step must
-cover its area. The kit's density deck, run on the GDS of run r08 outside the
-sign-off command (``run_drc.py --density_only``), gives these global
-densities against its minimums:
-
-.. list-table:: Global density without fill (%), run r08
-   :header-rows: 1
-   :widths: 28 18 18 18
-
-   * - Layer
-     - ``morwell_det``
-     - ``corr_partition``
-     - Minimum
-   * - Activ
-     - 34.20
-     - 35.04
-     - 35
-   * - Metal1
-     - 28.69
-     - 28.81
-     - 35
-   * - Metal2
-     - 18.12
-     - 18.44
-     - 35
-   * - Metal3
-     - 23.05
-     - 22.84
-     - 35
-   * - Metal4
-     - 19.75
-     - 19.81
-     - 35
-   * - Metal5
-     - 13.91
-     - 12.70
-     - 35
-   * - TopMetal1
-     - 20.00
-     - 10.70
-     - 25
-   * - TopMetal2
-     - 33.01
-     - 0.00
-     - 25
-
-The fill-window rules (``M1Fil.h`` to ``M5Fil.h`` and ``AFil.g``) fail as
-well. Fill adds wire capacitance that the SPEF views do not hold.
-
+The views were written from the final layouts of run r09 (a clean checkout
+of commit 8298995). The files are not committed.
 
 View checks
 ===========
@@ -456,9 +596,9 @@ the reader does not know fails it. Reports go to ``build/views``.
      - Bit order within a vector, port order, supply pins, and whether the
        LEF's pins match the netlist's.
 
-The check passes on the views of run r08. The smallest margins were:
+The check passes on the views of run r09. The smallest margins were:
 
-.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r08
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r09
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -468,20 +608,20 @@ The check passes on the views of run r08. The smallest margins were:
      - Hold, fast
      - Port
    * - ``morwell_det``
-     - 0.495
-     - ``smp_data[25]``
-     - 0.067
-     - ``rpt_data[63]``
+     - 0.736
+     - ``smp_data[31]``
+     - 0.076
+     - ``rpt_data[29]``
    * - ``corr_partition``
-     - 0.504
-     - ``cxl_valid``
-     - 0.099
-     - ``smp_valid``
+     - 0.576
+     - ``cfg_addr[0]``
+     - 0.069
+     - ``pass_shift[3]``
 
 The check takes no credit for clock reconvergence. For ``smp_valid`` at the
 slow corner of run r06, a timer session on the top's netlist and SPEF with the
 same SDC gave a setup slack of 1.139 ns against the check's 1.143 ns. This
-comparison was not repeated on run r08, where the check gives ``smp_valid`` a
+comparison was not repeated on runs r08 and r09; in run r08 the check gave ``smp_valid`` a
 setup margin of 0.890 ns. The check was seen to fail on a copy of the views of
 run r06 with one partition pin moved by 10 um in the LEF, one setup arc of the
 top's slow view related to ``hclk``, ``haddr`` one bit narrower in the top's

@@ -230,6 +230,42 @@ Runs
      - 0
      - 0
      - die 6,744,462
+   * - r09 fill and spare trial, flow of commit 1c45878
+     - partition
+     - fill and timing with fill
+     - +0.138 (+0.140 with fill)
+     - 0
+     - +0.070
+     - 0
+     - 0 (router); kit's extra rules: 162 on fill shapes
+     - cells 416,962
+   * - r09 fill and spare trial, flow of commit 1c45878
+     - top
+     - sign-off stopped in DRC; port_buffers and Metal2 window 23.8% failed
+     - +0.337 (+0.327 with fill)
+     - 0
+     - +0.072
+     - 0
+     - 0 (router)
+     - cells 398,373
+   * - r09 release 1.1, clean checkout of commit 8298995
+     - partition
+     - sign-off, PASS (record run and release run)
+     - +0.013
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - die 1,366,374
+   * - r09 release 1.1, clean checkout of commit 8298995
+     - top
+     - sign-off with density, PASS (record run and release run)
+     - +0.721
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - die 6,744,462
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
