@@ -82,6 +82,7 @@ include checks/fill.mk
 include checks/views.mk
 include tests/formal/formal.mk
 include checks/sram_model.mk
+include eco/eco.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
