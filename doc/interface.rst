@@ -271,8 +271,9 @@ Unused bits read as zero, and writes to them are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D440100
-     - Identification
+     - 0x4D440101
+     - [31:16] 0x4D44, [15:8] design revision 0x01, [7:0] metal revision:
+       0x00 in release 1.1, 0x01 from release 1.2
    * - 0x0004
      - ``CTRL``
      - RW
