@@ -105,14 +105,20 @@ floorplan place:
 	@exit 1
 endif
 
-# Sign-off: both levels to GDS, the sign-off command on the partition and then on the top, and the
-# project's own checks of what the command does not measure. A miss stops nothing, so every check runs.
+# Sign-off of release 1.2: both levels of release 1.1 to GDS, the change in metal alone on the 1.1 top
+# (eco/eco.mk), the sign-off command on the partition and then on the changed top, and the project's own
+# checks of what the command does not measure, on the changed top. A miss stops nothing, so every check
+# runs. signoff-1v1 signs off the 1.1 top instead, with the same checks on it.
 OWN_CHECKS := gatesim check-power check-flat check-fill-timing check-views check-sram-model \
   $(addprefix check-spares-,$(LEVELS))
+SIGNOFF_LEVELS := corr_partition morwell_det_mr1
 
-.PHONY: signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
-signoff: build/morwell_det/final.gds handoff
-	$(MAKE) -k signoff-levels $(OWN_CHECKS)
+.PHONY: signoff signoff-1v1 signoff-levels $(addprefix signoff-level-,$(LEVELS) morwell_det_mr1)
+signoff: build/morwell_det/final.gds eco-layout handoff-mr1
+	$(MAKE) -k signoff-levels eco-checks
+
+signoff-1v1: build/morwell_det/final.gds handoff
+	$(MAKE) -k signoff-levels $(OWN_CHECKS) SIGNOFF_LEVELS="$(LEVELS)"
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, SIGNOFF_FLAGS=--release applies
 # the release bars
@@ -120,9 +126,9 @@ SIGNOFF_FLAGS ?=
 
 # The partition runs first, since the top's levels check reads its verdict. Under make -k the top
 # runs even when the partition's run fails.
-signoff-levels: $(addprefix signoff-level-,$(LEVELS))
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
-$(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
+$(addprefix signoff-level-,$(LEVELS) morwell_det_mr1): signoff-level-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 check: $(CHECKS)

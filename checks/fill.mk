@@ -2,7 +2,9 @@
 # with the fill's, and the flat analysis with the fill's parasitics of both levels
 
 FILL_DIR := build/fill_timing
-FILL_LEVELS := corr_partition morwell_det
+# FILL_TOP names another top's layout folder
+FILL_TOP ?= morwell_det
+FILL_LEVELS := corr_partition $(FILL_TOP)
 FILL_MODES := func shift bist
 FILL_CORNERS := slow fast
 FILL_RC_FILES := $(foreach level,$(FILL_LEVELS),$(foreach corner,$(FILL_CORNERS),build/$(level)/fill_$(corner).spef))
@@ -24,5 +26,5 @@ check-fill-levels: $(FILL_RC_FILES)
 
 check-fill-flat: $(FILL_RC_FILES)
 	$(MAKE) check-flat-timing FLAT_DIR=$(FILL_DIR)/flat \
-	  $(foreach corner,$(FILL_CORNERS),FLAT_TOP_SPEF_$(corner)=build/morwell_det/fill_$(corner).spef \
+	  $(foreach corner,$(FILL_CORNERS),FLAT_TOP_SPEF_$(corner)=build/$(FILL_TOP)/fill_$(corner).spef \
 	    FLAT_PARTITION_SPEF_$(corner)=build/corr_partition/fill_$(corner).spef)

@@ -7,6 +7,8 @@ PDK_ROOT ?= /opt/pdk
 GATESIM_PART_NETLIST ?= build/corr_partition/final.v
 GATESIM_TOP_NETLIST ?= build/morwell_det/final.v
 GATESIM_DIR ?= build/gatesim
+# GATESIM_SRC names a patched copy of the benches (tb and checks/gatesim)
+GATESIM_SRC ?= .
 GATESIM_BIST_FAULT ?=
 
 # kit models; the memories take their functional view
@@ -20,7 +22,7 @@ GATESIM_TOP_MACROS := $(GATESIM_PART_MACROS) $(addprefix $(GATESIM_KIT)/sg13g2_s
 
 GATESIM_PART := rtl/morwell_pkg.sv $(GATESIM_CELLS) $(GATESIM_PART_MACROS) $(GATESIM_PART_NETLIST)
 GATESIM_TOP := rtl/morwell_pkg.sv $(GATESIM_CELLS) $(GATESIM_TOP_MACROS) $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
-GATESIM_INCLUDES := checks/gatesim tb
+GATESIM_INCLUDES := $(GATESIM_SRC)/checks/gatesim $(GATESIM_SRC)/tb
 
 # A run passes only with exit 0, its pass line and no failure line in the log.
 # $(call gatesim_verdict,LOG,WORD)
@@ -40,15 +42,15 @@ gatesim: gatesim-scan gatesim-xprop gatesim-bist
 # that many flops.
 gatesim-scan: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)
-	$(PYTHON) checks/gatesim/scan_chains.py $(GATESIM_PART_NETLIST) corr_partition > $(GATESIM_DIR)/scan_corr_partition.f
-	$(PYTHON) checks/gatesim/scan_chains.py $(GATESIM_TOP_NETLIST) morwell_det $(GATESIM_PART_NETLIST) \
+	$(PYTHON) $(GATESIM_SRC)/checks/gatesim/scan_chains.py $(GATESIM_PART_NETLIST) corr_partition > $(GATESIM_DIR)/scan_corr_partition.f
+	$(PYTHON) $(GATESIM_SRC)/checks/gatesim/scan_chains.py $(GATESIM_TOP_NETLIST) morwell_det $(GATESIM_PART_NETLIST) \
 	  > $(GATESIM_DIR)/scan_morwell_det.f
 	@start=$$SECONDS; status=0; \
-	$(call gatesim,scan_partition_tb,$(GATESIM_INCLUDES),$(GATESIM_PART) checks/gatesim/scan_partition_tb.sv, \
+	$(call gatesim,scan_partition_tb,$(GATESIM_INCLUDES),$(GATESIM_PART) $(GATESIM_SRC)/checks/gatesim/scan_partition_tb.sv, \
 	  $(GATESIM_DIR)/scan_corr_partition.f,,$(GATESIM_DIR)/scan_corr_partition.log) || status=$$?; \
 	$(call gatesim_verdict,$(GATESIM_DIR)/scan_corr_partition.log,SCAN)
 	@start=$$SECONDS; status=0; \
-	$(call gatesim,scan_top_tb,$(GATESIM_INCLUDES),$(GATESIM_TOP) checks/gatesim/scan_top_tb.sv, \
+	$(call gatesim,scan_top_tb,$(GATESIM_INCLUDES),$(GATESIM_TOP) $(GATESIM_SRC)/checks/gatesim/scan_top_tb.sv, \
 	  $(GATESIM_DIR)/scan_morwell_det.f,,$(GATESIM_DIR)/scan_morwell_det.log) || status=$$?; \
 	$(call gatesim_verdict,$(GATESIM_DIR)/scan_morwell_det.log,SCAN)
 	@grep -h '^SCAN chain' $(GATESIM_DIR)/scan_corr_partition.log $(GATESIM_DIR)/scan_morwell_det.log
@@ -62,12 +64,12 @@ XPROP_SEEDS ?= 1 2 3 4
 
 gatesim-xprop: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)
-	$(PYTHON) checks/gatesim/xprop_domains.py $(GATESIM_TOP_NETLIST) morwell_det $(GATESIM_PART_NETLIST) \
+	$(PYTHON) $(GATESIM_SRC)/checks/gatesim/xprop_domains.py $(GATESIM_TOP_NETLIST) morwell_det $(GATESIM_PART_NETLIST) \
 	  $(GATESIM_DIR)/xprop_start
 	@failed=0; runs=0; begin=$$SECONDS; \
 	log=$(GATESIM_DIR)/xprop_x_all.log; start=$$SECONDS; status=0; runs=$$((runs + 1)); \
 	echo "+case=x_all" > $(GATESIM_DIR)/xprop_x_all.f; \
-	$(call gatesim,xprop_tb,$(GATESIM_INCLUDES) $(GATESIM_DIR)/xprop_start/none,$(GATESIM_TOP) checks/gatesim/xprop_tb.sv, \
+	$(call gatesim,xprop_tb,$(GATESIM_INCLUDES) $(GATESIM_DIR)/xprop_start/none,$(GATESIM_TOP) $(GATESIM_SRC)/checks/gatesim/xprop_tb.sv, \
 	  $(GATESIM_DIR)/xprop_x_all.f,,$$log) || status=$$?; \
 	( $(call gatesim_verdict,$$log,XPROP) ) || failed=$$((failed + 1)); \
 	for case in $(XPROP_RANDOM_CASES); do \
@@ -76,7 +78,7 @@ gatesim-xprop: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	  for seed in $(XPROP_SEEDS); do \
 	    log=$(GATESIM_DIR)/xprop_$${case}_$$seed.log; start=$$SECONDS; status=0; runs=$$((runs + 1)); \
 	    $(call gatesim,xprop_tb,$(GATESIM_INCLUDES) $(GATESIM_DIR)/xprop_start/$$domain, \
-	      $(GATESIM_TOP) checks/gatesim/xprop_tb.sv,$(GATESIM_DIR)/xprop_$$case.f,,$$log,$$seed,random) || status=$$?; \
+	      $(GATESIM_TOP) $(GATESIM_SRC)/checks/gatesim/xprop_tb.sv,$(GATESIM_DIR)/xprop_$$case.f,,$$log,$$seed,random) || status=$$?; \
 	    ( $(call gatesim_verdict,$$log,XPROP) ) || failed=$$((failed + 1)); \
 	  done; \
 	done; \
@@ -87,7 +89,7 @@ gatesim-xprop: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 gatesim-bist: $(GATESIM_PART_NETLIST) $(GATESIM_TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)
 	@start=$$SECONDS; status=0; \
-	$(call gatesim,bist_tb,$(GATESIM_INCLUDES),$(GATESIM_TOP) checks/gatesim/bist_tb.sv,, \
+	$(call gatesim,bist_tb,$(GATESIM_INCLUDES),$(GATESIM_TOP) $(GATESIM_SRC)/checks/gatesim/bist_tb.sv,, \
 	  $(if $(GATESIM_BIST_FAULT),BIST_FAULT=$(GATESIM_BIST_FAULT)),$(GATESIM_DIR)/bist.log) || status=$$?; \
 	$(call gatesim_verdict,$(GATESIM_DIR)/bist.log,BIST)
 	@grep -h '^BIST ' $(GATESIM_DIR)/bist.log

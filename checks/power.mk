@@ -35,11 +35,14 @@ check-power: check-power-ratios check-gating check-utilization
 
 # power ratios
 
-power_bench_field = $(shell $(PYTHON) -c 'import json, sys; b = json.load(open("design.json"))["bench"]; print(" ".join(b[sys.argv[1]]) if isinstance(b[sys.argv[1]], list) else b[sys.argv[1]])' $(1))
+# POWER_DESIGN names the design description whose bench runs on the netlists
+POWER_DESIGN ?= design.json
+
+power_bench_field = $(shell $(PYTHON) -c 'import json, sys; b = json.load(open(sys.argv[2]))["bench"]; print(" ".join(b[sys.argv[1]]) if isinstance(b[sys.argv[1]], list) else b[sys.argv[1]])' $(1) $(POWER_DESIGN))
 POWER_BENCH_TOP := $(call power_bench_field,top)
 POWER_BENCH_FILES := $(call power_bench_field,files)
 POWER_BENCH_INC := $(call power_bench_field,inc)
-POWER_PACKAGES := $(filter %_pkg.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+POWER_PACKAGES := $(filter %_pkg.sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(POWER_DESIGN)))
 POWER_PLUSARGS ?= +test=workload
 # window times are whole ns and the simulator counts 1 ps ticks
 POWER_TIMESCALE := 1ns/1ps
