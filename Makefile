@@ -67,9 +67,9 @@ EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/views,$(PARTITION_VI
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the set that continuous integration runs: the bench, the layout flow through detailed routing at
-# both levels with its checks, the early sign-off on the placed layouts, and the equivalence of the
-# final netlists
-CHECKS := bench flow-check early equiv
+# both levels with its checks, the early sign-off on the placed layouts, release 1.2's change with the
+# bench on the patched RTL, and the equivalence of the final netlists, the changed top's included
+CHECKS := bench flow-check early eco-ci equiv
 
 # layout, from the flow's own include
 -include flow/flow.mk

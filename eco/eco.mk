@@ -174,3 +174,9 @@ eco-checks: $(MR1)/design.json $(MR1)/final.gds $(MR1_HANDOFF)/SHA256SUMS
 $(MR1)/change.png $(MR1)/change.txt &: build/morwell_det/final.def $(MR1)/final.def eco/change_map.py flow/common/congestion_map.py
 	MAP_LEFS="$(SPARE_LEFS)" $(KLAYOUT_PYTHON) eco/change_map.py build/morwell_det/final.def $(MR1)/final.def \
 	  $(MR1)/change.txt $(MR1)/change.png
+
+# what continuous integration runs of the change: the change on the 1.1 top, its spare check, and the
+# bench on the patched RTL (equivalence is in make equiv)
+.PHONY: eco-ci
+eco-ci: check-spares-morwell_det_mr1 $(MR1)/design.json
+	$(SIGNOFF) run signoff/morwell_det_mr1.toml --only lock,design,bench --out build/signoff/morwell_det_mr1.ci

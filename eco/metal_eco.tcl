@@ -1,5 +1,4 @@
-# Release 1.2 in metal alone: the change takes spare cells of the routed 1.1 top, and only the nets whose
-# pins change are routed again, on Metal1 to Metal3. No cell is added, removed, moved or resized.
+# release 1.2 on the spare cells of the routed 1.1 top
 source flow/common/setup.tcl
 source tools/eco_route.tcl
 
@@ -66,8 +65,9 @@ proc spare_free {inst} {
   return 1
 }
 
-# free cells of the given masters from the cluster nearest to the cells that they serve
-proc take_spares {near masters} {
+# free cells of the given masters from the cluster nearest to the cells that they serve, which must be
+# the cells that the comments below name
+proc take_spares {near masters expected} {
   set x 0.0
   set y 0.0
   foreach inst $near {
@@ -115,6 +115,9 @@ proc take_spares {near masters} {
     error "eco: no cluster has $masters free"
   }
   puts "eco: [lmap inst $best {$inst getName}], cluster centre [format %.1f [ord::dbu_to_microns [expr {round($best_distance)}]]] um from the cells served"
+  if {[lmap inst $best {$inst getName}] ne $expected} {
+    error "eco: the query found [lmap inst $best {$inst getName}], not $expected"
+  }
   foreach inst $best {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -175,11 +178,16 @@ if {[master_of $next0] ne "sg13g2_a221oi_1" || [pin_net $next0 B1] ne $rf_done
   error "eco: cstate\[0\]'s next state is not rf_done & cstate\[0\] on an a221oi"
 }
 
+# Cluster 05 is the nearest to the bridge's clk half, the register file's state and rf_done that has
+# both nor2, the and2, a nand2 and the or2 free: spare_05_nor2_1_0 decodes R_IDLE, spare_05_and2_1_0
+# qualifies the request, and spare_05_nand2_1_0, spare_05_nor2_1_1 and spare_05_or2_1_0 add the drop
+# of a stale access to the completion term.
 set near [list [driver $req] [driver $rstate0] [driver $rstate1] [driver $stale] [driver $rf_start] $next0]
 foreach iterm $req_loads {
   lappend near [$iterm getInst]
 }
-lassign [take_spares $near {sg13g2_nor2_1 sg13g2_and2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1}] \
+lassign [take_spares $near {sg13g2_nor2_1 sg13g2_and2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1} \
+  {spare_05_nor2_1_0 spare_05_and2_1_0 spare_05_nand2_1_0 spare_05_nor2_1_1 spare_05_or2_1_0}] \
   idle_gate ready_gate stale_gate drop_gate end_gate
 
 # rf_ready = !(rstate[1] | rstate[0]), as R_IDLE is 0
@@ -238,7 +246,8 @@ set index0 [net _04636_]
 if {[master_of [driver $index0]] ne "sg13g2_nor2_1"} {
   error "eco: the word index 0 is not on a nor2"
 }
-lassign [take_spares [list $local_term [driver $local0] [driver $index0]] {sg13g2_or2_1}] id_gate
+# spare_08_or2_1_0: cluster 08 is the nearest to the register file's read data with its or2 free
+lassign [take_spares [list $local_term [driver $local0] [driver $index0]] {sg13g2_or2_1} {spare_08_or2_1_0}] id_gate
 set id_data0 [new_net eco_id_data0]
 join_pin $id_gate A $local0
 join_pin $id_gate B $index0
