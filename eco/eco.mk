@@ -163,8 +163,8 @@ MR1_CHECK_VARS = GATESIM_SRC=$(MR1)/src GATESIM_TOP_NETLIST=$(MR1)/final.v GATES
   FLAT_TOP_NETLIST=$(MR1)/final.v FLAT_TOP_SPEF_slow=$(MR1)/final_slow.spef FLAT_TOP_SPEF_fast=$(MR1)/final_fast.spef \
   FLAT_TOP_LAYOUT=$(MR1)/final.gds FLAT_IR_TOP=build/signoff/morwell_det_mr1/report.json FLAT_DIR=$(MR1)/flat \
   FILL_TOP=morwell_det_mr1 FILL_DIR=$(MR1)/fill_timing VIEWS_DIR=$(MR1_HANDOFF) VIEWS_REPORTS=$(MR1)/views
-MR1_OWN_CHECKS := gatesim gatesim-eco check-power check-flat check-fill-timing check-views check-sram-model \
-  check-spares-corr_partition check-spares-morwell_det_mr1
+MR1_OWN_CHECKS := gatesim gatesim-eco test-eco-stray check-power check-flat check-fill-timing check-views \
+  check-sram-model check-spares-corr_partition check-spares-morwell_det_mr1
 
 .PHONY: eco-checks
 eco-checks: $(MR1)/design.json $(MR1)/final.gds $(MR1_HANDOFF)/SHA256SUMS
@@ -175,8 +175,45 @@ $(MR1)/change.png $(MR1)/change.txt &: build/morwell_det/final.def $(MR1)/final.
 	MAP_LEFS="$(SPARE_LEFS)" $(KLAYOUT_PYTHON) eco/change_map.py build/morwell_det/final.def $(MR1)/final.def \
 	  $(MR1)/change.txt $(MR1)/change.png
 
-# what continuous integration runs of the change: the change on the 1.1 top, its spare check, and the
-# bench on the patched RTL (equivalence is in make equiv)
+# what continuous integration runs of the change: the change on the 1.1 top, its spare check, the RTL
+# tests that force a stray access, and the bench on the patched RTL (equivalence is in make equiv)
 .PHONY: eco-ci
-eco-ci: check-spares-morwell_det_mr1 $(MR1)/design.json
+eco-ci: check-spares-morwell_det_mr1 test-eco-stray $(MR1)/design.json
 	$(SIGNOFF) run signoff/morwell_det_mr1.toml --only lock,design,bench --out build/signoff/morwell_det_mr1.ci
+
+# RTL tests of the change that force the register file's start, which the sign-off bench may not do, as it
+# never reaches inside the design: stray_access opens an access that the bridge did not start while
+# transfers run, and stale_access leaves the bridge in its access state with none in the register file.
+# Each must pass on the patched RTL and fail on the 1.1 RTL.
+ECO_STRAY_TESTS := stray_access stale_access
+MR1_STRAY := $(MR1)/stray
+eco_bench_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: test-eco-stray
+test-eco-stray: $(ECO_PATCHES) eco/stray_tests.patch
+	rm -rf $(MR1_STRAY)
+	for copy in patched base; do \
+	  mkdir -p $(MR1_STRAY)/$$copy/checks && cp -r rtl tb $(MR1_STRAY)/$$copy/ && cp -r checks/gatesim $(MR1_STRAY)/$$copy/checks/ || exit 1; \
+	  for patch in $(ECO_PATCHES) eco/stray_tests.patch; do \
+	    [ $$copy = base ] && [ $$patch = eco/rtl.patch ] && continue; \
+	    patch --quiet --batch --forward -p1 -d $(MR1_STRAY)/$$copy < $$patch || exit 1; \
+	  done; \
+	done
+	@status=0; \
+	for test in $(ECO_STRAY_TESTS); do \
+	  for copy in patched base; do \
+	    log=$(MR1_STRAY)/$${test}_$$copy.log; \
+	    { echo +test=$$test; [ $$copy = base ] && echo +metal_revision=0; } > $(MR1_STRAY)/$${test}_$$copy.f; \
+	    run=0; \
+	    $(call gatesim,morwell_det_tb,$(MR1_STRAY)/$$copy/tb,$(GATESIM_CELLS) $(GATESIM_TOP_MACROS) \
+	      $(addprefix $(MR1_STRAY)/$$copy/,$(eco_bench_files)),$(MR1_STRAY)/$${test}_$$copy.f,,$$log) || run=$$?; \
+	    if [ $$copy = patched ] && [ $$run -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "test-eco-stray: $$test passes on the patched RTL"; \
+	    elif [ $$copy = base ] && [ $$run -ne 0 ] && grep -q 'BENCH FAIL' $$log; then \
+	      echo "test-eco-stray: $$test fails on the 1.1 RTL: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	    else \
+	      echo "test-eco-stray: FAIL $$test on the $$copy RTL (exit $$run, $$log)"; grep -m 5 'FAIL\|rror' $$log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
