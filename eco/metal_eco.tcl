@@ -220,6 +220,21 @@ join_pin $end_gate B $drop
 join_pin $end_gate X $access_end
 join_pin $next0 B1 $access_end
 
+# bridge: ack clears while hclk is in reset, whatever the state; ack's next state is ANDed with
+# hclk_up_clk on spare_08_and2_1_0, the nearest free and2, since cluster 05 has used its own
+set hclk_up [net u_clock_reset.u_hclk_up_clk.q]
+set ack_flop [inst {u_ahb_bridge.ack$_DFFE_PN0P_}]
+set ack_next [pin_net $ack_flop D]
+if {[llength [$ack_next getITerms]] != 2} {
+  error "eco: ack's next state has loads besides ack"
+}
+lassign [take_spares [list [driver $ack_next] $ack_flop [driver $hclk_up]] {sg13g2_and2_1} {spare_08_and2_1_0}] ack_gate
+set ack_cleared [new_net eco_ack_next]
+join_pin $ack_gate A $ack_next
+join_pin $ack_gate B $hclk_up
+join_pin $ack_gate X $ack_cleared
+join_pin $ack_flop D $ack_cleared
+
 # ID: rf_rdata[0] loads local data bit 0 under the local-read select (a22oi, B1 the partition's bit 0);
 # word index 0 is ORed into that data bit, so the metal revision reads 0x01
 set load0 [driver [pin_net [inst {u_regfile.rf_rdata[0]$_DFFE_PP_}] D]]
@@ -254,7 +269,7 @@ join_pin $id_gate B $index0
 join_pin $id_gate X $id_data0
 join_pin $local_term A2 $id_data0
 
-foreach spare [list $idle_gate $ready_gate $stale_gate $drop_gate $end_gate $id_gate] {
+foreach spare [list $idle_gate $ready_gate $stale_gate $drop_gate $end_gate $ack_gate $id_gate] {
   $spare setDoNotTouch 1
 }
 set names [lsort [lmap net $touched {$net getName}]]

@@ -82,7 +82,18 @@
              cstate <= C_IDLE;
              ack <= 1'b0;
            end
-@@ -203,7 +212,7 @@
+@@ -198,12 +207,18 @@
+ 
+         default: cstate <= C_IDLE;
+       endcase
++
++      // An acknowledge left high outside C_ACK by a power-up state would end the first transfer after the
++      // release of hresetn with a held response, so it clears while hclk is in reset.
++      if (!hclk_up_clk) begin
++        ack <= 1'b0;
++      end
+     end
+   end
  
    // transfer taken over from hclk under the synchronized request
    always_ff @(posedge clk) begin
@@ -91,7 +102,7 @@
        rf_write <= write_hclk;
        rf_addr <= addr_hclk;
        rf_wdata <= wdata_hclk;
-@@ -212,7 +221,7 @@
+@@ -212,7 +227,7 @@
  
    // response held while the acknowledge is high
    always_ff @(posedge clk) begin
