@@ -179,3 +179,153 @@ stacked context macros, the partition's port section against its pin count,
 the sample period at 8 and at 3 lanes, the order of history reads and
 writes, the replica byte order against the macro's pin order, and rough
 estimates of clock insertion delay and static IR drop at both levels.
+
+
+Release 1.2 change
+==================
+
+Release 1.2 changes the bridge and the register file in metal so that the
+``clk`` half of the bridge starts a register-file access only while the
+register file is idle, drops a stale access that the register file does not
+hold, and clears its acknowledge while ``hresetn`` is asserted. The last part
+was added after case C3 below failed on the first form of the change. The
+change was reviewed against the Morwell-DET Specification,
+sections Clocks, resets and modes and Verification, and the Morwell-DET
+Interface, section AHB-Lite slave, by working each case below through the
+patched RTL.
+
+Every case is covered by ``make prove-bridge``, which proves the bridge, the
+register file and the reset control of the patched copy from any power-up
+state, with ``hresetn`` asserted first and each reset held for at least four
+edges of each clock. The scheduler and the context engine are replaced by
+neighbours that answer only a request that they have seen. The proof checks
+that a transfer that ends OKAY returns the data of an access taken for it
+with its own address, direction and write data, that an ERROR has a cause,
+that ``hrdata`` is zero outside a read that ends OKAY, that the request
+fields stay unchanged while the register file serves an access, and that
+both halves stay in step after a core reset. Its bounded-response tasks ask
+every transfer to end within 250 solver steps, with each clock toggling at
+least every third step, unless the register file holds an access whose
+request to a neighbour is low. Each task name below is one of the proof's
+tasks (``BRIDGE_TASKS``). Tasks ending in ``_clean`` start only from states
+whose acknowledge is high exactly in ``C_ACK`` (case C3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 10 24 24
+
+   * - Case
+     - Case worked
+     - Verdict
+     - Covered by
+     - On release 1.1
+   * - C1
+     - ``hresetn`` alone from a power-up state in which the register file
+       holds a partition or context access that the bridge did not start.
+       A read or write that arrives waits in ``C_IDLE``, starts its own
+       access once the stray one has ended, and ends with its own result.
+     - holds
+     - ``alone_clean``, passes
+     - fails: a read of a partition's replica ends OKAY with the stray
+       access's data, the path of the four-state miss
+   * - C2
+     - A stale access held in ``C_ACCESS`` while the register file is idle.
+       It is dropped, and the next transfer ends.
+     - not decided
+     - ``ends_alone_clean``, undecided within its 1,500 s limit, so it is
+       no pass
+     - fails: the transfer waits for good in ``C_ACCESS``
+   * - C3
+     - A power-up state with ``ack`` high outside ``C_ACK``, in ``C_IDLE``,
+       in ``C_ACCESS`` or in the unused state, and no core reset.
+       ``hresetn`` does not clear ``ack``, and no state but ``C_ACK``
+       clears it. A transfer in the first ``hclk`` cycles after the release
+       raises its request before the acknowledge arrives and ends at once
+       with the held response, OKAY 00000000 in the counterexample,
+       without any access. A later transfer never raises its request and
+       waits until ``rst_n``.
+     - holds since ``ack`` clears while ``hresetn`` is asserted; the first
+       form of the change failed
+     - ``alone``, passes on the change; on its first form it gave OKAY
+       00000000 without an access of its own, and ``ends_alone`` found no
+       end
+     - fails the same way
+   * - C4
+     - ``rst_n`` released together with ``hresetn``, or ``hresetn``
+       released while the core is in reset. The ``hclk`` synchronizers
+       read the core as up after their own reset, so a transfer is taken.
+       It then sees ``core_down_hclk`` and ends in ERROR, but its request
+       has already reached the ``clk`` half, which has left reset and
+       carries it out. That acknowledge ends the next transfer: ERROR with
+       no cause, or OKAY with the previous transfer's result, where a write
+       is not carried out.
+     - fails, high, and is left open: it lies outside the change, and the
+       specification now asks for the releases to be seven ``hclk`` cycles
+       apart
+     - ``together_clean`` (OKAY with the previous transfer's result, or
+       ERROR without a cause)
+     - fails the same way
+   * - C5
+     - Each reset alone and both together in every cycle of the handshake
+       (``req`` and ``ack`` in their synchronizers, every state of both
+       halves), with the two releases at least seven ``hclk`` edges apart.
+     - holds
+     - ``apart_clean``, passes
+     - fails on case C1 and on case C9
+   * - C6
+     - ``bist_hold`` at any time. A transfer ends in ERROR, after a stray
+       access has ended where one is open.
+     - holds for the response
+     - every task, with ``bist_hold`` free
+     - fails on case C1
+   * - C7
+     - A stray access whose acknowledge never comes. The transfer waits
+       with ``hreadyout`` low until ``rst_n``, and then ends in ERROR.
+     - holds for the response, the wait is as specified
+     - ``alone_clean`` and ``apart_clean``
+     - as release 1.2
+   * - C8
+     - Writes and reads during a stray access, back to back and with the
+       next address phase in the last cycle of the previous transfer.
+     - holds
+     - ``alone_clean`` and ``apart_clean``
+     - fails on case C1
+   * - C9
+     - ``rf_addr``, ``rf_write`` and ``rf_wdata`` taken from ``hclk`` while
+       the register file is busy. After the first ``clk`` edge they stay
+       unchanged during every access.
+     - holds
+     - ``alone_clean`` and ``apart_clean``
+     - fails: the fields of a stray access change while it is open
+   * - C10
+     - After a core reset, ``C_IDLE`` always meets an idle register file.
+     - holds
+     - ``apart_clean``
+     - not run
+
+Known limits of these proofs: the scheduler and the context engine enter
+only as neighbours that answer a request that they have seen. At power-up
+either can hold an access of its own, and its state machine ends it within
+a few cycles, well inside the 200 ns of ``hresetn``, which is argued from
+their RTL and not proven. The register file's ``pacc_req`` or ``ctxrd_req``
+can also start high while it is idle, which makes the scheduler or the
+context engine serve the bridge's current fields repeatedly until a core
+reset. No bus response depends on it.
+Other limits: each reset is held for four edges of each clock in the proof,
+not for the specified 200 ns. A transfer's access is told from another by
+its address, direction and write data, so a stale access with identical
+fields would count as the transfer's own. At the first ``clk`` edge from
+power-up, a leftover ``rf_start`` and the bridge's capture of a transfer can
+coincide, so that the fields of that stray access change once, inside the
+``hresetn`` pulse.
+
+The same cases are also run in simulation. ``make test-eco-stray`` forces the
+register file's start in the RTL bench: ``stray_access`` opens a partition
+access that the bridge did not start against ID reads and RECIP writes at
+every ``clk`` step of the request's crossing (cases C1 and C8), and
+``stale_access`` leaves the bridge in ``C_ACCESS`` with nothing in the
+register file before ``hresetn`` (case C2). Both fail on the release 1.1 RTL
+and pass on the patched RTL. ``make gatesim-eco`` runs the four-state case
+``random_hresetn`` on the netlists: seed 1 fails on the release 1.1 netlists
+as in run r09, and seeds 1 to 16 pass on the changed netlist (cases C1 and
+C3 from random power-up states).

@@ -12,3 +12,14 @@ FORMAL_QUEUE_RTL ?= rtl/top_report_queue.sv
 prove:
 	@mkdir -p $(FORMAL_DIR)
 	TMPDIR=/tmp FORMAL_QUEUE_RTL=$(FORMAL_QUEUE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/drop_count tests/formal/drop_count.sby
+
+# The bridge and the register file from any power-up state, on the patched copy of release 1.2. Another
+# rtl folder can be given, such as rtl for release 1.1, to see the proofs fail there.
+FORMAL_BRIDGE_RTL ?= build/morwell_det_mr1/src/rtl
+BRIDGE_TASKS ?= alone alone_clean apart_clean together_clean ends_alone ends_alone_clean ends_apart_clean
+
+.PHONY: prove-bridge
+
+prove-bridge: $(if $(filter build/morwell_det_mr1/src/rtl,$(FORMAL_BRIDGE_RTL)),eco-src)
+	@mkdir -p $(FORMAL_DIR)
+	TMPDIR=/tmp FORMAL_BRIDGE_RTL=$(FORMAL_BRIDGE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/bridge tests/formal/bridge.sby $(BRIDGE_TASKS)
