@@ -97,7 +97,11 @@ Resets
 ======
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are asynchronous and active low, and
-they may be asserted and released in any order. Each must be held low for at
+they may be asserted in any order. ``rst_n`` and ``hresetn`` must be released
+at least seven ``hclk`` cycles apart, in either order: released together,
+one transfer of the first few can end with the previous transfer's result
+(Morwell-DET Specification, section Clocks, resets and modes). ``trst_n`` may
+be released at any time. Each must be held low for at
 least the minimum length given in the Morwell-DET Specification, and all
 three clocks must run while any of them is low. The block synchronizes the
 release of ``rst_n`` itself. ``hresetn`` is expected to be released
@@ -106,7 +110,8 @@ synchronously to ``hclk``, as AHB requires.
 Where ``tck`` is stopped while no tester is connected, ``trst_n`` must be
 held low whenever ``rst_n`` is, because the TAP half of the BIST handshake
 can only clear with ``tck`` running. Tying ``trst_n`` to the power-on reset
-serves this. At power-up all three resets are asserted together.
+serves this. At power-up all three resets are asserted together and released
+as above.
 
 After ``rst_n`` is released the block clears its history on its own and then
 waits for software, which loads it as given in the Morwell-DET Interface,
