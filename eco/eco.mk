@@ -82,13 +82,16 @@ $(MR1)/fill_slow.spef $(MR1)/fill_typ.spef $(MR1)/fill_fast.spef &: $(MR1)/final
 .PHONY: eco-layout
 eco-layout: $(MR1)/synth.v $(MR1)/final.gds
 
-# spare cells of the changed top: those in use, and the reach of the clusters that keep unused cells
+# spare cells of the changed top: exactly the seven that the change names are in use, and the reach of
+# the clusters that keep unused cells
+ECO_SPARES := spare_05_nor2_1_0 spare_05_and2_1_0 spare_05_nand2_1_0 spare_05_nor2_1_1 spare_05_or2_1_0 \
+  spare_08_and2_1_0 spare_08_or2_1_0
 .PHONY: check-spares-morwell_det_mr1 check-spares-negative-morwell_det_mr1
 check-spares-morwell_det_mr1: $(MR1)/final.odb flow/check_spares.tcl
-	DB=$(MR1)/final.odb $(call flow_env,morwell_det_mr1) $(PNR_TOOL) -exit flow/check_spares.tcl
+	SPARES_IN_USE="$(ECO_SPARES)" DB=$(MR1)/final.odb $(call flow_env,morwell_det_mr1) $(PNR_TOOL) -exit flow/check_spares.tcl
 
 check-spares-negative-morwell_det_mr1: $(MR1)/final.odb flow/check_spares.tcl
-	! DROP_CLUSTER=nearest DB=$(MR1)/final.odb $(call flow_env,morwell_det_mr1) $(PNR_TOOL) -exit flow/check_spares.tcl \
+	! SPARES_IN_USE="$(ECO_SPARES)" DROP_CLUSTER=nearest DB=$(MR1)/final.odb $(call flow_env,morwell_det_mr1) $(PNR_TOOL) -exit flow/check_spares.tcl \
 	  > $(MR1)/check_spares_negative.log 2>&1
 	grep FAIL $(MR1)/check_spares_negative.log
 

@@ -117,8 +117,8 @@ foreach inst [$block getInsts] {
 check [expr {[dict size $clusters] > 0}] "[dict size $clusters] spare clusters"
 
 # A cell is in use once an input leaves its cluster's tie-low cells or its output drives a load. A
-# change in metal alone uses cells, so the mix counts every cell, and the ties and open outputs are
-# checked on the unused ones.
+# change in metal alone uses cells, so the mix counts every cell, and the cells in use must be exactly
+# those that the level's changes name (SPARES_IN_USE, none by default).
 proc spare_use {inst cluster} {
   global tie_low
   set used {}
@@ -151,8 +151,7 @@ proc spare_use {inst cluster} {
   return $used
 }
 
-# each cluster: the mix, every input of an unused cell on a tie-low cell of its own cluster, every
-# unused output open, and every cell within the spread of the cluster's centre
+# each cluster: the mix, the tie cells' loads, and every cell within the spread of the cluster's centre
 set sites {}
 set in_use {}
 set report [open [report_file spare_clusters.csv] w]
@@ -192,44 +191,16 @@ dict for {cluster members} $clusters {
       lappend wrong "$master $found of $count"
     }
   }
-  set untied 0
-  set driven 0
   set overloaded 0
   set inputs 0
   foreach inst $members {
-    set master_name [[$inst getMaster] getName]
-    set free [expr {[lsearch -exact $unused $inst] >= 0}]
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
         incr inputs
-        if {!$free} {
-          continue
-        }
-        set tied 0
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            set driver [$other getInst]
-            if {[$other isOutputSignal] && [[$driver getMaster] getName] eq $tie_low
-                && [string match ${cluster}_* [$driver getName]]} {
-              set tied 1
-            }
-          }
-        }
-        if {!$tied} {
-          incr untied
-        }
-      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        if {$master_name eq $tie_low} {
-          if {$loads > $tie_fanout} {
-            incr overloaded
-          }
-        } elseif {$loads > 0 && $free} {
-          incr driven
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$inst getMaster] getName] eq $tie_low} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] > $tie_fanout} {
+          incr overloaded
         }
       }
     }
@@ -245,10 +216,10 @@ dict for {cluster members} $clusters {
     set spread [expr {max($spread, hypot([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x, \
       [um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y))}]
   }
-  check [expr {[llength $wrong] == 0 && $untied == 0 && $driven == 0 && $overloaded == 0 && $spread <= $spread_um}] \
-    [format "%s at (%.1f, %.1f) um: %d cells, %d in use, %s, %d of %d inputs of unused cells untied, %d unused outputs driving, spread %.1f um" \
+  check [expr {[llength $wrong] == 0 && $overloaded == 0 && $spread <= $spread_um}] \
+    [format "%s at (%.1f, %.1f) um: %d cells, %d in use, %s, %d inputs, %d ties over %d loads, spread %.1f um" \
       $cluster $x $y [llength $members] $used [expr {[llength $wrong] ? [join $wrong {, }] : "mix as specified"}] \
-      $untied $inputs $driven $spread]
+      $inputs $overloaded $tie_fanout $spread]
   puts $report [format "%s,%.2f,%.2f,%d,%.1f,%d" $cluster $x $y [llength $members] $spread $used]
 }
 close $report
@@ -260,7 +231,10 @@ foreach cell $in_use {
   puts $report [join $cell ,]
 }
 close $report
-puts "spares: [llength $in_use] cells in use[expr {[llength $in_use] ? ": [join [lmap cell $in_use {lindex $cell 0}] {, }]" : ""}]"
+set used_names [lsort [lmap cell $in_use {lindex $cell 0}]]
+set expected_names [lsort [expr {[info exists ::env(SPARES_IN_USE)] ? $::env(SPARES_IN_USE) : {}}]]
+check [expr {$used_names eq $expected_names}] \
+  "[llength $used_names] cells in use ([join $used_names {, }]), the level's changes name [llength $expected_names]"
 check [expr {[llength $sites] > 0}] "[llength $sites] of [dict size $clusters] clusters keep unused cells"
 
 # distance from each register's centre to the nearest centre of a cluster that keeps unused cells
