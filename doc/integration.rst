@@ -10,8 +10,11 @@ Morwell-DET Specification, section Floorplan. The ports and registers are
 specified in the Morwell-DET Interface, and power and IR drop are reported in
 the Morwell-DET Power and IR Report.
 
-The figures below that describe the layout are read from the hand-off views
-of run r09 and change with the layout.
+This is release 1.2. It changes the bridge and the register file of the top
+in metal alone, on spare cells of release 1.1 (section Release 1.2 below), so
+the figures below that describe the layout are read from the hand-off views of
+run r09 where release 1.2 leaves them as they were, and from run r10
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +32,27 @@ of run r09 and change with the layout.
      - 1,558.08 x 876.96
      - 284 signal pins on the south edge as drawn (R0), on Metal2 and
        Metal4. 21 TopMetal1 supply stripes per rail.
+
+
+Release 1.2
+===========
+
+Release 1.2 keeps every cell, every base layer and every mask from Via3 up of
+release 1.1. Metal1, Via1, Metal2, Via2 and Metal3 change, with their fill,
+to wire seven spare cells into the bridge and the register file (the
+Morwell-DET Specification, section Change of release 1.2). The ports, the
+outline, the pins and the LEF are those of release 1.1; the LEF of run r10
+equals run r09's byte for byte. The partition's views are unchanged.
+
+Software tells the releases apart by the ID register's low byte, the metal
+revision: 0x4D440100 in release 1.1, 0x4D440101 in release 1.2. Functionally,
+a transfer that follows a release of ``hresetn`` alone now ends with its own
+result whatever state the core holds (section Resets below for the release
+order of ``rst_n`` and ``hresetn``).
+
+The top's timing views of release 1.2 differ from release 1.1's by at most
+4 ps in any port budget margin (``make check-views``, runs r09 and r10), on
+the AHB ports, and the smallest margins are the same.
 
 
 Ports and edges
@@ -201,7 +225,7 @@ Both levels carry clusters of spare cells for changes made in metal alone.
 The mix of a cluster, the reasons for it and the rules of their placement are
 given in the Morwell-DET Specification, section Engineering changes.
 
-.. list-table:: Spare cells of the final layouts, run r09
+.. list-table:: Spare cells of the final layouts, runs r09 and r10
    :header-rows: 1
    :widths: 40 30 30
 
@@ -240,6 +264,12 @@ Every register lies within 150 um of a cluster's centre (132.4 um at most in
 the partition and 128.0 um at the top), and every cell within 50 um of its
 cluster's centre.
 
+Release 1.2 uses seven of the top's spare cells: ``spare_05_nor2_1_0``,
+``spare_05_and2_1_0``, ``spare_05_nand2_1_0``, ``spare_05_nor2_1_1``,
+``spare_05_or2_1_0``, ``spare_08_and2_1_0`` and ``spare_08_or2_1_0``. Every
+cluster still keeps unused cells, and every register lies within 128.0 um of
+such a cluster (``make check-spares-morwell_det_mr1``, run r10).
+
 A change in metal cuts a spare input off its tie net and wires it to its new
 signal, and takes the spare output to its loads. The spare flip-flop and
 clock gate are clocked from the nearest leaf net of their clock's tree, and
@@ -261,6 +291,12 @@ included. The chip's fill step must leave the block's area alone. Fill keeps
 0.6 um on Metal2 and Metal3 and 4.9 um on TopMetal1 and TopMetal2, and the
 same distances inside the block's edge, so shapes of the SoC placed outside
 the outline keep the kit's spacing to the block's fill.
+
+Release 1.2 redid the fill on Metal1 to Metal3 alone, near the changed wires
+(``eco/refill.py``: 85 of 33,073 Metal2 boxes and 58 of 13,884 Metal3 boxes
+removed, 61 and 13 added, one Metal1 box added). The fill on every other layer
+is that of release 1.1, box for box, and the top's global densities are the
+same to two decimals (the sign-off command's density deck, run r10).
 
 The kit's density deck (``run_drc.py --density_only``) on the GDS of run r09
 gives these global densities. The partition's own GDS leaves TopMetal1 and
@@ -482,15 +518,14 @@ in ``func`` and ``bist`` and 14 ns in ``shift``.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the final layouts of both
-levels into ``build/handoff``, one folder for each level, and writes the
-checksum of every file into ``build/handoff/SHA256SUMS``. Each view is
-rebuilt only when the content of its inputs changes. In run r09 both levels
-ended with SIGNOFF PASS, with density judged at the top, and every check of
-the project's own that ``make signoff`` runs passed but one four-state run
-(``random_hresetn`` with seed 1), which ``signoff/pending`` lists with its
-trace. The run record r09 says how the scan and four-state scripts were
-fixed for the spare cells during the run.
+``make handoff-mr1`` builds the views of release 1.2 below into
+``build/handoff_mr1``, the partition's from its final layout and the top's
+from the changed layout, one folder for each level, and writes the checksum
+of every file into ``build/handoff_mr1/SHA256SUMS`` (``make handoff`` builds
+those of release 1.1 into ``build/handoff``). Each view is rebuilt only when
+the content of its inputs changes. In run r10 the partition and the changed
+top ended with SIGNOFF PASS, with density judged at the top, and every check
+of the project's own that ``make signoff`` runs passed.
 
 In the table, ``L`` stands for the level's folder and name, ``morwell_det``
 or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``).
@@ -548,8 +583,8 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views were written from the final layouts of run r09 (a clean checkout
-of commit 8298995). The files are not committed.
+The views of release 1.2 were written from the final layouts of run r10 (a
+clean checkout of commit 2f325e2). The files are not committed.
 
 View checks
 ===========
@@ -601,9 +636,10 @@ the reader does not know fails it. Reports go to ``build/views``.
      - Bit order within a vector, port order, supply pins, and whether the
        LEF's pins match the netlist's.
 
-The check passes on the views of run r09. The smallest margins were:
+The check passes on the views of runs r09 and r10. The smallest margins were
+the same in both:
 
-.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r09
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of runs r09 and r10
    :header-rows: 1
    :widths: 28 18 18 18 18
 

@@ -11,8 +11,10 @@ cancel unit. Every macro's enable is low when it is not accessed. The power
 limits and the IR-drop limit are those of the Morwell-DET Specification,
 sections Budgets and Power and clock.
 
-Every figure below is of run r08, read from its outputs in ``build/``, and
-names the command that made it. Power is given at the typical corner (1.2 V,
+Every figure below is of run r10 (release 1.2: the partition of release 1.1
+and the top changed in metal), read from its outputs in ``build/``, and names
+the command that made it. The figures of run r08 are kept where run r10 did
+not repeat the analysis, and say so. Power is given at the typical corner (1.2 V,
 25 C) with the routed parasitics at nominal resistance and capacitance. A
 figure marked *estimate* rests on a partition's abstract or on the
 macros' power as the timer counts it (see Not analysed).
@@ -26,7 +28,7 @@ workload (``+test=workload``) on the final netlists of both levels, with the
 kit's cell and memory models and no cell delays. Its ``FIGURE`` lines give
 three windows of 624.96 us each, about ten sample periods.
 
-.. list-table:: Windows of the gate-level run, run r08 (``make check-power-ratios``)
+.. list-table:: Windows of the gate-level run, run r10 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 16 54 30
 
@@ -46,8 +48,8 @@ three windows of 624.96 us each, about ten sample periods.
      - 1,579,534 to 2,204,494
 
 Every window annotates all pins with activity. The share of net time spent
-unknown, which the timer counts as neither level, is 1.77% at full load and
-1.50% in the other two windows.
+unknown, which the timer counts as neither level, is 1.81% at full load and
+1.53% in the other two windows.
 
 
 Power of the block
@@ -58,40 +60,31 @@ top's and each level's parasitics. Standard cells are the sequential,
 combinational and clock groups of the timer's report, and the clock group
 holds the clock tree and the clock gates.
 
-.. list-table:: Power of the whole block (mW), run r08 (``make check-power-ratios``)
+.. list-table:: Power of the whole block (mW), run r10 (``make check-power-ratios``)
    :header-rows: 1
-   :widths: 16 14 14 12 14 16 14
+   :widths: 28 24 24 24
 
    * - Workload
-     - Sequential
-     - Combinational
-     - Clock
      - Standard cells
      - Memories (estimate)
      - Total
    * - Full load
-     - 19.518
-     - 22.360
-     - 15.072
      - 56.950
-     - 14.818
-     - 71.767
+     - 14.813
+     - 71.763
    * - Search-only
-     - 5.254
-     - 4.407
-     - 4.719
-     - 14.380
-     - 0.294
-     - 14.674
+     - 14.334
+     - 0.293
+     - 14.628
    * - Idle
-     - 1.769
-     - 0.014
-     - 2.109
-     - 3.892
+     - 3.851
      - 0.005
-     - 3.897
+     - 3.856
 
-Leakage is 0.029 to 0.030 mW in every window.
+The analysis of run r10 writes the standard cells as one figure. In run r08,
+whose standard-cell figures at full load equal run r10's to the microwatt,
+they split into 19.518 mW sequential, 22.360 mW combinational and 15.072 mW
+clock at full load, and leakage was 0.029 to 0.030 mW in every window.
 
 
 Power of each level
@@ -102,7 +95,7 @@ window. The top's analysis counts each partition as a load of the
 partition's own figure, so the top's figures with the partitions are
 estimates.
 
-.. list-table:: Power at full load by level (mW), run r08 (``signoff run``, check power)
+.. list-table:: Power at full load by level (mW), run r10 (``signoff run``, check power)
    :header-rows: 1
    :widths: 30 12 14 14 14 16
 
@@ -113,26 +106,26 @@ estimates.
      - Memories (estimate)
      - Total
    * - ``corr_partition``, one copy
-     - 2.829
-     - 5.817
-     - 5.527
-     - 3.701
-     - 17.874
+     - 2.588
+     - 5.604
+     - 5.991
+     - 3.700
+     - 17.883
    * - ``morwell_det``, own cells and macros
-     - 3.579
-     - 5.905
-     - 0.020
-     - 0.015
-     - 9.518
+     - 3.481
+     - 5.907
+     - 0.023
+     - 0.016
+     - 9.427
    * - ``morwell_det`` with four partitions (estimate)
      -
      -
      -
-     - 71.510
-     - 81.013
+     - 71.547
+     - 80.958
 
 The top's own memory power and total are the command's figures less the four
-partitions (4 x 17.874 mW).
+partitions (4 x 17.883 mW).
 
 The flat analysis of ``make check-power-ratios`` also splits each window by
 level, from the power of every leaf cell and macro below each partition
@@ -140,7 +133,7 @@ instance and outside them. The table gives the top's own share and that of
 ``u_part0``. The other three partitions lie within 0.07 mW of it at full and
 search-only load.
 
-.. list-table:: Power by level and window, flat analysis (mW), run r08
+.. list-table:: Power by level and window, flat analysis (mW), run r10
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -149,21 +142,22 @@ search-only load.
      - Search-only
      - Idle
    * - ``morwell_det``, own cells and macros
-     - 6.803
-     - 4.495
-     - 3.872
+     - 6.719
+     - 4.445
+     - 3.831
    * - ``corr_partition`` (``u_part0``)
-     - 16.237
-     - 2.581
+     - 16.258
+     - 2.583
      - 0.006
    * - Whole block
-     - 71.767
-     - 14.674
-     - 3.897
+     - 71.763
+     - 14.628
+     - 3.856
 
 The idle partitions draw only leakage, because the top's clock gate stops
 their clock. At full load the flat analysis gives 9.2 mW less than the sign-off
-command's levels added (81.013 mW), almost all of it sequential (19.518 mW
+command's levels added (80.958 mW). In run r08, whose figures were within
+0.1 mW of these, almost all of the difference was sequential (19.518 mW
 flat against 29.174 mW). The two power engines differ there, not the
 activity. The flat analysis runs in the layout tool's timer, and the sign-off
 command in OpenSTA. Both annotate a flip-flop's clock pin with the same
@@ -173,8 +167,8 @@ tool's timer 1.78 uW. The kit's clock-pin tables for ``sg13g2_sdfrbpq_1`` hold
 about 11 fJ for each rising or falling transition, which the lower figure
 matches. Combinational and memory power agree between the two within 1%.
 
-``make power-sta`` runs the same script in OpenSTA on the same activity. On
-run r08 it gives 81.355 mW at full load, with 9.646 mW for the top's own cells
+``make power-sta`` runs the same script in OpenSTA on the same activity. It
+was not run on run r10. On run r08 it gave 81.355 mW at full load, with 9.646 mW for the top's own cells
 and macros and 17.928 mW for ``u_part0``, within 1.4% of the sign-off
 command's figures for each level. Its ratios are 8.52% for idle standard-cell
 power (5.677 of 66.596 mW) and 22.53% for search-only total power (18.326 of
@@ -186,7 +180,7 @@ tables as the kit intends has not been settled.
 Power targets
 =============
 
-.. list-table:: Power targets, run r08 (``make check-power``)
+.. list-table:: Power targets, run r10 (``make check-power``)
    :header-rows: 1
    :widths: 44 18 18 20
 
@@ -195,25 +189,25 @@ Power targets
      - Limit
      - Source
    * - Idle standard-cell power over full-load standard-cell power
-     - 6.83%
+     - 6.76%
      - at most 15%
-     - 3.892 / 56.950 mW
+     - 3.851 / 56.950 mW
    * - Search-only total power over full-load total power
-     - 20.45%
+     - 20.38%
      - at most 35%
-     - 14.674 / 71.767 mW
+     - 14.628 / 71.763 mW
    * - Bound on the search-only ratio
-     - 25.25%
+     - 25.17%
      - at most 35%
      - see below
    * - Flip-flops behind a clock gate
-     - 93.96%
+     - 93.96%, 92.80% with the spare flip-flops counted as not gated
      - at least 92%
-     - 11,877 of 12,640
+     - 11,877 of 12,640, the 158 spare flip-flops left out
 
 Because the memories' power is undercounted (see Not analysed), the
 search-only ratio is also judged against a bound: the larger of the
-standard-cell ratio (25.25%) and each macro type's ratio of enabled time
+standard-cell ratio (25.17%) and each macro type's ratio of enabled time
 (replica 20.00%, history 11.13%, context and queue 0%).
 
 Every flip-flop of the partitions is behind a gate: 2,173 of the 2,330 in a
@@ -222,7 +216,7 @@ gate of that copy. The top has 2,557 of its own 3,320 behind a gate. Its
 ungated flip-flops are in the scheduler (154), the register file (151), the
 report queue (148), the AHB bridge (87 in ``clk``, 86 in ``hclk``), the TAP
 (72), the BIST controller (34), the sample input (15) and the clock and reset
-control (16).
+control (16). The spare flip-flops, whose clock is tied, are counted apart.
 
 
 Static IR drop
@@ -236,7 +230,7 @@ current, the drop at 1.25 times full-load power is the measured drop times
 1.25. The 2% limit at 1.25 times full load is shared as 0.8% in a partition
 and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
 
-.. list-table:: Static IR drop (% of 1.2 V), run r08 (``signoff run``, check ir, and ``make check-ir-sum``)
+.. list-table:: Static IR drop (% of 1.2 V), run r10 (``signoff run``, check ir, and ``make check-ir-sum``)
    :header-rows: 1
    :widths: 20 8 12 12 12 12 24
 
@@ -249,44 +243,44 @@ and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
      - Worst spot (um, in the level's own frame)
    * - ``corr_partition``
      - VDD
-     - 0.050 (0.60 mV)
+     - 0.049 (0.59 mV)
      - 0.64
-     - 0.063
+     - 0.062
      - 0.8
-     - ``clkbuf_leaf_1__00226_`` (756.437, 445.587)
+     - ``fanout5861`` (884.61, 355.487)
    * - ``corr_partition``
      - VSS
-     - 0.065 (0.78 mV)
+     - 0.054 (0.64 mV)
      - 0.64
-     - 0.081
+     - 0.067
      - 0.8
-     - ``rebuffer2299`` (764.125, 487.407)
+     - ``lane_sample[30]$_DFF_P_`` (757.016, 404.157)
    * - ``morwell_det`` (estimate)
      - VDD
-     - 0.478 (5.73 mV)
+     - 0.481 (5.77 mV)
      - 0.96
-     - 0.597
+     - 0.601
      - 1.2
-     - ``_16069_`` (1339.69, 1065.57)
+     - ``clkbuf_leaf_0_clk`` (1505.04, 998.427)
    * - ``morwell_det`` (estimate)
      - VSS
-     - 0.470 (5.64 mV)
+     - 0.473 (5.68 mV)
      - 0.96
-     - 0.588
+     - 0.591
      - 1.2
-     - ``clkbuf_leaf_41_clk`` (1257.96, 1069.36)
+     - ``_14548_`` (1268.78, 1107.31)
    * - Sum of the levels
      - VDD
-     - 0.528
+     - 0.530
      - 1.6
-     - 0.659
+     - 0.663
      - 2.0
      -
    * - Sum of the levels
      - VSS
-     - 0.535
+     - 0.527
      - 1.6
-     - 0.669
+     - 0.658
      - 2.0
      -
 
@@ -328,8 +322,8 @@ Power grid
      - 4.0
      - 75.6
      - A VDD and VSS pair per pitch, the first centred 25.8 from the west
-       edge. The stripes are the partition's supply pins (21 per rail in run
-       r08).
+       edge. The stripes are the partition's supply pins (21 per rail in runs
+       r08 to r10).
 
 .. list-table:: Grid of ``morwell_det`` (``flow/morwell_det/pdn.tcl``; um)
    :header-rows: 1
@@ -372,9 +366,9 @@ The vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2 at the top,
 Metal1 to TopMetal1 in the partition, and Metal4 to Metal5 and Metal5 to
 TopMetal1 over the macros at both levels. The TopMetal2 stripes keep the 5 um
 that the kit's rule TM2.bR asks beside lines wider than 5 um, which
-``make check-tm2-spacing`` confirmed on run r08's layout.
+``make check-tm2-spacing`` confirmed on run r10's layout.
 
-.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of run r08; um)
+.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of runs r08 to r10; um)
    :header-rows: 1
    :widths: 16 28 28 28
 

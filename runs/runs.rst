@@ -266,6 +266,33 @@ Runs
      - 0
      - 0
      - die 6,744,462
+   * - r10 trial, first form of the change (no clearing of ``ack``)
+     - changed top
+     - sign-off (bench on the unpatched bench), all layout checks PASS; review case C3 failed
+     - +0.721
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 25 nets rerouted, 6 spares
+   * - r10 release 1.2, clean checkout of commit 2f325e2
+     - partition
+     - sign-off, PASS (record run and release run)
+     - +0.013
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - die 1,366,374
+   * - r10 release 1.2, clean checkout of commit 2f325e2
+     - changed top
+     - sign-off with frozen and density, PASS (record run and release run)
+     - +0.721
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 28 nets rerouted, 7 spares, no cell added or moved
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
