@@ -37,6 +37,9 @@ The change in metal
    * - Sign-off verdict, record run
      - PASS, 30 checks
      - PASS, 31 checks (frozen, levels and density included)
+   * - Sign-off verdict, release run
+     - PASS, 31 checks
+     - PASS, 32 checks (record within tolerance)
    * - Cells added, removed, moved, resized
      - 
      - 0, 0, 0, 0 (sign-off, check frozen)
@@ -115,6 +118,8 @@ Results
 
     SIGNOFF PASS corr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS morwell_det_mr1: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS corr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults      (release run)
+    SIGNOFF PASS morwell_det_mr1: 32 passed; not applicable: rebuilt, faults                     (release run)
     PASS  frozen       15 of 15 items passed       (ports, pins, pin order, outline, placement,
                                                     base layers, clock tree, Via3 to TopMetal2)
     PASS  goals        6 of 6 items passed         (no cell added, removed, moved or resized)
