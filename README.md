@@ -126,7 +126,7 @@ The run records are in `runs/`.
 layout flow through detailed routing at both levels with its layout and route checks, the early sign-off
 on the placed layouts, release 1.2's change with its spare check, the RTL runs that force a stray access
 and the bench on the patched RTL, and the equivalence of both final netlists and of the changed top's
-netlist with their RTL. It took 39 minutes on the build machine with another run beside it.
+netlist with their RTL. It took 26 minutes on the build machine.
 
 The sign-off command `signoff` (installed on the build machine) is the project's sign-off and is needed
 for `make ci` and `make signoff`. The tools that run synthesis, layout, simulation and equivalence, their
