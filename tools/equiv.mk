@@ -1,25 +1,30 @@
 # equivalence of each level's last netlist with its rtl: make equiv, equiv-LEVEL
 # EQUIV_NETLIST_LEVEL names the netlist; the synthesis stages of that level guide the proof. morwell_det_mr1
-# is release 1.2's changed top against the patched RTL (eco/eco.mk).
+# and morwell_det_mr2 are the changed tops of releases 1.2 and 1.3 against their patched RTL (eco/eco.mk).
 
-EQUIV_LEVELS := corr_partition morwell_det morwell_det_mr1
+EQUIV_LEVELS := corr_partition morwell_det morwell_det_mr1 morwell_det_mr2
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 600
 
 EQUIV_NETLIST_corr_partition ?= build/corr_partition/final.v
 EQUIV_NETLIST_morwell_det ?= build/morwell_det/final.v
 EQUIV_NETLIST_morwell_det_mr1 ?= build/morwell_det_mr1/final.v
+EQUIV_NETLIST_morwell_det_mr2 ?= build/morwell_det_mr2/final.v
 
 EQUIV_DESIGN_corr_partition := designs/corr_partition.json
 EQUIV_DESIGN_morwell_det := design.json
 EQUIV_DESIGN_morwell_det_mr1 := design.json
+EQUIV_DESIGN_morwell_det_mr2 := design.json
 EQUIV_SOURCES_corr_partition = $(PART_RTL)
 EQUIV_SOURCES_morwell_det = $(TOP_SYNTH_RTL)
 EQUIV_SOURCES_morwell_det_mr1 = $(MR1_SYNTH_RTL)
+EQUIV_SOURCES_morwell_det_mr2 = $(MR2_SYNTH_RTL)
 EQUIV_BLACK_BOX_corr_partition := -
 EQUIV_BLACK_BOX_morwell_det := corr_partition
 EQUIV_BLACK_BOX_morwell_det_mr1 := corr_partition
+EQUIV_BLACK_BOX_morwell_det_mr2 := corr_partition
 EQUIV_TOP_morwell_det_mr1 := morwell_det
+EQUIV_TOP_morwell_det_mr2 := morwell_det
 
 # clocks and kit memories from the design description, functional views at the slow corner
 equiv_empty :=
