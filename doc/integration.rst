@@ -121,11 +121,13 @@ Resets
 ======
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are asynchronous and active low, and
-they may be asserted in any order. ``rst_n`` and ``hresetn`` must be released
-at least seven ``hclk`` cycles apart, in either order: released together,
-one transfer of the first few can end with the previous transfer's result
-(Morwell-DET Specification, section Clocks, resets and modes). ``trst_n`` may
-be released at any time. Each must be held low for at
+they may be asserted and released in any order, or together, at any phase
+of one clock against another. From release 1.3 the bridge and the TAP read the
+core as down from their own reset until its state has crossed, so no transfer
+and no BIST request reaches the core while it is in reset (Morwell-DET
+Specification, section Clocks, resets and modes). Releases 1.1 and 1.2 needed
+``rst_n`` and ``hresetn`` released at least seven ``hclk`` cycles apart, and
+release 1.3 drops that rule. Each must be held low for at
 least the minimum length given in the Morwell-DET Specification, and all
 three clocks must run while any of them is low. The block synchronizes the
 release of ``rst_n`` itself. ``hresetn`` is expected to be released

@@ -239,6 +239,9 @@ cases that answer ERROR are these:
      - Seen as
    * - The core is in reset
      - From ``rst_n`` low until the released reset state reaches ``hclk``
+   * - The bridge leaves its own reset
+     - From ``hresetn`` low until the core's state has crossed into
+       ``hclk``, at most three ``hclk`` edges after the release
    * - BIST is active
      - From the BIST start until the end of the core reset that closes the
        BIST
@@ -271,9 +274,9 @@ Unused bits read as zero, and writes to them are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D440101
+     - 0x4D440102
      - [31:16] 0x4D44, [15:8] design revision 0x01, [7:0] metal revision:
-       0x00 in release 1.1, 0x01 from release 1.2
+       0x00 in release 1.1, 0x01 in release 1.2, 0x02 from release 1.3
    * - 0x0004
      - ``CTRL``
      - RW
@@ -713,8 +716,11 @@ Concurrent requests
        end OKAY.
    * - ``hresetn`` alone in mid-traffic
      - The transfer in flight is abandoned. Whether a write in flight was
-       carried out is not defined. Core traffic goes on. The first transfer
-       after the release is served normally.
+       carried out is not defined. Core traffic goes on. A transfer whose
+       address phase falls within three ``hclk`` edges after the release ends
+       in ERROR while the core's state crosses into ``hclk``, and later ones
+       are served normally. Release 1.2 and earlier served the first transfer
+       at once.
    * - ``trst_n`` alone
      - The TAP enters Test-Logic-Reset. A running BIST completes, and its
        result stays readable. A request whose Update-DR came less than three

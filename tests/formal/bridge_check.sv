@@ -1,14 +1,14 @@
 module bridge_check #(
   parameter CORE_RESET = 2,
   parameter BOUNDED = 0,
-  parameter ACK_FROM_STATE = 0,
-  parameter WAIT_LIMIT = 250
+  parameter REACH = 0
 ) (
   input         clk_step,
   input         hclk_step,
   input         rst_n_next,
   input         hresetn_next,
   input         bist_hold_next,
+  input         soft_reset_next,
   input         hsel,
   input  [15:0] haddr,
   input  [1:0]  htrans,
@@ -38,6 +38,7 @@ module bridge_check #(
   reg rst_n;
   reg hresetn;
   reg bist_hold;
+  reg core_soft_reset;
   reg pacc_ack;
   reg [31:0] pacc_rdata;
   reg ctxrd_ack;
@@ -71,6 +72,10 @@ module bridge_check #(
   wire        pacc_req;
   wire        bridge_req;
   wire        bridge_ack;
+  wire        bridge_req_clk;
+  wire        bridge_up_clk;
+  wire        bridge_ack_hclk;
+  wire [1:0]  bridge_hstate;
   wire [1:0]  bridge_state;
   wire [1:0]  regfile_state;
 
@@ -80,6 +85,7 @@ module bridge_check #(
     .rst_n            (rst_n),
     .hresetn          (hresetn),
     .bist_hold        (bist_hold),
+    .core_soft_reset  (core_soft_reset),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -116,6 +122,10 @@ module bridge_check #(
     .st_noise_est     (st_noise_est),
     .bridge_req       (bridge_req),
     .bridge_ack       (bridge_ack),
+    .bridge_req_clk   (bridge_req_clk),
+    .bridge_up_clk    (bridge_up_clk),
+    .bridge_ack_hclk  (bridge_ack_hclk),
+    .bridge_hstate    (bridge_hstate),
     .bridge_state     (bridge_state),
     .regfile_state    (regfile_state)
   );
@@ -141,12 +151,16 @@ module bridge_check #(
       pacc_rdata <= pacc_data_next;
       ctxrd_data <= ctxrd_data_next;
       bist_hold <= bist_hold_next;
+      core_soft_reset <= soft_reset_next;
     end
   end
 
   // resets
   // Each reset, once asserted, is held for at least four rising edges of each clock, which the
-  // specified 200 ns gives with room. hresetn is asserted at the start.
+  // specified 200 ns gives with room. hresetn is asserted at the start. Where CORE_RESET is 0 rst_n
+  // stays high, where it is 1 the release of hresetn lies at least seven hclk edges apart from that of
+  // rst_n and from the end of a BIST reset, and where it is 2 all are free. Where it is 3 rst_n starts high and falls only while a transfer is
+  // open, and hresetn is asserted only at the start.
   reg [2:0] hreset_clk_edges = 3'd0;
   reg [2:0] hreset_hclk_edges = 3'd0;
   reg [2:0] core_reset_clk_edges = 3'd0;
@@ -185,18 +199,67 @@ module bridge_check #(
       assume (rst_n);
     end
     if (CORE_RESET == 1 && !hresetn && hresetn_next) begin
-      assume (rst_n && core_up_hclk_edges == 3'd7);
+      assume (rst_n && core_up_hclk_edges == 3'd7 && !core_soft_reset && bist_up_hclk_edges == 3'd7);
     end
     if (CORE_RESET == 1 && !rst_n && rst_n_next) begin
       assume (hresetn && bus_up_hclk_edges == 3'd7);
     end
+    if (CORE_RESET == 3 && !started) begin
+      assume (rst_n);
+    end
+    if (CORE_RESET == 3 && started && hresetn) begin
+      assume (hresetn_next);
+    end
+    if (CORE_RESET == 3 && rst_n && !rst_n_next) begin
+      assume (xfer_open);
+    end
   end
 
-  // Where CORE_RESET is 1, the releases of rst_n and hresetn lie at least seven hclk edges apart.
+  // BIST reset of the core
+  // The BIST controller raises its soft reset only while it holds bist_hold and drops both together,
+  // and holds the reset for 32 clk cycles, which the proof takes as four edges of each clock.
+  reg [2:0] soft_reset_clk_edges = 3'd0;
+  reg [2:0] soft_reset_hclk_edges = 3'd0;
+
+  always @($global_clock) begin
+    if (!core_soft_reset) begin
+      soft_reset_clk_edges <= 3'd0;
+      soft_reset_hclk_edges <= 3'd0;
+    end else begin
+      if (clk_rise && soft_reset_clk_edges != 3'd7) soft_reset_clk_edges <= soft_reset_clk_edges + 3'd1;
+      if (hclk_rise && soft_reset_hclk_edges != 3'd7) soft_reset_hclk_edges <= soft_reset_hclk_edges + 3'd1;
+    end
+  end
+
+  always @* begin
+    if (CORE_RESET == 0 || CORE_RESET == 3) begin
+      assume (!core_soft_reset);
+    end
+    if (clk_rise && !core_soft_reset && soft_reset_next) begin
+      assume (bist_hold);
+    end
+    if (clk_rise && core_soft_reset && soft_reset_next) begin
+      assume (bist_hold_next);
+    end
+    if (clk_rise && core_soft_reset && (soft_reset_clk_edges < 3'd4 || soft_reset_hclk_edges < 3'd4)) begin
+      assume (soft_reset_next);
+    end
+    if (CORE_RESET == 1 && clk_rise && core_soft_reset && !soft_reset_next) begin
+      assume (hresetn && bus_up_hclk_edges == 3'd7);
+    end
+  end
+
+  // hclk edges since each release
   reg [2:0] core_up_hclk_edges = 3'd0;
+  reg [2:0] bist_up_hclk_edges = 3'd0;
   reg [2:0] bus_up_hclk_edges = 3'd0;
 
   always @($global_clock) begin
+    if (core_soft_reset) begin
+      bist_up_hclk_edges <= 3'd0;
+    end else if (hclk_rise && bist_up_hclk_edges != 3'd7) begin
+      bist_up_hclk_edges <= bist_up_hclk_edges + 3'd1;
+    end
     if (!rst_n) begin
       core_up_hclk_edges <= 3'd0;
     end else if (hclk_rise && core_up_hclk_edges != 3'd7) begin
@@ -338,52 +401,152 @@ module bridge_check #(
     end
   end
 
-  // A start state whose clk half holds the acknowledge high outside C_ACK is left out where
-  // ACK_FROM_STATE is set, to see what holds without it.
+  // requests taken while the core was in reset
+  // A transfer is marked when the core is in reset at its address phase or while it is open. The mark
+  // follows its request through copies of the request synchronizer's two stages, so the clk half's
+  // start can be told apart from one that a marked request made.
+  reg xfer_marked;
+  reg mark_stage = 1'b0;
+  reg mark_clk = 1'b0;
+  reg start_marked = 1'b0;
+
+  always @($global_clock) begin
+    if (hclk_rise && hresetn && accept_now) begin
+      xfer_marked <= !core_rst_n;
+    end else if (xfer_open && !core_rst_n) begin
+      xfer_marked <= 1'b1;
+    end
+    if (!core_rst_n) begin
+      mark_stage <= 1'b0;
+      mark_clk <= 1'b0;
+      start_marked <= 1'b0;
+    end else if (clk_rise) begin
+      mark_stage <= bridge_req && xfer_open && xfer_marked;
+      mark_clk <= mark_stage;
+      start_marked <= mark_clk;
+    end
+  end
+
   always @* begin
-    if (ACK_FROM_STATE && !started) begin
-      assume (bridge_ack == (bridge_state == C_ACK));
+    if (!BOUNDED) begin
+      no_start_in_reset: assert (core_rst_n || !rf_start);
+    end
+    if (!BOUNDED && started && rf_start) begin
+      no_start_from_reset: assert (!start_marked);
+    end
+  end
+
+  // reachability of ordinary transfers after the resets
+  reg bist_reset_seen = 1'b0;
+
+  always @($global_clock) begin
+    if (core_soft_reset) begin
+      bist_reset_seen <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (REACH && core_reset_seen && hresetn && xfer_open && hreadyout && !hresp) begin
+      read_after_resets: cover (!xfer_write && owned_done && !owned_error);
+      write_after_resets: cover (xfer_write && owned_done && !owned_error);
+      read_after_bist_reset: cover (bist_reset_seen && !xfer_write && owned_done && !owned_error);
     end
   end
 
   // bounded response
-  // Each clock toggles at least every third step, and the neighbours answer within five clk cycles.
-  // An access that the register file holds without its request to a neighbour never ends before a
-  // core reset, and the count of a waiting transfer restarts while one is held.
-  reg [1:0] clk_still = 2'd0;
-  reg [1:0] hclk_still = 2'd0;
+  // The neighbours answer within five clk cycles. An access that the register file holds without its
+  // request to a neighbour never ends before a core reset, and the count of a waiting transfer restarts
+  // while one is held.
+  //
+  // A transfer's wait is cut at the steps of the handshake, and each stage waits on one clock and
+  // is bounded in edges of that clock alone, so the proof is shallow and needs no ratio between the
+  // clocks. The wait as one count of solver steps did not close within 1,500 s. The stage only moves
+  // forward while the transfer is open, and a stage ends before the edge after its limit, so a transfer
+  // ends within 22 clk cycles and 16 hclk cycles. Each limit is the least with which the proof passes.
+  localparam [3:0] S_ACK_LOW = 4'd0;
+  localparam [3:0] S_ACK_SEEN_LOW = 4'd1;
+  localparam [3:0] S_REQ = 4'd2;
+  localparam [3:0] S_REQ_CLK = 4'd3;
+  localparam [3:0] S_TAKEN = 4'd4;
+  localparam [3:0] S_ACK = 4'd5;
+  localparam [3:0] S_ACK_HCLK = 4'd6;
+  localparam [3:0] S_CORE_DOWN = 4'd7;
+  localparam [3:0] S_ENDING = 4'd8;
+
+  localparam [1:0] H_ERROR = 2'd3;
+
   reg [2:0] pacc_wait = 3'd0;
   reg [2:0] ctxrd_wait = 3'd0;
-  reg [7:0] wait_steps = 8'd0;
+  reg [3:0] stage = 4'd0;
+  reg [3:0] stage_edges = 4'd0;
+  reg [3:0] stage_next;
+  reg [3:0] stage_limit;
+  reg       stage_edge;
 
   wire orphan = core_rst_n && ((regfile_state == R_PARTITION && !pacc_req)
                                || (regfile_state == R_CONTEXT && !ctxrd_req));
+  wire taken = clk_rise && core_rst_n && bridge_state == C_IDLE && bridge_req_clk
+               && regfile_state == R_IDLE && bridge_up_clk;
+
+  always @* begin
+    stage_next = stage;
+    if (!bridge_ack && stage_next < S_ACK_SEEN_LOW) stage_next = S_ACK_SEEN_LOW;
+    if (bridge_req && stage_next < S_REQ) stage_next = S_REQ;
+    if (bridge_req_clk && stage_next == S_REQ) stage_next = S_REQ_CLK;
+    if (taken && stage_next < S_TAKEN) stage_next = S_TAKEN;
+    if (bridge_ack && stage_next == S_TAKEN) stage_next = S_ACK;
+    if (bridge_ack_hclk && stage_next == S_ACK) stage_next = S_ACK_HCLK;
+    if (!core_rst_n && stage_next < S_CORE_DOWN) stage_next = S_CORE_DOWN;
+    if (bridge_hstate == H_ERROR || hreadyout) stage_next = S_ENDING;
+    case (stage)
+      S_ACK_LOW: stage_limit = 4'd3;
+      S_ACK_SEEN_LOW: stage_limit = 4'd3;
+      S_REQ: stage_limit = 4'd2;
+      S_REQ_CLK: stage_limit = 4'd4;
+      S_TAKEN: stage_limit = 4'd9;
+      S_ACK: stage_limit = 4'd2;
+      S_ACK_HCLK: stage_limit = 4'd1;
+      S_CORE_DOWN: stage_limit = 4'd3;
+      default: stage_limit = 4'd2;
+    endcase
+    case (stage_next)
+      S_ACK_LOW, S_REQ, S_REQ_CLK, S_TAKEN: stage_edge = clk_rise;
+      default: stage_edge = hclk_rise;
+    endcase
+  end
 
   always @($global_clock) begin
-    clk_still <= clk_step ? 2'd0 : clk_still + 2'd1;
-    hclk_still <= hclk_step ? 2'd0 : hclk_still + 2'd1;
     if (clk_rise) begin
       pacc_wait <= (pacc_req && !pacc_ack) ? pacc_wait + 3'd1 : 3'd0;
       ctxrd_wait <= (ctxrd_req && !ctxrd_ack) ? ctxrd_wait + 3'd1 : 3'd0;
     end
-    if (!xfer_open || orphan || (hclk_rise && accept_now)) begin
-      wait_steps <= 8'd0;
-    end else if (wait_steps != 8'hff) begin
-      wait_steps <= wait_steps + 8'd1;
+    if (hclk_rise && accept_now) begin
+      stage <= S_ACK_LOW;
+      stage_edges <= {3'd0, clk_rise};
+    end else if (!xfer_open) begin
+      stage <= S_ACK_LOW;
+      stage_edges <= 4'd0;
+    end else begin
+      stage <= stage_next;
+      if (orphan) begin
+        stage_edges <= 4'd0;
+      end else if (stage_next != stage) begin
+        stage_edges <= {3'd0, stage_edge};
+      end else if (stage_edge && stage_edges != 4'hf) begin
+        stage_edges <= stage_edges + 4'd1;
+      end
     end
   end
 
   always @* begin
     if (BOUNDED) begin
-      assume (clk_still != 2'd2 || clk_step);
-      assume (hclk_still != 2'd2 || hclk_step);
       if (pacc_wait == 3'd4) begin
         assume (pacc_go);
       end
       if (ctxrd_wait == 3'd4) begin
         assume (ctxrd_go);
       end
-      transfer_ends: assert (wait_steps < WAIT_LIMIT);
+      transfer_ends: assert (stage_edges <= stage_limit);
     end
   end
 

@@ -6,6 +6,7 @@ module bridge_probe
   input  logic                          rst_n,
   input  logic                          hresetn,
   input  logic                          bist_hold,
+  input  logic                          core_soft_reset,
   input  logic                          hsel,
   input  logic [15:0]                   haddr,
   input  logic [1:0]                    htrans,
@@ -42,6 +43,10 @@ module bridge_probe
   input  logic [SCALES*METRIC_BITS-1:0] st_noise_est,
   output logic                          bridge_req,
   output logic                          bridge_ack,
+  output logic                          bridge_req_clk,
+  output logic                          bridge_up_clk,
+  output logic                          bridge_ack_hclk,
+  output logic [1:0]                    bridge_hstate,
   output logic [1:0]                    bridge_state,
   output logic [1:0]                    regfile_state
 );
@@ -69,7 +74,7 @@ module bridge_probe
     .trst_n          (1'b1),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .core_soft_reset (1'b0),
+    .core_soft_reset (core_soft_reset),
     .bist_hold       (bist_hold),
     .part_clk_en     ('0),
     .dp_clk_en       (1'b0),
@@ -164,6 +169,10 @@ module bridge_probe
 
   assign bridge_req = u_bridge.req;
   assign bridge_ack = u_bridge.ack;
+  assign bridge_req_clk = u_bridge.req_clk;
+  assign bridge_up_clk = hclk_up_clk;
+  assign bridge_ack_hclk = u_bridge.ack_hclk;
+  assign bridge_hstate = u_bridge.hstate;
   assign bridge_state = u_bridge.cstate;
   assign regfile_state = u_regfile.rstate;
 

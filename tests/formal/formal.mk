@@ -13,13 +13,21 @@ prove:
 	@mkdir -p $(FORMAL_DIR)
 	TMPDIR=/tmp FORMAL_QUEUE_RTL=$(FORMAL_QUEUE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/drop_count tests/formal/drop_count.sby
 
-# The bridge and the register file from any power-up state, on the patched copy of release 1.2. Another
-# rtl folder can be given, such as rtl for release 1.1, to see the proofs fail there.
-FORMAL_BRIDGE_RTL ?= build/morwell_det_mr1/src/rtl
-BRIDGE_TASKS ?= alone alone_clean apart_clean together_clean ends_alone ends_alone_clean ends_apart_clean
+# The bridge, the register file and the TAP from any power-up state, on the patched copy of release
+# 1.3. Another rtl folder can be given, such as build/morwell_det_mr1/src/rtl for release 1.2, to see
+# which proofs fail there.
+FORMAL_BRIDGE_RTL ?= build/morwell_det_mr2/src/rtl
+BRIDGE_TASKS ?= alone apart together midway reach ends_alone ends_apart ends_together
+TAP_TASKS ?= together core_alone reach
 
-.PHONY: prove-bridge
+FORMAL_RTL_SOURCE = $(if $(filter build/morwell_det_mr2/src/rtl,$(FORMAL_BRIDGE_RTL)),eco-src-mr2,$(if $(filter build/morwell_det_mr1/src/rtl,$(FORMAL_BRIDGE_RTL)),eco-src))
 
-prove-bridge: $(if $(filter build/morwell_det_mr1/src/rtl,$(FORMAL_BRIDGE_RTL)),eco-src)
+.PHONY: prove-bridge prove-tap
+
+prove-bridge: $(FORMAL_RTL_SOURCE)
 	@mkdir -p $(FORMAL_DIR)
 	TMPDIR=/tmp FORMAL_BRIDGE_RTL=$(FORMAL_BRIDGE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/bridge tests/formal/bridge.sby $(BRIDGE_TASKS)
+
+prove-tap: $(FORMAL_RTL_SOURCE)
+	@mkdir -p $(FORMAL_DIR)
+	TMPDIR=/tmp FORMAL_BRIDGE_RTL=$(FORMAL_BRIDGE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/tap tests/formal/tap.sby $(TAP_TASKS)
