@@ -86,6 +86,7 @@ include checks/sram_model.mk
 include checks/antenna.mk
 include eco/eco.mk
 include eco/mr2_tests.mk
+include tests/review/review.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 

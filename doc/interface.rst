@@ -717,9 +717,9 @@ Concurrent requests
    * - ``hresetn`` alone in mid-traffic
      - The transfer in flight is abandoned. Whether a write in flight was
        carried out is not defined. Core traffic goes on. A transfer whose
-       address phase falls within three ``hclk`` edges after the release ends
-       in ERROR while the core's state crosses into ``hclk``, and later ones
-       are served normally. Release 1.2 and earlier served the first transfer
+       address phase falls within three ``hclk`` edges after the release may
+       end in ERROR while the core's state crosses into ``hclk``, and later
+       ones are served normally. Release 1.2 and earlier served the first transfer
        at once.
    * - ``trst_n`` alone
      - The TAP enters Test-Logic-Reset. A running BIST completes, and its
@@ -734,9 +734,11 @@ Concurrent requests
    * - BIST request while the core is in reset or a BIST runs
      - The request is refused and sets refused.
    * - BIST request in its handshake when ``rst_n`` falls
-     - The request is refused once the reset state reaches ``tck``. A
-       request that had already started the BIST ends as for ``rst_n``
-       during BIST.
+     - The request is dropped once the reset state reaches ``tck``, and
+       refused stays clear, since the TAP can't tell whether it had already
+       started the BIST. The status then reads as after ``rst_n`` during
+       BIST, and the BIST must be run again. Releases 1.2 and earlier kept
+       such a request open and started a BIST after the reset.
    * - BIST request during the core reset that closes a BIST
      - The request is either refused or starts a new BIST after the reset.
    * - ``rst_n`` during BIST

@@ -178,11 +178,11 @@ bench-mr2: $(MR2)/design.json
 	$(SIGNOFF) run signoff/morwell_det_mr2.toml --only $(BENCH_CHECKS) --out build/signoff/morwell_det_mr2.bench
 
 # Spare cells of a changed top: exactly the cells that its changes name are in use, and the reach of the
-# clusters that keep unused cells. Change 2 keeps change 1's seven in use, one of them rewired, and adds seven.
+# clusters that keep unused cells. Change 2 keeps change 1's seven in use, one of them rewired,
+# and adds four.
 ECO_SPARES_1 := spare_05_nor2_1_0 spare_05_and2_1_0 spare_05_nand2_1_0 spare_05_nor2_1_1 spare_05_or2_1_0 \
   spare_08_and2_1_0 spare_08_or2_1_0
-ECO_SPARES_2 := $(ECO_SPARES_1) spare_05_inv_1_0 spare_01_and2_1_0 spare_22_inv_1_0 spare_22_and2_1_0 \
-  spare_22_nor2_1_0 spare_22_a21oi_1_0 spare_22_inv_1_1
+ECO_SPARES_2 := $(ECO_SPARES_1) spare_05_inv_1_0 spare_01_and2_1_0 spare_22_inv_1_0 spare_22_and2_1_0
 
 .PHONY: $(foreach change,1 2,check-spares-morwell_det_mr$(change) check-spares-negative-morwell_det_mr$(change))
 $(foreach change,1 2,check-spares-morwell_det_mr$(change)): check-spares-morwell_det_mr%: build/morwell_det_mr%/final.odb flow/check_spares.tcl

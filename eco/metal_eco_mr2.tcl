@@ -94,32 +94,22 @@ join_pin $legal_and B $up_hclk
 join_pin $legal_and X $legal_up
 join_pin [$legal_load getInst] [[$legal_load getMTerm] getName] $legal_up
 
-# tck: the TAP's start condition gets the inverted copy. bist_req's next state is ANDed with the core
-# up, and refused's next state is ORed with bist_req & down & !ack_tck, as !(a21oi(bist_req,
-# nor2(up, ack_tck), next)). Cluster 22 is the nearest to the TAP's request and refused flops with
-# both inverters, the and2, a nor2 and the a21oi free: spare_22_inv_1_0 for the start condition,
-# spare_22_and2_1_0 for bist_req, and spare_22_nor2_1_0, spare_22_a21oi_1_0 and spare_22_inv_1_1 for
-# refused.
+# tck: the TAP's start condition gets the inverted copy, and bist_req's next state is ANDed with the
+# core up, so that an open request is dropped once the core's reset reaches tck. Cluster 22 is the
+# nearest to the TAP's request flop and the copy's load with an inverter and the and2 free:
+# spare_22_inv_1_0 for the start condition and spare_22_and2_1_0 for bist_req.
 set tck_q [net u_clock_reset.u_core_down_tck.q]
 set tck_loads [functional_loads $tck_q]
 if {[llength $tck_loads] != 1} {
   error "eco: u_core_down_tck.q has [llength $tck_loads] loads besides the scan path, not 1"
 }
 set request_flop [inst {u_tap.bist_req$_DFFE_PN0P_}]
-set refused_flop [inst {u_tap.refused$_DFFE_PN0P_}]
 set request_next [pin_net $request_flop D]
-set refused_next [pin_net $refused_flop D]
-foreach next [list $request_next $refused_next] {
-  if {[llength [$next getITerms]] != 2} {
-    error "eco: [$next getName] has loads besides its flop"
-  }
+if {[llength [$request_next getITerms]] != 2} {
+  error "eco: bist_req's next state has loads besides its flop"
 }
-set bist_req [pin_net $request_flop Q]
-set ack_tck [net u_tap.u_ack_sync.q]
-lassign [take_spares [list [driver $tck_q] [[lindex $tck_loads 0] getInst] $request_flop $refused_flop] \
-  {sg13g2_inv_1 sg13g2_and2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_inv_1} \
-  {spare_22_inv_1_0 spare_22_and2_1_0 spare_22_nor2_1_0 spare_22_a21oi_1_0 spare_22_inv_1_1}] \
-  tck_inverter request_and down_nor refused_aoi refused_inverter
+lassign [take_spares [list [driver $tck_q] [[lindex $tck_loads 0] getInst] $request_flop] \
+  {sg13g2_inv_1 sg13g2_and2_1} {spare_22_inv_1_0 spare_22_and2_1_0}] tck_inverter request_and
 
 set down_tck [new_net eco_u_core_down_tck_n]
 join_pin $tck_inverter A $tck_q
@@ -133,21 +123,7 @@ join_pin $request_and B $tck_q
 join_pin $request_and X $request_up
 join_pin $request_flop D $request_up
 
-set down_open [new_net eco_core_down_no_ack]
-join_pin $down_nor A $tck_q
-join_pin $down_nor B $ack_tck
-join_pin $down_nor Y $down_open
-set refused_n [new_net eco_refused_next_n]
-join_pin $refused_aoi A1 $bist_req
-join_pin $refused_aoi A2 $down_open
-join_pin $refused_aoi B1 $refused_next
-join_pin $refused_aoi Y $refused_n
-set refused_set [new_net eco_refused_next]
-join_pin $refused_inverter A $refused_n
-join_pin $refused_inverter Y $refused_set
-join_pin $refused_flop D $refused_set
-
-set spares [list $down_inverter $legal_and $tck_inverter $request_and $down_nor $refused_aoi $refused_inverter]
+set spares [list $down_inverter $legal_and $tck_inverter $request_and]
 
 # ID: the metal revision goes from 0x01 to 0x02. Bit 0 takes its local data back, and the or2 of
 # release 1.2, spare_08_or2_1_0, ORs word index 0 into local data bit 1 instead.

@@ -77,18 +77,16 @@ diff -ruN a/rtl/top_regfile.sv b/rtl/top_regfile.sv
 diff -ruN a/rtl/top_tap.sv b/rtl/top_tap.sv
 --- a/rtl/top_tap.sv
 +++ b/rtl/top_tap.sv
-@@ -180,6 +180,16 @@
+@@ -180,6 +180,14 @@
        if (ack_tck) begin
          bist_req <= 1'b0;
        end
 +
-+      // A request that the core's reset meets before its acknowledge is dropped and refused, since the
-+      // reset has cleared the clk half of the handshake.
++      // A request that the core's reset meets is dropped, since the reset has cleared the clk half of the
++      // handshake. Whether it had started the BIST can't be told here, so refused is left as it is and
++      // the status reads as after a reset during a BIST.
 +      if (core_down_tck) begin
 +        bist_req <= 1'b0;
-+        if (bist_req && !ack_tck) begin
-+          refused <= 1'b1;
-+        end
 +      end
 +
        if (request) begin
