@@ -261,7 +261,8 @@ whose acknowledge is high exactly in ``C_ACK`` (case C3).
        is not carried out.
      - fails, high, and is left open: it lies outside the change, and the
        specification now asks for the releases to be seven ``hclk`` cycles
-       apart
+       apart. Release 1.3 removes that rule and changes the synchronizers
+       instead (section Release 1.3 change).
      - ``together_clean`` (OKAY with the previous transfer's result, or
        ERROR without a cause)
      - fails the same way
@@ -329,3 +330,281 @@ and pass on the patched RTL. ``make gatesim-eco`` runs the four-state case
 ``random_hresetn`` on the netlists: seed 1 fails on the release 1.1 netlists
 as in run r09, and seeds 1 to 16 pass on the changed netlist (cases C1 and
 C3 from random power-up states).
+
+
+Release 1.3 change
+==================
+
+Release 1.3 changes the reset control, the bridge and the TAP of the top in
+metal. The synchronizers that carry the core's reset state into ``hclk`` and
+``tck`` (``u_core_down_hclk`` and ``u_core_down_tck``) now carry it inverted,
+so their reset value reads the core as down until its true state has crossed.
+The bridge takes a transfer only while the ``hclk`` copies read the core as
+up and not busy, where it checked only busy before. The TAP drops an open
+BIST request once its copy reads the core as down. This closes case C4 above, and the rule that ``rst_n`` and
+``hresetn`` be released seven ``hclk`` cycles apart is withdrawn. The ID
+register reads 0x4D440102. The change was reviewed against the Morwell-DET
+Specification, section Clocks, resets and modes, and the Morwell-DET
+Interface, sections AHB-Lite slave, Test access port, Memory BIST and
+Concurrent requests, by simulating the patched RTL of releases 1.3 and 1.2
+with the review testbench in ``tests/review``.
+
+``make review-mr2`` runs each case below on both releases with seeds 1 to 3,
+which draw the phases of the three clocks. Runs marked random also start
+every register of the design in a random state. Every reset is held for
+exactly 200 ns. The power-up releases ``rst_n`` seven ``hclk`` cycles before
+the other two resets, an order that release 1.2 also serves, so that each
+case alone decides its verdict on either release. Bus transfers run back to
+back: a write and a read of ``THRESH_MULT`` and a read of ``ID``, and in the
+runs marked long also a write and a read of ``RECIP[2]`` while samples
+arrive, so that these accesses wait for the end of a period. The testbench
+judges every transfer as follows:
+
+- A read that ends OKAY returns the value that the register must hold. That
+  is the last write that ended OKAY, the reset value after a core reset, or
+  either value where ``hresetn`` abandoned a write. An ID read returns the
+  ID.
+- A write that ends ERROR has no effect.
+- An ERROR has a cause. Its transfer overlaps ``rst_n`` low until 84 ns after
+  the release, a BIST hold until 84 ns after it ends, or ``hresetn`` low
+  until 60 ns after the release.
+
+The testbench also looks inside the design. Outside their own resets, the
+copies of the core's state in ``hclk`` and ``tck`` must never read the core
+as up, or free, once it has been down, or busy, for three edges of their
+clock. Each crossing must take no longer than the specification gives. Every
+run ends with reads of both registers, which must end OKAY. The same target
+runs the testbench's ``+test=registers``, ``+test=resets`` and ``+test=tap``
+on both releases. Of its 60 runs, 51 passed on the first form of release 1.3,
+and the 9 that failed belonged to cases D8 and D11. After the changes that
+those cases asked for (the TAP leaves refused clear, and the specification
+gives the BIST's closing reset as 32 cycles), all 60 pass on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 14 20 24
+
+   * - Case
+     - Case worked
+     - Verdict on release 1.3
+     - Covered by
+     - On release 1.2
+   * - D1
+     - ``rst_n`` and ``hresetn`` asserted together at any point of the
+       traffic and released together, at 160 phases in each run. The bridge
+       answers ERROR until the core's release has crossed into ``hclk``, at
+       most 84 ns, and every later transfer ends with its own result. No
+       transfer reaches the core while it is in reset.
+     - holds. The latest ERROR had its address phase 30.0 ns after the
+       release.
+     - ``together``, ``together,long`` and ``together,random``, 9 runs
+       without a violation
+     - fails in all 9 runs. In seed 1, with both resets released at
+       2,000.2 ns, the write of 0x104 to ``THRESH_MULT`` whose address phase
+       fell on the next ``hclk`` edge ended ERROR, was carried out once the
+       core left reset, and the next read returned 0x104 instead of the
+       reset value 0x0A0.
+   * - D2
+     - ``rst_n`` and ``hresetn`` asserted together, and ``hresetn`` released
+       from 250 ns before to 250 ns after ``rst_n`` in 122 steps. As D1,
+       counted from the later release.
+     - holds. The latest ERROR came 60.8 ns after the later release.
+     - ``orders``, ``orders,long`` and ``orders,random``, 9 runs without a
+       violation
+     - fails. The ``hclk`` copies read the core as up after ``hresetn`` in
+       all 9 runs, and in the 6 runs without long accesses a transfer ended
+       as in D1 where ``hresetn`` was released from 35 ns before to 3 ns
+       after ``rst_n``.
+   * - D3
+     - All three resets asserted together and released in each of the six
+       orders, 0 to 151.3 ns apart, twice over. A BIST is requested as soon
+       as the TAP can after ``trst_n`` (Update-DR about 850 ns later). The
+       bus behaves as in D1, and the request is accepted, since the core's
+       release has crossed into ``tck``, and ends with every macro passing.
+     - holds. All 72 requests of each run were accepted and passed.
+     - ``all_three``, 3 runs without a violation
+     - fails on the bus as D1 in all 3 runs. Every BIST request was
+       accepted, as on release 1.3.
+   * - D4
+     - ``rst_n`` alone, asserted 0 to 206 ns after a transfer's address
+       phase in 72 steps of 2.9 ns, so in every ``clk`` cycle of both
+       crossings of a register transfer and of the request's crossing of a
+       long access. The transfer ends OKAY with its own result where its
+       acknowledge came before the reset, and ERROR otherwise. ``hclk``
+       sees the core go down within three edges (60 ns), before the core is
+       released, and later transfers end with their own results.
+     - holds. ``rst_n`` reached ``hclk`` in at most 40.0 ns.
+     - ``core_mid`` and ``core_mid,long``, 6 runs without a violation
+     - passes
+   * - D5
+     - ``hresetn`` alone, asserted in the same 72 steps. The transfer in
+       flight is abandoned and a write in flight may or may not be carried
+       out. The core and its registers carry on.
+     - holds, with the ERROR of case D6 after every release, its address
+       phase at most 29.8 ns after it
+     - ``bus_mid`` and ``bus_mid,long``, 6 runs without a violation
+     - passes, without an ERROR after the release
+   * - D6
+     - ``hresetn`` alone, released 0.5 to 9.5 ns after an ``hclk`` edge,
+       and a read or a write whose address phase falls on the first,
+       second, third or fourth ``hclk`` edge after the release. The bridge
+       answers ERROR from ``hresetn`` until the core's state has crossed
+       into ``hclk``, at most three ``hclk`` edges after the release, and
+       serves later transfers normally (the interface, sections Transfers
+       and Concurrent requests).
+     - holds. In each run the 12 transfers on the first edge and the 12 on
+       the second ended ERROR, and those on the third and fourth were
+       served. The interface's row for ``hresetn`` alone says that a
+       transfer within three edges ends in ERROR, and on the third edge it
+       was served, so that row reads as "may end" (low). This case failed
+       while the interface still served the first transfer after
+       ``hresetn`` alone normally: every first transfer ended ERROR, and the
+       testbench's ``+test=resets`` failed at its first ``hresetn`` alone,
+       as did the sign-off command's bench check on release 1.3 (seen in
+       its report). The interface and the testbench of release 1.3 were
+       then changed to the form above.
+     - ``bus_first``, 3 runs without a violation, and the testbench's
+       ``+test=resets`` with release 1.3's testbench change, which passes
+     - serves every transfer, from the first edge on
+   * - D7
+     - Six BISTs in each run against traffic, with ``hresetn`` pulsed
+       during the hold of two and within 300 ns of the start of the closing
+       core reset of two others. Transfers end ERROR from the BIST start
+       until the core's release after the BIST has crossed into ``hclk``,
+       and with their own results before and after. After ``hresetn``
+       during a BIST the bridge takes no transfer.
+     - holds. The latest ERROR came 36.6 ns after the hold ended.
+     - ``bist_hold`` and ``bist_hold,long``, 6 runs without a violation
+     - transfer outcomes hold, but after ``hresetn`` during a BIST the
+       ``hclk`` copies read the core as up and free for two ``hclk`` edges.
+       The ``clk`` half still ends those transfers with ERROR, since
+       ``bist_hold`` is set.
+   * - D8
+     - The core reset that closes a BIST, which the specification gives as
+       16 cycles.
+     - failed against the specification, low, not part of the change. The
+       reset lasts 32 ``clk`` edges (250.2 ns), as in releases 1.1 and 1.2
+       (``RESET_CYCLES`` is 31 in ``top_bist_ctrl``). It meets the 200 ns
+       minimum length of a reset, which 16 cycles (125 ns) would not, so the
+       figure in the specification was the one to correct. The
+       specification now gives 32 ``clk`` cycles (250 ns), and the case
+       holds.
+     - ``bist_reset_length``, 3 runs, failing against 16 cycles and passing
+       against 32
+     - the same
+   * - D9
+     - ``trst_n`` alone at 24 phases against bus traffic. The first shift
+       after it reads IDCODE, a BIST requested as soon as the TAP can is
+       accepted, since the core is up, and no transfer is disturbed.
+     - holds. ``trst_n`` reached ``clk`` in at most 15.6 ns.
+     - ``tap_alone``, 3 runs without a violation
+     - passes
+   * - D10
+     - ``trst_n`` and ``rst_n`` asserted together, ``trst_n`` released after
+       200 ns and a BIST requested as soon as the TAP can, and ``rst_n``
+       released 500 to 1,193 ns after ``trst_n`` in 100 steps. The request
+       is refused while the core is in reset, accepted once the core's
+       release has crossed into ``tck`` (174 ns), and a refused request
+       starts nothing.
+     - holds. In each run 49 requests that had to be refused were refused,
+       26 that had to be accepted ran to a passing end, and 25 fell within
+       the 174 ns.
+     - ``tap_release``, 3 runs without a violation
+     - request outcomes as on release 1.3. The ``tck`` copy reads the core
+       as up for two ``tck`` edges after ``trst_n`` while the core is in
+       reset, but the earliest Update-DR comes about 17 ``tck`` edges after
+       the release, so the TAP form of case C4 cannot be reached at the
+       ports.
+   * - D11
+     - ``rst_n`` asserted from 200 ns before to 300 ns after the Update-DR of
+       a BIST request in 122 steps, and from 40 to 60 ns after it in 80
+       steps. The interface refuses a request that is in its handshake when
+       ``rst_n`` falls, once the reset state reaches ``tck``, and a BIST that
+       has started ends as for ``rst_n`` during BIST, with done and the fail
+       flags clear (section Concurrent requests). A refused request changes
+       nothing else (section Test access port).
+     - failed on the first form of the change, medium, and now holds. That
+       form dropped a request still in its handshake and set refused, and
+       none ran its BIST after the reset (54 of 122 steps refused). Where
+       ``rst_n`` fell after
+       the controller had started the BIST but before its acknowledge
+       reached ``tck``, 21.3 to 50 ns after the Update-DR, the request is
+       also reported refused, where the status should be clear. In 1 to 4
+       of the 80 fine steps of each run the March test had begun, 46.9 to
+       49.2 ns after the Update-DR and just before the first ``tck`` edge
+       that samples the acknowledge. The macros, the replica among them,
+       which ``rst_n`` keeps, were then written while the status read
+       refused. The TAP can't tell a request that started the BIST from
+       one that did not, since ``rst_n`` clears the acknowledge before
+       ``tck`` samples it. Release 1.3 therefore drops the request and
+       leaves refused clear, so the status reads as after ``rst_n`` during
+       BIST and software runs the BIST again, and the interface's row says
+       so. The case's check of a dropped request was changed with the
+       interface: a dropped request must leave the status clear and run no
+       BIST after the reset. All 6 runs pass.
+     - ``tap_core_fall`` and
+       ``tap_core_fall,fall_from=40,fall_span=20,trials=80``, 3 runs each
+     - fails the other way. Where ``rst_n`` fell from 97.5 ns before to
+       45.9 ns after the Update-DR (36 of 122 steps), the request was taken
+       in ``tck`` before the reset state arrived, or was still crossing into
+       ``clk``. It stayed pending through the reset and ran its BIST after
+       the core's release, with the refused flag clear.
+   * - D12
+     - The ID register reads 0x4D440102, and IDCODE stays 0x04D44001.
+     - holds
+     - every ID read of the runs above, and the testbench's
+       ``+test=registers`` and ``+test=tap``, which pass
+     - reads 0x4D440101
+   * - D13
+     - The crossing times of the specification: the core's reset state
+       reaches ``hclk`` within 60 ns and ``tck`` within 150 ns, its release
+       within 84 ns and 174 ns, a reset of ``hclk`` or ``tck`` reaches
+       ``clk`` within 23.4 ns, and the core leaves reset on the second
+       ``clk`` edge after ``rst_n`` rises.
+     - holds. The longest were 40.0, 100.0, 63.3, 123.0, 15.6 and 15.6 ns,
+       and every release of ``rst_n`` took two edges.
+     - every run above
+     - the same, where the copies are not held by their own reset
+   * - D14
+     - ``BIST_STATUS`` captured in the ``tck`` cycle after running clears.
+     - low, not part of the change, no change asked. Done passes through
+       one more register in ``tck`` than running, so that capture shows
+       neither. The interface's procedure polls until done or refused and
+       is not misled, but a test that stops polling when running clears
+       reads zero, as the first form of this review's ``bist_hold`` did.
+     - ``bist_hold``, which reads the status once more
+     - the same
+
+``make prove-bridge`` and ``make prove-tap`` were run by this review on the
+patched RTL of both releases, with the proofs in ``tests/formal`` as
+committed with release 1.3's change. On release 1.3 every task passes: the
+bridge's ``alone``, ``apart``, ``together``, ``midway``, ``ends_alone``,
+``ends_apart`` and ``ends_together``, and the TAP's ``together`` and
+``core_alone``, and both ``reach`` covers are reached. On release 1.2 the
+bridge's ``together`` fails (``no_start_from_reset``) and ``ends_together``
+fails (``transfer_ends``), and the TAP's ``core_alone`` fails
+(``no_accept_from_reset``). The bridge proofs count the ``hclk`` copies
+themselves as a cause of ERROR, so they do not bound the ERROR window of
+case D6. The TAP proof checks that no request raised while the core is in
+reset is accepted, and does not judge the refused flag of case D11. The
+proofs and all 60 runs were repeated on the final form of release 1.3, with
+the same verdicts.
+
+Not run or not covered here:
+
+- No gate-level run by this review. The runs of release 1.3's own
+  gate-level tests that it saw were made before the TAP's drop of a pending
+  request, so none is cited here; ``make gatesim-mr2`` runs them in
+  ``make signoff``. Scan shift, the four-state check and equivalence on the changed
+  netlist were neither run nor seen.
+- Metastability is not modelled. By the RTL, the ``hclk`` copies of the
+  core's down state and busy state can resolve one edge apart. Both must read the
+  core as up and free before the bridge takes a transfer, so a late copy
+  delays a transfer and never admits one, and a late copy of the core's
+  reset ends the waiting transfer one edge later, well before the core's
+  release. This is argued, not simulated.
+- The random start applies before a power-up that asserts all three resets.
+  A power-up that leaves a reset out was not run here.
+- Each sweep has its step and three seeds of clock phases, so a window
+  narrower than a step can be missed. The coarse sweep of case D11 missed
+  the 3 ns window that the fine one found.
