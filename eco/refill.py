@@ -1,6 +1,7 @@
-"""Fill of the changed top: the fill of the 1.1 top on every layer that the change leaves, and new fill on
-the metal layers that it changes. The fill stage runs on the changed layout, and its boxes on each kept
-layer must equal the 1.1 boxes, since those layers' drawn shapes are the same."""
+"""Fill of the changed top: the fill of the top that the change starts from on every layer that the change
+leaves, and new fill on the metal layers that it changes. The fill stage runs on the changed layout, and
+its boxes on each kept layer must equal the starting top's boxes, since those layers' drawn shapes are the
+same."""
 import argparse
 import os
 import subprocess
@@ -10,8 +11,8 @@ import xml.etree.ElementTree as ElementTree
 import pya
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base", required=True, help="the 1.1 top's GDS with its fill")
-parser.add_argument("--base-shapes", required=True, help="the 1.1 top's fill boxes")
+parser.add_argument("--base", required=True, help="the starting top's GDS with its fill")
+parser.add_argument("--base-shapes", required=True, help="the starting top's fill boxes")
 parser.add_argument("--routed", required=True, help="the changed top's GDS without fill")
 parser.add_argument("--layers", nargs="+", required=True, help="layers whose fill is made anew")
 parser.add_argument("--work", required=True)
@@ -48,8 +49,8 @@ if unknown:
     sys.exit(f"refill: {', '.join(unknown)} carry no fill in {args.base_shapes}")
 
 # a kept layer whose new fill differs has drawn shapes that changed
-lines = [f"fill of the changed top: new on {', '.join(args.layers)}, the 1.1 fill on the other layers",
-         f"{'layer':<10} {'1.1 boxes':>10} {'new boxes':>10} {'kept':>6} {'removed':>8} {'added':>6}  source"]
+lines = [f"fill of the changed top: new on {', '.join(args.layers)}, the starting top's fill on the other layers",
+         f"{'layer':<10} {'old boxes':>10} {'new boxes':>10} {'kept':>6} {'removed':>8} {'added':>6}  source"]
 mismatched = []
 chosen = {}
 for layer in base:
@@ -57,7 +58,7 @@ for layer in base:
     renewed = layer in args.layers
     chosen[layer] = sorted(new) if renewed else sorted(old)
     lines.append(f"{layer:<10} {len(old):>10} {len(new):>10} {len(old & new):>6} {len(old - new):>8} {len(new - old):>6}  "
-                 f"{'new' if renewed else '1.1'}")
+                 f"{'new' if renewed else 'old'}")
     if not renewed and old != new:
         mismatched.append(layer)
 
@@ -88,9 +89,9 @@ with open(args.shapes, "w") as handle:
 with open(fresh_summary) as handle:
     lines += ["", handle.read().rstrip()]
 if mismatched:
-    lines.append(f"FAIL: the new fill differs from the 1.1 fill on {', '.join(mismatched)}, which the change keeps")
+    lines.append(f"FAIL: the new fill differs from the starting top's fill on {', '.join(mismatched)}, which the change keeps")
 else:
-    lines.append("PASS: on every kept layer the new fill equals the 1.1 fill")
+    lines.append("PASS: on every kept layer the new fill equals the starting top's fill")
 os.makedirs(os.path.dirname(args.report), exist_ok=True)
 with open(args.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
