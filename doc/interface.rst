@@ -732,7 +732,9 @@ Concurrent requests
        one within that window may end either way. The offered report is held
        until it is accepted, and the BIST waits for it.
    * - BIST request while the core is in reset or a BIST runs
-     - The request is refused and sets refused.
+     - The request is refused and sets refused. A request whose Update-DR
+       comes within three ``tck`` edges after ``rst_n`` falls, before the
+       reset state has reached ``tck``, is taken and then dropped as below.
    * - BIST request in its handshake when ``rst_n`` falls
      - The request is dropped once the reset state reaches ``tck``, and
        refused stays clear, since the TAP can't tell whether it had already

@@ -415,9 +415,9 @@ module release_tb;
   end
 
   // Asserts rst_n alone at a number of tck periods into a BIST request, from after its update edge to before
-  // it, and releases it after the minimum length. A request that is still in its handshake when rst_n falls,
-  // or whose update edge meets the core in reset, must be refused once the core's reset state reaches tck, and
-  // no BIST may start after the core's release.
+  // it, and releases it after the minimum length. No BIST may start after the core's release. A request
+  // whose update edge comes once the core's reset state has reached tck, three tck edges after rst_n falls,
+  // must be refused; one that is still in its handshake then is dropped with refused clear.
   task automatic tap_core_reset(real phase, int core_at);
     realtime start_at;
     realtime core_assert;
@@ -460,7 +460,7 @@ module release_tb;
     if (request_at < core_release && bist_starts != starts_at_release) begin
       miss($sformatf("request %0.1f ns after rst_n fell: %0d BIST starts after the core's release, status %b",
                      request_at - core_assert, bist_starts - starts_at_release, status[2:0]));
-    end else if (request_at > core_assert && request_at < core_release && status[1] !== 1'b1) begin
+    end else if (request_at > core_assert + 3.0 * TCK_PERIOD && request_at < core_release && status[1] !== 1'b1) begin
       miss($sformatf("request %0.1f ns after rst_n fell: not refused, status %b", request_at - core_assert,
                      status[2:0]));
     end
