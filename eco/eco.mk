@@ -221,6 +221,11 @@ eco-checks: $(MR1)/design.json $(MR1)/final.gds $(MR1_HANDOFF)/SHA256SUMS
 MR2_OWN_CHECKS := gatesim gatesim-eco gatesim-mr2 test-eco-stray-mr2 check-power check-fill-timing check-views \
   check-sram-model check-spares-corr_partition check-spares-morwell_det_mr2 prove-bridge prove-tap
 
+# the power analysis in OpenSTA on the 1.3 top, for comparison with the layout tool's timer
+.PHONY: power-sta-mr2
+power-sta-mr2: $(MR2)/design.json $(MR2)/final.v $(MR2)/final.spef
+	$(MAKE) power-sta $(MR2_CHECK_VARS)
+
 .PHONY: mr2-checks test-eco-stray-mr2
 mr2-checks: $(MR2)/design.json $(MR2)/final.gds $(MR2_HANDOFF)/SHA256SUMS
 	$(MAKE) -k $(MR2_OWN_CHECKS) $(MR2_CHECK_VARS)
@@ -245,15 +250,18 @@ eco-ci-mr2: check-spares-morwell_det_mr2 $(MR2)/design.json
 # release 1.3 in place of 1.2.
 ECO_STRAY_TESTS := stray_access stale_access
 STRAY_CHANGE ?= 1
+# release 1.3 answers ERROR to a read within three hclk edges of hresetn's release, which its bench tries again
+STRAY_PATCHES_1 := eco/stray_tests.patch
+STRAY_PATCHES_2 := eco/stray_tests.patch eco/mr2_stray_tests.patch
 MR1_STRAY = build/morwell_det_mr$(STRAY_CHANGE)/stray
 eco_bench_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: test-eco-stray
-test-eco-stray: $(ECO_PATCHES_$(STRAY_CHANGE)) eco/stray_tests.patch
+test-eco-stray: $(ECO_PATCHES_$(STRAY_CHANGE)) $(STRAY_PATCHES_$(STRAY_CHANGE))
 	rm -rf $(MR1_STRAY)
 	for copy in patched base; do \
 	  mkdir -p $(MR1_STRAY)/$$copy/checks && cp -r rtl tb $(MR1_STRAY)/$$copy/ && cp -r checks/gatesim $(MR1_STRAY)/$$copy/checks/ || exit 1; \
-	  for patch in $(ECO_PATCHES_$(STRAY_CHANGE)) eco/stray_tests.patch; do \
+	  for patch in $(ECO_PATCHES_$(STRAY_CHANGE)) $(STRAY_PATCHES_$(STRAY_CHANGE)); do \
 	    [ $$copy = base ] && [ $${patch%rtl.patch} != $$patch ] && continue; \
 	    patch --quiet --batch --forward -p1 -d $(MR1_STRAY)/$$copy < $$patch || exit 1; \
 	  done; \
