@@ -61,3 +61,24 @@ morwell_det_mr1,setup_slack_ns,0.721204
 morwell_det_mr1,synth_cells,14779
 morwell_det_mr1,timed_endpoints,26074
 morwell_det_mr1,wire_length_um,2.13789e+06
+morwell_det_mr2,bench_cycles,290498
+morwell_det_mr2,bench_full_end_ns,954570
+morwell_det_mr2,bench_full_start_ns,329610
+morwell_det_mr2,bench_idle_end_ns,2.20449e+06
+morwell_det_mr2,bench_idle_start_ns,1.57953e+06
+morwell_det_mr2,bench_period_cycles,5296
+morwell_det_mr2,bench_search_end_ns,1.57953e+06
+morwell_det_mr2,bench_search_start_ns,954570
+morwell_det_mr2,cell_area_um2,404537
+morwell_det_mr2,core_area_um2,6.70825e+06
+morwell_det_mr2,die_area_um2,6.74446e+06
+morwell_det_mr2,excepted_endpoints,2286
+morwell_det_mr2,exceptions,10
+morwell_det_mr2,hold_slack_ns,0.073812
+morwell_det_mr2,max_delays_ns,97.8125
+morwell_det_mr2,period_ns,7.8125
+morwell_det_mr2,power_mw,80.9588
+morwell_det_mr2,setup_slack_ns,0.721556
+morwell_det_mr2,synth_cells,14762
+morwell_det_mr2,timed_endpoints,26074
+morwell_det_mr2,wire_length_um,2.13994e+06
