@@ -16,9 +16,13 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc checks/antenna.mk
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $< > $@
 	@test $$(grep -c '"d" => diode' $@) -ge 1 || { echo "FAIL antenna: the kit's deck no longer has the lines that the strict copy edits"; rm $@; exit 1; }
 
+# the deck takes the report's path from the GDS's folder, and KLayout can end with 0 after an error
 check-antenna-strict: $(ANTENNA_DIR)/strict.drc $(ANTENNA_GDS)
-	$(KLAYOUT) -b -r $< -rd input=$(ANTENNA_GDS) -rd topcell=morwell_det -rd report=$(ANTENNA_DIR)/antenna.lyrdb \
-	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	$(KLAYOUT) -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=morwell_det \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	! grep -m 5 '^ERROR' $(ANTENNA_DIR)/antenna.log
 	$(PYTHON) checks/antenna/strict_report.py $(ANTENNA_DIR)/antenna.lyrdb
 
 # the report reader on a report with one violation must fail
