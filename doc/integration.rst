@@ -55,6 +55,36 @@ The top's timing views of release 1.2 differ from release 1.1's by at most
 the AHB ports, and the smallest margins are the same.
 
 
+Release 1.3
+===========
+
+Release 1.3 keeps every cell, every base layer and every mask from Via3 up of
+releases 1.1 and 1.2. Metal1, Via1, Metal2, Via2 and Metal3 change against
+release 1.2, with their fill on Metal2 and Metal3, to wire four more spare
+cells and one cell of release 1.2 into the reset control, the bridge, the TAP
+and the register file (the Morwell-DET Specification, section Change of
+release 1.3). Against release 1.1 the same five masks differ. The ports, the
+outline, the pins and the LEF are those of release 1.1, and the partition's
+views are unchanged.
+
+The ID register reads 0x4D440102. The resets may now be released in any
+order or together, and the rule of release 1.2 that ``rst_n`` and ``hresetn``
+be released seven ``hclk`` cycles apart is gone (section Resets). Software
+sees two differences. A transfer whose address phase falls within three
+``hclk`` edges after the release of ``hresetn`` alone may end with ERROR,
+where release 1.2 served it, and a BIST request that ``rst_n`` meets in its
+handshake is dropped with refused clear, where release 1.2 started a BIST
+after the reset (the Morwell-DET Interface, section Concurrent requests).
+
+The top's LEF of release 1.3 equals release 1.2's byte for byte. Its timing
+views differ from release 1.2's on the bus inputs that feed the bridge's
+``legal`` term, which now passes the new AND gate: ``haddr[0]``'s setup
+margin falls by 0.563 ns to 7.741 ns at the slow corner and its hold margin
+rises by 0.39 ns, and ``hwrite``, ``hsize`` and ``haddr[1]`` move by at most
+26 ps. The smallest margin of every view is unchanged (``make check-views``,
+runs r10 and r11).
+
+
 Ports and edges
 ===============
 
@@ -271,6 +301,12 @@ Release 1.2 uses seven of the top's spare cells: ``spare_05_nor2_1_0``,
 ``spare_05_or2_1_0``, ``spare_08_and2_1_0`` and ``spare_08_or2_1_0``. Every
 cluster still keeps unused cells, and every register lies within 128.0 um of
 such a cluster (``make check-spares-morwell_det_mr1``, run r10).
+
+Release 1.3 keeps those seven in use, with ``spare_08_or2_1_0`` moved from
+ID bit 0 to bit 1, and uses four more: ``spare_05_inv_1_0``,
+``spare_01_and2_1_0``, ``spare_22_inv_1_0`` and ``spare_22_and2_1_0``
+(``doc/spares/morwell_det_mr2_used.csv``). Every cluster still keeps unused cells, and every register lies within
+128.0 um of such a cluster (``make check-spares-morwell_det_mr2``, run r11).
 
 A change in metal cuts a spare input off its tie net and wires it to its new
 signal, and takes the spare output to its loads. The spare flip-flop and
@@ -520,14 +556,15 @@ in ``func`` and ``bist`` and 14 ns in ``shift``.
 Hand-off views
 ==============
 
-``make handoff-mr1`` builds the views of release 1.2 below into
-``build/handoff_mr1``, the partition's from its final layout and the top's
-from the changed layout, one folder for each level, and writes the checksum
-of every file into ``build/handoff_mr1/SHA256SUMS`` (``make handoff`` builds
-those of release 1.1 into ``build/handoff``). Each view is rebuilt only when
-the content of its inputs changes. In run r10 the partition and the changed
-top ended with SIGNOFF PASS, with density judged at the top, and every check
-of the project's own that ``make signoff`` runs passed.
+``make handoff-mr2`` builds the views of release 1.3 below into
+``build/handoff_mr2``, the partition's from its final layout and the top's
+from the layout of release 1.3, one folder for each level, and writes the
+checksum of every file into ``build/handoff_mr2/SHA256SUMS``. ``make
+handoff-mr1`` and ``make handoff`` build those of releases 1.2 and 1.1 into
+``build/handoff_mr1`` and ``build/handoff``. Each view is rebuilt only when
+the content of its inputs changes. In run r11 the partition and the 1.3 top
+ended with SIGNOFF PASS, with density judged at the top, and every check of
+the project's own that ``make signoff`` runs passed.
 
 In the table, ``L`` stands for the level's folder and name, ``morwell_det``
 or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``).
@@ -585,8 +622,9 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views of release 1.2 were written from the final layouts of run r10 (a
-clean checkout of commit 2f325e2). The files are not committed.
+The views of release 1.3 were written from the final layouts of run r11 (a
+clean checkout of commit 584a3e1), and those of release 1.2 from run r10. The
+files are not committed.
 
 View checks
 ===========

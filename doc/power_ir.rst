@@ -11,10 +11,9 @@ cancel unit. Every macro's enable is low when it is not accessed. The power
 limits and the IR-drop limit are those of the Morwell-DET Specification,
 sections Budgets and Power and clock.
 
-Every figure below is of run r10 (release 1.2: the partition of release 1.1
-and the top changed in metal), read from its outputs in ``build/``, and names
-the command that made it. The figures of run r08 are kept where run r10 did
-not repeat the analysis, and say so. Power is given at the typical corner (1.2 V,
+Every figure below is of run r11 (release 1.3: the partition of release 1.1
+and the top changed in metal twice), read from its outputs in ``build/``, and
+names the command that made it. Power is given at the typical corner (1.2 V,
 25 C) with the routed parasitics at nominal resistance and capacitance. A
 figure marked *estimate* rests on a partition's abstract or on the
 macros' power as the timer counts it (see Not analysed).
@@ -28,7 +27,7 @@ workload (``+test=workload``) on the final netlists of both levels, with the
 kit's cell and memory models and no cell delays. Its ``FIGURE`` lines give
 three windows of 624.96 us each, about ten sample periods.
 
-.. list-table:: Windows of the gate-level run, run r10 (``make check-power-ratios``)
+.. list-table:: Windows of the gate-level run, run r11 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 16 54 30
 
@@ -60,7 +59,7 @@ top's and each level's parasitics. Standard cells are the sequential,
 combinational and clock groups of the timer's report, and the clock group
 holds the clock tree and the clock gates.
 
-.. list-table:: Power of the whole block (mW), run r10 (``make check-power-ratios``)
+.. list-table:: Power of the whole block (mW), run r11 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -69,22 +68,46 @@ holds the clock tree and the clock gates.
      - Memories (estimate)
      - Total
    * - Full load
-     - 56.950
+     - 56.951
      - 14.813
-     - 71.763
+     - 71.764
    * - Search-only
-     - 14.334
+     - 14.335
      - 0.293
      - 14.628
    * - Idle
-     - 3.851
+     - 3.852
      - 0.005
-     - 3.856
+     - 3.857
 
-The analysis of run r10 writes the standard cells as one figure. In run r08,
-whose standard-cell figures at full load equal run r10's to the microwatt,
-they split into 19.518 mW sequential, 22.360 mW combinational and 15.072 mW
-clock at full load, and leakage was 0.029 to 0.030 mW in every window.
+.. list-table:: Standard cells of the whole block by group (mW), run r11 (``make check-power-ratios``, the timer's full report)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Workload
+     - Sequential
+     - Combinational
+     - Clock
+     - Leakage of the three
+   * - Full load
+     - 18.688
+     - 24.242
+     - 14.022
+     - 0.027
+   * - Search-only
+     - 5.097
+     - 4.763
+     - 4.475
+     - 0.026
+   * - Idle
+     - 1.769
+     - 0.016
+     - 2.067
+     - 0.026
+
+The clock group holds the clock tree's buffers and the clock gates. At idle
+the combinational cells draw only leakage, and the flip-flops' clock pins of
+the top's ungated registers and the clock tree up to the gates draw the rest.
 
 
 Power of each level
@@ -95,7 +118,7 @@ window. The top's analysis counts each partition as a load of the
 partition's own figure, so the top's figures with the partitions are
 estimates.
 
-.. list-table:: Power at full load by level (mW), run r10 (``signoff run``, check power)
+.. list-table:: Power at full load by level (mW), run r11 (``signoff run``, check power)
    :header-rows: 1
    :widths: 30 12 14 14 14 16
 
@@ -112,17 +135,17 @@ estimates.
      - 3.700
      - 17.883
    * - ``morwell_det``, own cells and macros
-     - 3.481
+     - 3.482
      - 5.907
      - 0.023
-     - 0.016
+     - 0.015
      - 9.427
    * - ``morwell_det`` with four partitions (estimate)
      -
      -
      -
      - 71.547
-     - 80.958
+     - 80.959
 
 The top's own memory power and total are the command's figures less the four
 partitions (4 x 17.883 mW).
@@ -133,7 +156,7 @@ instance and outside them. The table gives the top's own share and that of
 ``u_part0``. The other three partitions lie within 0.07 mW of it at full and
 search-only load.
 
-.. list-table:: Power by level and window, flat analysis (mW), run r10
+.. list-table:: Power by level and window, flat analysis (mW), run r11
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -142,7 +165,7 @@ search-only load.
      - Search-only
      - Idle
    * - ``morwell_det``, own cells and macros
-     - 6.719
+     - 6.720
      - 4.445
      - 3.831
    * - ``corr_partition`` (``u_part0``)
@@ -150,13 +173,13 @@ search-only load.
      - 2.583
      - 0.006
    * - Whole block
-     - 71.763
+     - 71.764
      - 14.628
-     - 3.856
+     - 3.857
 
 The idle partitions draw only leakage, because the top's clock gate stops
 their clock. At full load the flat analysis gives 9.2 mW less than the sign-off
-command's levels added (80.958 mW). In run r08, whose figures were within
+command's levels added (80.959 mW). In run r08, whose figures were within
 0.1 mW of these, almost all of the difference was sequential (19.518 mW
 flat against 29.174 mW). The two power engines differ there, not the
 activity. The flat analysis runs in the layout tool's timer, and the sign-off
@@ -167,20 +190,24 @@ tool's timer 1.78 uW. The kit's clock-pin tables for ``sg13g2_sdfrbpq_1`` hold
 about 11 fJ for each rising or falling transition, which the lower figure
 matches. Combinational and memory power agree between the two within 1%.
 
-``make power-sta`` runs the same script in OpenSTA on the same activity. It
-was not run on run r10. On run r08 it gave 81.355 mW at full load, with 9.646 mW for the top's own cells
-and macros and 17.928 mW for ``u_part0``, within 1.4% of the sign-off
-command's figures for each level. Its ratios are 8.52% for idle standard-cell
-power (5.677 of 66.596 mW) and 22.53% for search-only total power (18.326 of
-81.355 mW), both within their limits. The power ratios below take both terms
-from the flat analysis of the layout tool. Which engine reads the clock-pin
-tables as the kit intends has not been settled.
+``make power-sta`` (``make power-sta-mr2`` for the 1.3 top) runs the same
+script in OpenSTA on the same activity. On run r11 it gave 81.358 mW at full
+load, with 9.564 mW for the top's own cells and macros and 17.952 mW for
+``u_part0``, within 1.5% of the sign-off command's figures for each level.
+Its sequential group is 28.327 mW against the layout tool's 18.688 mW, and
+its combinational and clock groups are within 0.1% of the layout tool's
+(24.255 and 14.021 mW), so the difference lies in the flip-flops' clock-pin
+power alone. Its ratios are 8.46% for idle standard-cell power (5.637 of
+66.599 mW) and 22.47% for search-only total power (18.282 of 81.358 mW), both
+within their limits, as on run r08 (8.52% and 22.53%). The power ratios below
+take both terms from the flat analysis of the layout tool. Which engine reads
+the clock-pin tables as the kit intends has not been settled.
 
 
 Power targets
 =============
 
-.. list-table:: Power targets, run r10 (``make check-power``)
+.. list-table:: Power targets, run r11 (``make check-power``)
    :header-rows: 1
    :widths: 44 18 18 20
 
@@ -191,11 +218,11 @@ Power targets
    * - Idle standard-cell power over full-load standard-cell power
      - 6.76%
      - at most 15%
-     - 3.851 / 56.950 mW
+     - 3.852 / 56.951 mW
    * - Search-only total power over full-load total power
      - 20.38%
      - at most 35%
-     - 14.628 / 71.763 mW
+     - 14.628 / 71.764 mW
    * - Bound on the search-only ratio
      - 25.17%
      - at most 35%
@@ -230,7 +257,7 @@ current, the drop at 1.25 times full-load power is the measured drop times
 1.25. The 2% limit at 1.25 times full load is shared as 0.8% in a partition
 and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
 
-.. list-table:: Static IR drop (% of 1.2 V), run r10 (``signoff run``, check ir, and ``make check-ir-sum``)
+.. list-table:: Static IR drop (% of 1.2 V), run r11 (``signoff run``, check ir, and ``make check-ir-sum``)
    :header-rows: 1
    :widths: 20 8 12 12 12 12 24
 
@@ -323,7 +350,7 @@ Power grid
      - 75.6
      - A VDD and VSS pair per pitch, the first centred 25.8 from the west
        edge. The stripes are the partition's supply pins (21 per rail in runs
-       r08 to r10).
+       r08 to r11).
 
 .. list-table:: Grid of ``morwell_det`` (``flow/morwell_det/pdn.tcl``; um)
    :header-rows: 1
@@ -366,9 +393,9 @@ The vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2 at the top,
 Metal1 to TopMetal1 in the partition, and Metal4 to Metal5 and Metal5 to
 TopMetal1 over the macros at both levels. The TopMetal2 stripes keep the 5 um
 that the kit's rule TM2.bR asks beside lines wider than 5 um, which
-``make check-tm2-spacing`` confirmed on run r10's layout.
+``make check-tm2-spacing`` confirmed on run r11's layout.
 
-.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of runs r08 to r10; um)
+.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of runs r08 to r11; um)
    :header-rows: 1
    :widths: 16 28 28 28
 

@@ -293,6 +293,34 @@ Runs
      - 0
      - 0
      - 28 nets rerouted, 7 spares, no cell added or moved
+   * - r11 trial, commit 0a8d83b
+     - 1.3 top
+     - sign-off with frozen and density, PASS; one own check failed (the stale-access test's first read
+       after ``hresetn``)
+     - +0.722
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 19 nets changed, 11 spares
+   * - r11 release 1.3, clean checkout of commit 584a3e1
+     - partition
+     - sign-off, PASS (record run and release run)
+     - +0.013
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - die 1,366,374
+   * - r11 release 1.3, clean checkout of commit 584a3e1
+     - 1.3 top
+     - sign-off with frozen and density, PASS (record run and release run)
+     - +0.722
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 19 nets changed (16 routed again, 2 cut back, 1 removed), 11 spares, no cell added or moved
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
