@@ -1,7 +1,7 @@
 # The kit's antenna deck counts a driver that only a higher metal joins as a diode, so nets into the
 # partitions, whose abstracts have no antenna values, can pass it while breaking the rule in the GDS. This
 # stricter copy counts a diode only where the net reaches it at the layer being checked, and runs on the
-# merged GDS of the top with its partitions. It takes about twenty minutes.
+# merged GDS of the top with its partitions. It takes about fifteen minutes.
 ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= build/morwell_det_mr2/final.gds
 ANTENNA_DIR ?= build/antenna_strict

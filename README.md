@@ -135,7 +135,7 @@ The run records are in `runs/`.
 | `make check-spares-negative-LEVEL` | the spare check on a copy of the layout with one cluster deleted, which must fail |
 | `make build/LEVEL/spares.png` | a picture of the level's spare clusters, their reach and its registers |
 | `make power-sta`, `make power-sta-mr2` | the flat power analysis again in OpenSTA, the sign-off command's power engine, for comparison (the second on the 1.3 top) |
-| `make check-antenna-strict` | the stricter antenna deck on the 1.3 top's GDS with its partitions (about 20 minutes, outside `make signoff`) |
+| `make check-antenna-strict` | the stricter antenna deck on the 1.3 top's GDS with its partitions (about 15 minutes, outside `make signoff`) |
 | `make prove-bridge`, `make prove-tap` | the formal proofs of the bridge, the register file, the reset control and the TAP from any power-up state (about 2 minutes, in CI and `make signoff`) |
 | `make gatesim-mr2` | release 1.3's gate-level tests, with the release sweeps that fail on the 1.2 netlist |
 | `make gatesim-eco`, `make test-eco-stray` | release 1.2's own tests, which fail on release 1.1 and pass on release 1.2 (`make test-eco-stray-mr2` runs the second on release 1.3) |
