@@ -148,8 +148,8 @@ The run records are in `runs/`.
 layout flow through detailed routing at both levels with its layout and route checks, the early sign-off
 on the placed layouts, both changes with their spare checks, the RTL runs that force a stray access and
 the bench on the patched RTL of releases 1.2 and 1.3, the proofs of the bridge and the TAP, and the
-equivalence of both final netlists and of the changed tops' netlists with their RTL. It took 32 minutes on the build
-machine, beside a sign-off run.
+equivalence of both final netlists and of the changed tops' netlists with their RTL. It took 29 minutes on the build
+machine (32 beside a sign-off run).
 
 The sign-off command `signoff` (installed on the build machine) is the project's sign-off and is needed
 for `make ci` and `make signoff`. The tools that run synthesis, layout, simulation and equivalence, their
