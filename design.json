@@ -3,6 +3,7 @@
   "files": [
     "rtl/morwell_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/unit_clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_history.sv",

@@ -42,8 +42,14 @@ module morwell_det
   logic                            tck_up_clk;
   logic [PARTITIONS-1:0]           part_clk;
   logic                            dp_clk;
+  logic                            core_clk;
   logic [PARTITIONS-1:0]           part_clk_en;
   logic                            dp_clk_en;
+  logic                            sched_clk_en;
+  logic                            rf_clk_en;
+  logic                            que_clk_en;
+  logic                            bist_clk_en;
+  logic                            bridge_clk_en;
 
   // register access
   logic                            rf_start;
@@ -165,6 +171,7 @@ module morwell_det
     .bist_hold       (bist_hold),
     .part_clk_en     (part_clk_en),
     .dp_clk_en       (dp_clk_en),
+    .unit_clk_en     ({bridge_clk_en, bist_clk_en, que_clk_en, rf_clk_en, sched_clk_en}),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),
@@ -172,6 +179,7 @@ module morwell_det
     .core_down_tck   (core_down_tck),
     .hclk_up_clk     (hclk_up_clk),
     .tck_up_clk      (tck_up_clk),
+    .core_clk        (core_clk),
     .part_clk        (part_clk),
     .dp_clk          (dp_clk)
   );
@@ -192,7 +200,9 @@ module morwell_det
     .core_down_hclk (core_down_hclk),
     .core_busy_hclk (core_busy_hclk),
     .clk            (clk),
+    .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .hclk_up_clk    (hclk_up_clk),
     .bist_hold      (bist_hold),
     .rf_start       (rf_start),
@@ -203,12 +213,15 @@ module morwell_det
     .rf_error       (rf_error),
     .rf_rdata       (rf_rdata),
     .rf_ready       (rf_ready),
-    .rf_idle        (rf_idle)
+    .rf_idle        (rf_idle),
+    .bridge_clk_en  (bridge_clk_en)
   );
 
   top_regfile u_regfile (
-    .clk              (clk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .bist_hold        (bist_hold),
     .rf_start         (rf_start),
     .rf_write         (rf_write),
     .rf_addr          (rf_addr),
@@ -245,7 +258,8 @@ module morwell_det
     .pacc_wdata       (pacc_wdata),
     .pacc_ack         (pacc_ack),
     .pacc_rdata       (pacc_rdata),
-    .rf_ready         (rf_ready)
+    .rf_ready         (rf_ready),
+    .rf_clk_en        (rf_clk_en)
   );
 
   top_tap u_tap (
@@ -254,6 +268,7 @@ module morwell_det
     .tms             (tms),
     .tdi             (tdi),
     .tdo             (tdo),
+    .scan_en         (scan_en),
     .core_down_tck   (core_down_tck),
     .bist_req        (bist_req),
     .bist_ack        (bist_ack),
@@ -264,7 +279,9 @@ module morwell_det
 
   top_bist_ctrl u_bist_ctrl (
     .clk             (clk),
+    .core_clk        (core_clk),
     .rst_n           (port_rst_n),
+    .scan_en         (scan_en),
     .tck_up_clk      (tck_up_clk),
     .bist_req        (bist_req),
     .bist_ack        (bist_ack),
@@ -282,10 +299,11 @@ module morwell_det
     .ctx_bist_fail   (ctx_bist_fail),
     .que_bist_done   (que_bist_done),
     .que_bist_fail   (que_bist_fail),
-    .core_soft_reset (core_soft_reset)
+    .core_soft_reset (core_soft_reset),
+    .bist_clk_en     (bist_clk_en)
   );
 
-  // datapath on the ungated clock
+  // sample input on the running clock, sequencing below the core gate
   top_sample_input u_sample_input (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -300,8 +318,9 @@ module morwell_det
   );
 
   top_scheduler u_scheduler (
-    .clk              (clk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .set_valid        (set_valid),
     .set_take         (set_take),
     .pass_start       (pass_start),
@@ -350,11 +369,12 @@ module morwell_det
     .bist_run         (bist_run),
     .dp_idle          (dp_idle),
     .part_clk_en      (part_clk_en),
-    .dp_clk_en        (dp_clk_en)
+    .dp_clk_en        (dp_clk_en),
+    .sched_clk_en     (sched_clk_en)
   );
 
   top_report_queue u_report_queue (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .rpt_push       (rpt_push),
@@ -368,7 +388,8 @@ module morwell_det
     .st_drop_count  (st_drop_count),
     .bist_start     (bist_start),
     .que_bist_done  (que_bist_done),
-    .que_bist_fail  (que_bist_fail)
+    .que_bist_fail  (que_bist_fail),
+    .que_clk_en     (que_clk_en)
   );
 
   // datapath on the gated clock

@@ -15,6 +15,9 @@ package morwell_pkg;
   localparam int CONTEXTS = 64;
   localparam int QUEUE_DEPTH = 256;
 
+  // units with a gate of their own below the core gate
+  localparam int CORE_UNITS = 5;
+
   // scan
   localparam int PART_CHAINS = 4;
   localparam int TOP_CHAINS = PARTITIONS * PART_CHAINS + 4;

@@ -14,7 +14,9 @@ module top_ahb_bridge (
   input  logic        core_down_hclk,
   input  logic        core_busy_hclk,
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        hclk_up_clk,
   input  logic        bist_hold,
   output logic        rf_start,
@@ -25,7 +27,8 @@ module top_ahb_bridge (
   input  logic        rf_error,
   input  logic [31:0] rf_rdata,
   input  logic        rf_ready,
-  output logic        rf_idle
+  output logic        rf_idle,
+  output logic        bridge_clk_en
 );
 
   typedef enum logic [1:0] {
@@ -71,9 +74,7 @@ module top_ahb_bridge (
       req <= 1'b0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      hrdata <= '0;
     end else begin
-      hrdata <= '0;
       case (hstate)
         H_IDLE: begin
           hreadyout <= 1'b1;
@@ -103,7 +104,6 @@ module top_ahb_bridge (
             end else begin
               hstate <= H_IDLE;
               hreadyout <= 1'b1;
-              hrdata <= write_hclk ? '0 : resp_rdata;
             end
           end else if (core_down_hclk) begin
             // the core went into reset with the request open
@@ -126,15 +126,56 @@ module top_ahb_bridge (
     end
   end
 
-  // transfer held while the request is high
-  always_ff @(posedge hclk) begin
-    if (hstate == H_IDLE && accept) begin
-      addr_hclk <= haddr[15:2];
-      write_hclk <= hwrite;
+  // Read data is driven for one cycle after a read completes and is zero otherwise. Its gate opens
+  // while a transfer waits and while the data is not zero.
+  logic rdata_clk;
+  logic complete;
+
+  assign complete = (hstate == H_WAIT) && req && ack_hclk && !resp_error;
+
+  clock_gate u_rdata_gate (
+    .clk     (hclk),
+    .en      ((hstate == H_WAIT) || hrdata != '0),
+    .test_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else if (complete && !write_hclk) begin
+      hrdata <= resp_rdata;
+    end else begin
+      hrdata <= '0;
     end
-    if (hstate == H_DATA) begin
-      wdata_hclk <= hwdata;
-    end
+  end
+
+  // Transfer held while the request is high. The address phase is taken on the port's own decode, at
+  // the edge where it arrives.
+  logic addr_clk;
+  logic wdata_clk;
+
+  clock_gate u_addr_gate (
+    .clk     (hclk),
+    .en      (hstate == H_IDLE && accept),
+    .test_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr_hclk <= haddr[15:2];
+    write_hclk <= hwrite;
+  end
+
+  clock_gate u_wdata_gate (
+    .clk     (hclk),
+    .en      (hstate == H_DATA),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata_hclk <= hwdata;
   end
 
   // handshake synchronizers
@@ -157,7 +198,20 @@ module top_ahb_bridge (
   // the bridge starts its own, and its completion can't end the transfer.
   assign req_ready = req_clk && rf_ready;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // unit clock of the clk half: open while a request, an access or an acknowledge is open
+  logic bridge_clk;
+
+  unit_clock_gate u_unit_gate (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .cause     (req_clk || cstate != C_IDLE || ack || rf_start),
+    .hold_open (bist_hold),
+    .en        (bridge_clk_en),
+    .gclk      (bridge_clk)
+  );
+
+  always_ff @(posedge bridge_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cstate <= C_IDLE;
       ack <= 1'b0;
@@ -217,7 +271,7 @@ module top_ahb_bridge (
   end
 
   // transfer taken over from hclk under the synchronized request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bridge_clk) begin
     if (cstate == C_IDLE && req_ready) begin
       rf_write <= write_hclk;
       rf_addr <= addr_hclk;
@@ -226,7 +280,7 @@ module top_ahb_bridge (
   end
 
   // response held while the acknowledge is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bridge_clk) begin
     if (cstate == C_IDLE && req_ready) begin
       resp_error <= 1'b1;
       resp_rdata <= '0;

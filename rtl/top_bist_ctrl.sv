@@ -2,7 +2,9 @@ module top_bist_ctrl
   import morwell_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    tck_up_clk,
   input  logic                    bist_req,
   output logic                    bist_ack,
@@ -20,7 +22,8 @@ module top_bist_ctrl
   input  logic [3:0]              ctx_bist_fail,
   input  logic                    que_bist_done,
   input  logic [1:0]              que_bist_fail,
-  output logic                    core_soft_reset
+  output logic                    core_soft_reset,
+  output logic                    bist_clk_en
 );
 
   localparam logic [4:0] SETTLE_CYCLES = 5'd3;
@@ -58,8 +61,21 @@ module top_bist_ctrl
   assign accept = req_clk && tck_up_clk && !bist_ack && (state == B_IDLE);
   assign all_done = (&part_bist_done) && ctx_bist_done && que_bist_done;
 
+  // unit clock: open from the request until the test's closing reset is over
+  logic bist_clk;
+
+  unit_clock_gate u_unit_gate (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .cause     (accept || state != B_IDLE),
+    .hold_open (1'b0),
+    .en        (bist_clk_en),
+    .gclk      (bist_clk)
+  );
+
   // test sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= B_IDLE;
       count <= '0;
@@ -124,7 +140,7 @@ module top_bist_ctrl
   end
 
   // the result register needs no reset, because the tap reads it only while done is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (state == B_RUN && count == SETTLE_CYCLES && all_done) begin
       bist_fail_flags <= {que_bist_fail, ctx_bist_fail, part_bist_fail};
     end

@@ -13,6 +13,7 @@ module top_clock_reset
   input  logic                  bist_hold,
   input  logic [PARTITIONS-1:0] part_clk_en,
   input  logic                  dp_clk_en,
+  input  logic [CORE_UNITS-1:0] unit_clk_en,
   output logic                  port_rst_n,
   output logic                  core_rst_n,
   output logic                  core_down_hclk,
@@ -20,6 +21,7 @@ module top_clock_reset
   output logic                  core_down_tck,
   output logic                  hclk_up_clk,
   output logic                  tck_up_clk,
+  output logic                  core_clk,
   output logic [PARTITIONS-1:0] part_clk,
   output logic                  dp_clk
 );
@@ -116,10 +118,19 @@ module top_clock_reset
     .q     (tck_up_clk)
   );
 
-  // root clock gates
+  // The core gate stops the whole core tree at idle. It is open whenever a gate below it is, and
+  // while the core reset is held.
+  clock_gate u_core_gate (
+    .clk     (clk),
+    .en      (|part_clk_en || dp_clk_en || |unit_clk_en),
+    .test_en (scan_en || !core_rst_n),
+    .gclk    (core_clk)
+  );
+
+  // partition and datapath gates below it
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_part_gate
     clock_gate u_gate (
-      .clk     (clk),
+      .clk     (core_clk),
       .en      (part_clk_en[p]),
       .test_en (scan_en),
       .gclk    (part_clk[p])
@@ -127,7 +138,7 @@ module top_clock_reset
   end
 
   clock_gate u_dp_gate (
-    .clk     (clk),
+    .clk     (core_clk),
     .en      (dp_clk_en),
     .test_en (scan_en),
     .gclk    (dp_clk)

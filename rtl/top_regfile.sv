@@ -3,6 +3,8 @@ module top_regfile
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          bist_hold,
   input  logic                          rf_start,
   input  logic                          rf_write,
   input  logic [15:2]                   rf_addr,
@@ -39,11 +41,12 @@ module top_regfile
   output logic [31:0]                   pacc_wdata,
   input  logic                          pacc_ack,
   input  logic [31:0]                   pacc_rdata,
-  output logic                          rf_ready
+  output logic                          rf_ready,
+  output logic                          rf_clk_en
 );
 
   // ID: 'M' 'D', the major release, and in the low byte the metal revision
-  localparam logic [31:0] ID_VALUE = 32'h4D44_0200;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_0300;
 
   // register word indices below 0x100
   localparam logic [5:0] IDX_ID = 6'h00;
@@ -125,8 +128,21 @@ module top_regfile
     end
   end
 
+  // unit clock: open from the bridge's start until the access is done
+  logic rf_clk;
+
+  unit_clock_gate u_unit_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .cause     (rf_start || rstate != R_IDLE || rf_done),
+    .hold_open (bist_hold),
+    .en        (rf_clk_en),
+    .gclk      (rf_clk)
+  );
+
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rf_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_load <= 1'b0;
       cfg_thresh_mult <= 12'h0A0;
@@ -152,7 +168,7 @@ module top_regfile
   end
 
   // access sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rf_clk or negedge rst_n) begin
     if (!rst_n) begin
       rstate <= R_IDLE;
       rf_done <= 1'b0;
@@ -197,7 +213,7 @@ module top_regfile
   end
 
   // response data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rf_clk) begin
     if (rstate == R_IDLE && rf_start) begin
       rf_error <= error;
       rf_rdata <= (error || rf_write) ? '0 : local_rdata;

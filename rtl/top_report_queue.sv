@@ -15,7 +15,8 @@ module top_report_queue
   output logic [15:0] st_drop_count,
   input  logic        bist_start,
   output logic        que_bist_done,
-  output logic [1:0]  que_bist_fail
+  output logic [1:0]  que_bist_fail,
+  output logic        que_clk_en
 );
 
   localparam int PTR_BITS = $clog2(QUEUE_DEPTH) + 1;
@@ -25,8 +26,10 @@ module top_report_queue
   logic        in_valid;
   logic        in_clk;
   logic [63:0] in_data;
+  logic        que_clk;
+  logic        que_cause;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge que_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -35,7 +38,7 @@ module top_report_queue
   end
 
   clock_gate u_in_gate (
-    .clk     (clk),
+    .clk     (que_clk),
     .en      (rpt_push),
     .test_en (scan_en || !rst_n),
     .gclk    (in_clk)
@@ -61,7 +64,7 @@ module top_report_queue
   assign drop = in_valid & full;
   assign taken = rpt_valid & rpt_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge que_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       st_drop_count <= '0;
@@ -84,7 +87,7 @@ module top_report_queue
   assign read_issue = ~rpt_valid & ~read_wait & (read_ptr != write_ptr) & ~bist_hold;
   assign land = read_wait & ~bist_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge que_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
       read_ptr <= '0;
@@ -115,7 +118,7 @@ module top_report_queue
 
   for (genvar k = 0; k < 2; k++) begin : g_macro
     sram_queue u_sram (
-      .clk       (clk),
+      .clk       (que_clk),
       .rd_en     (read_issue),
       .rd_addr   (read_ptr[ADDR_BITS-1:0]),
       .rd_data   (half_rdata[k]),
@@ -137,7 +140,7 @@ module top_report_queue
     .DW    (32),
     .PORTS (2)
   ) u_mbist (
-    .clk       (clk),
+    .clk       (que_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .busy      (mbist_busy),
@@ -153,6 +156,19 @@ module top_report_queue
   );
 
   assign rpt_data = half_rdata;
+
+  // unit clock: open while a report is on its way in, in the queue or at the port, and through a BIST
+  assign que_cause = rpt_push || in_valid || read_wait || rpt_valid || read_ptr != write_ptr;
+
+  unit_clock_gate u_unit_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .cause     (que_cause),
+    .hold_open (bist_hold),
+    .en        (que_clk_en),
+    .gclk      (que_clk)
+  );
 
   assign rpt_out_empty = ~rpt_valid & ~read_wait;
   assign st_queue_empty = (occupancy == '0) & ~in_valid;

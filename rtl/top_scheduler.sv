@@ -3,6 +3,7 @@ module top_scheduler
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            set_valid,
   output logic                            set_take,
   output logic                            pass_start,
@@ -51,7 +52,8 @@ module top_scheduler
   input  logic                            bist_run,
   output logic                            dp_idle,
   output logic [PARTITIONS-1:0]           part_clk_en,
-  output logic                            dp_clk_en
+  output logic                            dp_clk_en,
+  output logic                            sched_clk_en
 );
 
   localparam logic [3:0] CORR_SHIFT_RESET = 4'd12;
@@ -99,7 +101,25 @@ module top_scheduler
 
   assign cfg_left = part_cfg_valid & ~part_cfg_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // unit clock: open while the sequencer is busy, has a decision to take or a pulse to drop
+  logic sched_clk;
+  logic sched_cause;
+
+  assign sched_cause = (state != IDLE) || load_change || access_go || period_go || part_cfg_valid != '0
+                       || set_take || pass_start || cxl_valid || period_start || noise_update || noise_reload
+                       || det_valid || pacc_ack;
+
+  unit_clock_gate u_unit_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .cause     (sched_cause),
+    .hold_open (bist_hold),
+    .en        (sched_clk_en),
+    .gclk      (sched_clk)
+  );
+
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       load_active <= 1'b0;
@@ -188,7 +208,7 @@ module top_scheduler
 
   // detection record. The metric holds in top_threshold until the next pass's beats, and the set
   // counter moves on only at the next period's write, after det_valid.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (decide) begin
       det_pass <= pass_index;
       det_scale <= sel_scale;
@@ -199,7 +219,7 @@ module top_scheduler
   assign det_time = set_count - 32'd1;
 
   // partition access, address and data registered in the band for the partitions' input budget
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (access_go) begin
       part_cfg_write <= pacc_write;
       part_cfg_addr <= pacc_addr;
@@ -207,7 +227,7 @@ module top_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (state == ACCESS && part_cfg_valid[pacc_part] && part_cfg_ready[pacc_part]) begin
       pacc_rdata <= part_cfg_rdata[32*pacc_part+:32];
     end

@@ -4,6 +4,7 @@ module top_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  input  logic        scan_en,
   input  logic        core_down_tck,
   output logic        bist_req,
   input  logic        bist_ack,
@@ -95,10 +96,19 @@ module top_tap (
     end
   end
 
-  always_ff @(posedge tck) begin
+  logic ir_clk;
+
+  clock_gate u_ir_gate (
+    .clk     (tck),
+    .en      (state == CAPTURE_IR || state == SHIFT_IR),
+    .test_en (scan_en),
+    .gclk    (ir_clk)
+  );
+
+  always_ff @(posedge ir_clk) begin
     if (state == CAPTURE_IR) begin
       ir_shift <= 4'b0001;
-    end else if (state == SHIFT_IR) begin
+    end else begin
       ir_shift <= {tdi, ir_shift[3:1]};
     end
   end
@@ -106,14 +116,23 @@ module top_tap (
   // data registers share one shift register, shifted at the selected length
   assign status = {fail_hold & {18{status_done}}, running_tck | outstanding, refused, status_done};
 
-  always_ff @(posedge tck) begin
+  logic dr_clk;
+
+  clock_gate u_dr_gate (
+    .clk     (tck),
+    .en      (state == CAPTURE_DR || state == SHIFT_DR),
+    .test_en (scan_en),
+    .gclk    (dr_clk)
+  );
+
+  always_ff @(posedge dr_clk) begin
     if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE: dr_shift <= IDCODE_VALUE;
         IR_BIST_STATUS: dr_shift <= {11'd0, status};
         default: dr_shift <= '0;
       endcase
-    end else if (state == SHIFT_DR) begin
+    end else begin
       case (ir)
         IR_IDCODE: dr_shift <= {tdi, dr_shift[31:1]};
         IR_BIST_STATUS: dr_shift[20:0] <= {tdi, dr_shift[20:1]};
@@ -161,10 +180,17 @@ module top_tap (
   assign outstanding = bist_req | ack_tck;
   assign fail_load = done_tck & ~outstanding;
 
-  always_ff @(posedge tck) begin
-    if (fail_load) begin
-      fail_hold <= bist_fail_flags;
-    end
+  logic fail_clk;
+
+  clock_gate u_fail_gate (
+    .clk     (tck),
+    .en      (fail_load),
+    .test_en (scan_en),
+    .gclk    (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    fail_hold <= bist_fail_flags;
   end
 
   // bist request, four-phase

@@ -37,9 +37,25 @@ set datapath_gate [$block findInst u_clock_reset.u_dp_gate.u_icg]
 $datapath_gate setLocation [ord::microns_to_dbu [expr {$die_width / 2}]] [ord::microns_to_dbu $band_middle]
 $datapath_gate setPlacementStatus PLACED
 
+# The core gate, above every other gate of the core, where the clock enters the band: east of the context
+# macros' stack, at the band's middle, among the port logic that stays on the running clock.
+set stack_east 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "corr_partition"} {
+    set box [$inst getBBox]
+    if {[$box xMax] / 1000.0 < $die_width / 2} {
+      set stack_east [expr {max($stack_east, [$box xMax] / 1000.0)}]
+    }
+  }
+}
+set core_gate [$block findInst u_clock_reset.u_core_gate.u_icg]
+$core_gate setLocation [ord::microns_to_dbu [expr {$stack_east + $gate_inset}]] [ord::microns_to_dbu $band_middle]
+$core_gate setPlacementStatus PLACED
+
 # tree from the port at the south-west corner, with the root gates held where they were put
 detailed_placement
-foreach inst [concat [list $datapath_gate] $root_gates] {
+foreach inst [concat [list $core_gate $datapath_gate] $root_gates] {
   $inst setPlacementStatus FIRM
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \

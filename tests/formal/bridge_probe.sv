@@ -65,6 +65,10 @@ module bridge_probe
   logic [10:0] pacc_addr;
   logic [31:0] pacc_wdata;
 
+  logic        core_clk;
+  logic        bridge_clk_en;
+  logic        rf_clk_en;
+
   top_clock_reset u_clock_reset (
     .clk             (clk),
     .hclk            (hclk),
@@ -78,6 +82,7 @@ module bridge_probe
     .bist_hold       (bist_hold),
     .part_clk_en     ('0),
     .dp_clk_en       (1'b0),
+    .unit_clk_en     ({bridge_clk_en, 1'b0, 1'b0, rf_clk_en, 1'b0}),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),
@@ -85,6 +90,7 @@ module bridge_probe
     .core_down_tck   (core_down_tck),
     .hclk_up_clk     (hclk_up_clk),
     .tck_up_clk      (tck_up_clk),
+    .core_clk        (core_clk),
     .part_clk        (),
     .dp_clk          ()
   );
@@ -105,7 +111,9 @@ module bridge_probe
     .core_down_hclk (core_down_hclk),
     .core_busy_hclk (core_busy_hclk),
     .clk            (clk),
+    .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
     .hclk_up_clk    (hclk_up_clk),
     .bist_hold      (bist_hold),
     .rf_start       (rf_start),
@@ -116,12 +124,15 @@ module bridge_probe
     .rf_error       (rf_error),
     .rf_rdata       (rf_rdata),
     .rf_ready       (rf_ready),
-    .rf_idle        (rf_idle)
+    .rf_idle        (rf_idle),
+    .bridge_clk_en  (bridge_clk_en)
   );
 
   top_regfile u_regfile (
-    .clk              (clk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (1'b0),
+    .bist_hold        (bist_hold),
     .rf_start         (rf_start),
     .rf_write         (rf_write),
     .rf_addr          (rf_addr),
@@ -158,7 +169,8 @@ module bridge_probe
     .pacc_wdata       (pacc_wdata),
     .pacc_ack         (pacc_ack),
     .pacc_rdata       (pacc_rdata),
-    .rf_ready         (rf_ready)
+    .rf_ready         (rf_ready),
+    .rf_clk_en        (rf_clk_en)
   );
 
   assign bridge_req = u_bridge.req;

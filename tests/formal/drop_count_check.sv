@@ -23,6 +23,8 @@ module drop_count_check
   logic        input_valid;
   logic [8:0]  queue_occupancy;
   logic        drop;
+  logic        gate_en;
+  logic [36:0] queue_state;
 
   report_queue_probe u_probe (
     .clk            (clk),
@@ -42,7 +44,9 @@ module drop_count_check
     .que_bist_fail  (que_bist_fail),
     .input_valid    (input_valid),
     .occupancy      (queue_occupancy),
-    .drop           (drop)
+    .drop           (drop),
+    .gate_en        (gate_en),
+    .queue_state    (queue_state)
   );
 
   // previous cycle
@@ -50,12 +54,24 @@ module drop_count_check
   logic        reset_before;
   logic        drop_before;
   logic [15:0] count_before;
+  logic        gate_before;
+  logic [36:0] state_before;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
     reset_before <= !rst_n;
     drop_before <= drop;
     count_before <= drop_count;
+    gate_before <= gate_en;
+    state_before <= queue_state;
+  end
+
+  // The proof passes every clock edge to the queue (tests/formal/clock_gate_cell_open.sv), so that it stays
+  // in one clock. Its unit gate is safe if the queue's state never changes at an edge that the gate would stop.
+  always_comb begin
+    if (started && rst_n && !reset_before && !gate_before) begin
+      gate_closed_holds: assert (queue_state == state_before);
+    end
   end
 
   // drop counter

@@ -28,3 +28,20 @@ prove-bridge:
 prove-tap:
 	@mkdir -p $(FORMAL_DIR)
 	TMPDIR=/tmp FORMAL_BRIDGE_RTL=$(FORMAL_BRIDGE_RTL) $(SBY) -f -j 3 --prefix $(FORMAL_DIR)/tap tests/formal/tap.sby $(TAP_TASKS)
+
+# The drop counter's proof on a copy of the queue whose unit gate leaves out a read in flight must fail at its
+# check that the queue holds while the gate is closed.
+.PHONY: prove-queue-gate-fault
+prove-queue-gate-fault:
+	rm -rf $(FORMAL_DIR)/queue_gate_early
+	mkdir -p $(FORMAL_DIR)/queue_gate_early/rtl
+	cp rtl/top_report_queue.sv $(FORMAL_DIR)/queue_gate_early/rtl/
+	patch --batch --forward -p1 -d $(FORMAL_DIR)/queue_gate_early < tests/faults/queue_gate_early.patch
+	status=0; TMPDIR=/tmp FORMAL_QUEUE_RTL=$(FORMAL_DIR)/queue_gate_early/rtl/top_report_queue.sv \
+	  $(SBY) -f --prefix $(FORMAL_DIR)/queue_gate_early/drop_count tests/formal/drop_count.sby count \
+	  > $(FORMAL_DIR)/queue_gate_early/sby.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'failed assertion drop_count_check.gate_closed_holds' $(FORMAL_DIR)/queue_gate_early/sby.log; then \
+	  echo "prove: the faulty queue gate fails gate_closed_holds, as it must"; \
+	else \
+	  tail -n 5 $(FORMAL_DIR)/queue_gate_early/sby.log; echo "prove: the faulty queue gate was not caught (exit $$status)"; exit 1; \
+	fi

@@ -16,7 +16,9 @@ module report_queue_probe (
   output logic [1:0]  que_bist_fail,
   output logic        input_valid,
   output logic [8:0]  occupancy,
-  output logic        drop
+  output logic        drop,
+  output logic        gate_en,
+  output logic [36:0] queue_state
 );
 
   top_report_queue u_queue (
@@ -34,11 +36,14 @@ module report_queue_probe (
     .st_drop_count  (st_drop_count),
     .bist_start     (bist_start),
     .que_bist_done  (que_bist_done),
-    .que_bist_fail  (que_bist_fail)
+    .que_bist_fail  (que_bist_fail),
+    .que_clk_en     (gate_en)
   );
 
   assign input_valid = u_queue.in_valid;
   assign occupancy = u_queue.occupancy;
   assign drop = u_queue.drop;
+  assign queue_state = {u_queue.in_valid, u_queue.write_ptr, u_queue.read_ptr, u_queue.read_wait, u_queue.rpt_valid,
+                        u_queue.st_drop_count};
 
 endmodule

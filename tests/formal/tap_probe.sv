@@ -34,6 +34,9 @@ module tap_probe (
   logic        bist_start;
   logic        core_soft_reset;
 
+  logic        core_clk;
+  logic        bist_clk_en;
+
   top_clock_reset u_clock_reset (
     .clk             (clk),
     .hclk            (1'b0),
@@ -47,6 +50,7 @@ module tap_probe (
     .bist_hold       (bist_hold),
     .part_clk_en     ('0),
     .dp_clk_en       (1'b0),
+    .unit_clk_en     ({1'b0, bist_clk_en, 1'b0, 1'b0, 1'b0}),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),
@@ -54,6 +58,7 @@ module tap_probe (
     .core_down_tck   (core_down_tck),
     .hclk_up_clk     (hclk_up_clk),
     .tck_up_clk      (tck_up_clk),
+    .core_clk        (core_clk),
     .part_clk        (),
     .dp_clk          ()
   );
@@ -64,6 +69,7 @@ module tap_probe (
     .tms             (tms),
     .tdi             (tdi),
     .tdo             (tdo),
+    .scan_en         (1'b0),
     .core_down_tck   (core_down_tck),
     .bist_req        (bist_req),
     .bist_ack        (bist_ack),
@@ -74,7 +80,9 @@ module tap_probe (
 
   top_bist_ctrl u_bist_ctrl (
     .clk             (clk),
+    .core_clk        (core_clk),
     .rst_n           (port_rst_n),
+    .scan_en         (1'b0),
     .tck_up_clk      (tck_up_clk),
     .bist_req        (bist_req),
     .bist_ack        (bist_ack),
@@ -92,7 +100,8 @@ module tap_probe (
     .ctx_bist_fail   (ctx_bist_fail),
     .que_bist_done   (que_bist_done),
     .que_bist_fail   (que_bist_fail),
-    .core_soft_reset (core_soft_reset)
+    .core_soft_reset (core_soft_reset),
+    .bist_clk_en     (bist_clk_en)
   );
 
   assign bist_accept = u_bist_ctrl.accept;

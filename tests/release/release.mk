@@ -2,7 +2,7 @@ RELEASE_DIR := build/release_tests
 RELEASE_THREADS ?= 1
 RELEASE_PHASES := 0 1 2 3 4 5 6 7
 RELEASE_XPROP_SEEDS := $(shell seq 1 16)
-RELEASE_ID := 4d440200
+RELEASE_ID := 4d440300
 RELEASE_RESETS := rst_n,hresetn,trst_n
 
 release_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
