@@ -81,9 +81,74 @@ proc attach_macro_clocks {buffer_master} {
   }
 }
 
+# buffers, inverters and delay cells
+proc buffer_master {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
+}
+
+# A read register is a register of the wrapper whose D comes from a pin of the macro through at most
+# three gates. Buffers and inverters are passed without counting, because repair adds them to the read
+# wires after placement (up to eight on one bit of the top's context macros).
+proc macro_read_register {inst macro} {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    return 0
+  }
+  set seen {}
+  set nets [list [$d getNet]]
+  for {set gates 0} {$gates <= 3} {incr gates} {
+    set inputs {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {$driver eq $macro} {
+          return 1
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        set driver_inputs {}
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend driver_inputs [$input getNet]
+          }
+        }
+        if {[buffer_master $master]} {
+          lappend nets {*}$driver_inputs
+        } else {
+          lappend inputs {*}$driver_inputs
+        }
+      }
+    }
+    set nets $inputs
+  }
+  return 0
+}
+
 # Each macro's clock arrival against its earliest read register at the slow corner (late arrivals of
 # both, since the fast corner takes the min analysis), and the slack of
-# the read paths and of the read registers' next stage. Returns the macros whose lead is below target.
+# the read paths and of the read registers' next stage. Returns the macros whose lead is below target
+# or cannot be measured.
 proc report_macro_clocks {lead_target file} {
   set block [ord::get_db_block]
   set missed {}
@@ -104,7 +169,7 @@ proc report_macro_clocks {lead_target file} {
     set read_slack {}
     set next_slack {}
     foreach member [macro_group $inst] {
-      if {![[$member getMaster] isSequential] || [macro_pin_behind $member $inst] eq ""} {
+      if {![[$member getMaster] isSequential] || ![macro_read_register $member $inst]} {
         continue
       }
       set cell [get_cells [$member getName]]
@@ -112,7 +177,11 @@ proc report_macro_clocks {lead_target file} {
       lappend read_slack [get_property [get_pins -of_objects $cell -filter "name == D"] slack_max]
       lappend next_slack [get_property [get_pins -of_objects $cell -filter "name == Q"] slack_max]
     }
+    # a macro without a clock or read registers is listed and missed, never left out
     if {![llength $macro_arrival] || ![llength $register_arrival]} {
+      set clock [expr {[llength $macro_arrival] ? [format %.3f [tcl::mathfunc::max {*}$macro_arrival]] : "-"}]
+      puts $out [format "%-32s %8s %8d %8s %8s %8s" [$inst getName] $clock [llength $register_arrival] - - -]
+      lappend missed [$inst getName]
       continue
     }
     set clock [tcl::mathfunc::max {*}$macro_arrival]
