@@ -24,14 +24,17 @@ POWER_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist 
 IDLE_CELL_LIMIT_PCT := 15
 SEARCH_TOTAL_LIMIT_PCT := 35
 GATED_MIN_PCT := 92
+IR_SCALE := 1.25
+IR_PARTITION_LIMIT_PCT := 0.8
+IR_TOP_LIMIT_PCT := 1.2
 UTILIZATION_TARGET_corr_partition := 63
 UTILIZATION_TARGET_morwell_det := 62
 UTILIZATION_TOLERANCE_PCT ?= 2
 
 .PHONY: check-power check-power-ratios check-gating check-utilization \
-  check-utilization-corr_partition check-utilization-morwell_det
+  check-utilization-corr_partition check-utilization-morwell_det memory-power check-memory-power-cases power-ir-accessed
 
-check-power: check-power-ratios check-gating check-utilization
+check-power: check-power-ratios check-gating check-utilization check-memory-power-cases
 
 # power ratios
 
@@ -113,8 +116,95 @@ $(POWER_DIR)/%_power_sta.txt: $(POWER_DIR)/%_pins.saif checks/power/power.tcl $(
 
 .SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_nets.saif $(POWER_DIR)/$(window)_pins.saif)
 
-check-power-ratios: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power.txt)
+# memory power from the macros' accesses: the whole run once more, with a counter bound to every clock
+# pin of every macro, which counts its rising edges in each state of that port's MEN, WEN and REN in each
+# window of the first run
+POWER_ACCESS_SOURCES := checks/power/memory_access_counter.sv checks/power/memory_access_bind.sv
+POWER_CORNER := typ_1p20V_25C
+
+$(POWER_DIR)/access.f: FORCE $(POWER_SOURCES) $(POWER_ACCESS_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_SOURCES) $(POWER_ACCESS_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+power_access_windows = $(foreach window,$(POWER_WINDOWS),+memory_$(window)_start_ns=$(call power_window_start,$(window)) \
+  +memory_$(window)_end_ns=$(call power_window_end,$(window)))
+
+$(POWER_DIR)/memory_access.log: $(POWER_DIR)/access.f $(POWER_DIR)/gate_run.log $(POWER_SOURCES) $(POWER_ACCESS_SOURCES) tools/power.mk
+	@for window in $(POWER_WINDOWS); do \
+	  grep -q "^FIGURE $${window}_start_ns [0-9]" $(POWER_DIR)/gate_run.log && grep -q "^FIGURE $${window}_end_ns [0-9]" $(POWER_DIR)/gate_run.log \
+	    || { echo "power: the run printed no $${window}_start_ns or $${window}_end_ns" >&2; exit 1; }; \
+	done
+	$(call gate_sim,$<,$(POWER_BENCH_INC),$(POWER_TIMESCALE),$(POWER_BENCH_TOP),$(POWER_PLUSARGS) $(power_access_windows),$@.new,$(POWER_DIR)/memory_access.status) \
+	  || { tail -n 20 $@.new; echo "power: the memory access run failed" >&2; exit 1; }
+	grep -q '^BENCH PASS$$' $@.new && ! grep -q 'BENCH FAIL' $@.new \
+	  || { echo "power: the memory access run did not pass" >&2; exit 1; }
+	mv $@.new $@
+
+# the kit's Liberty of a macro at the power corner, the platform's copy where there is one
+power_macro_liberty = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1)_$(POWER_CORNER).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_$(POWER_CORNER).lib))
+POWER_MACRO_LIBERTY = $(foreach macro,$(POWER_MACROS),$(macro)=$(call power_macro_liberty,$(macro)))
+
+memory_power = $(PYTHON) checks/power/memory_power.py --access $(1) --log $(2) --top $(3) --partition $(4) \
+  --scope $(POWER_SCOPE) --liberty $(5) --report $(6)
+
+$(POWER_DIR)/memory_power.txt: $(POWER_DIR)/memory_access.log $(POWER_DIR)/gate_run.log checks/power/memory_power.py \
+  checks/clock_pin_power.py checks/power/netlist.py $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+	$(call memory_power,$<,$(POWER_DIR)/gate_run.log,$(POWER_TOP_NETLIST),$(POWER_PARTITION_NETLIST),$(POWER_MACRO_LIBERTY),$@)
+
+memory-power: $(POWER_DIR)/memory_power.txt
+
+# Each case in tests/cases/memory_power edits the good access log, the run's log or a macro's Liberty,
+# and must fail with the message that its expect file holds. The good inputs must pass.
+MEMORY_POWER_CASES_DIR := tests/cases/memory_power
+MEMORY_POWER_CASES := $(notdir $(patsubst %/,%,$(dir $(wildcard $(MEMORY_POWER_CASES_DIR)/*/expect))))
+
+check-memory-power-cases:
+	@test -n "$(MEMORY_POWER_CASES)" || { echo "check-memory-power-cases: no cases in $(MEMORY_POWER_CASES_DIR)" >&2; exit 1; }
+	@mkdir -p $(POWER_DIR)/memory_power_cases
+	@status=0; \
+	for case in good $(MEMORY_POWER_CASES); do \
+	  source=$(MEMORY_POWER_CASES_DIR); folder=$(POWER_DIR)/memory_power_cases/$$case; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  access_edit=$$source/$$case/access.sed; log_edit=$$source/$$case/gate_run.sed; \
+	  sed -f $$( [ -f $$access_edit ] && echo $$access_edit || echo /dev/null ) $$source/access.log > $$folder/access.log; \
+	  sed -f $$( [ -f $$log_edit ] && echo $$log_edit || echo /dev/null ) $$source/gate_run.log > $$folder/gate_run.log; \
+	  liberty=""; \
+	  for entry in $(POWER_MACRO_LIBERTY); do \
+	    macro=$${entry%%=*}; file=$${entry#*=}; \
+	    if [ -f $$source/$$case/$$macro.sed ]; then sed -f $$source/$$case/$$macro.sed $$file > $$folder/$$macro.lib; file=$$folder/$$macro.lib; fi; \
+	    liberty="$$liberty $$macro=$$file"; \
+	  done; \
+	  code=0; \
+	  $(call memory_power,$$folder/access.log,$$folder/gate_run.log,$$source/top.v,$$source/partition.v,$$liberty,$$folder/memory_power.txt) \
+	    > $$folder/output.txt 2>&1 || code=$$?; \
+	  if [ $$case = good ]; then \
+	    if [ $$code -eq 0 ]; then echo "good inputs: pass, as they must"; \
+	    else echo "good inputs: exit $$code, where they must pass"; cat $$folder/output.txt; status=1; fi; \
+	  elif [ $$code -eq 2 ] && grep -qF -f $$source/$$case/expect $$folder/output.txt; then \
+	    echo "$$case: fails as it must: $$(tail -n 1 $$folder/output.txt)"; \
+	  else \
+	    echo "$$case: exit $$code, where it must fail with: $$(cat $$source/$$case/expect)"; cat $$folder/output.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# the sign-off command's static drop of each level, restated with the memory power from accesses (an estimate)
+POWER_IR_PARTITION ?= build/signoff/corr_partition/report.json
+POWER_IR_TOP ?= build/signoff/morwell_det/report.json
+
+power-ir-accessed: $(POWER_DIR)/memory_power.txt
+	status=0; \
+	$(PYTHON) checks/power/ir_accessed.py --partition $(POWER_IR_PARTITION) --top $(POWER_IR_TOP) --memory-power $< \
+	  --scale $(IR_SCALE) --partition-limit $(IR_PARTITION_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) \
+	  > $(POWER_DIR)/ir_accessed.txt || status=$$?; \
+	cat $(POWER_DIR)/ir_accessed.txt; \
+	exit $$status
+
+check-power-ratios: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power.txt) $(POWER_DIR)/memory_power.txt
 	$(PYTHON) checks/power/ratios.py --log $(POWER_DIR)/gate_run.log --power-dir $(POWER_DIR) \
+	  --memory-power $(POWER_DIR)/memory_power.txt \
 	  --idle-limit-pct $(IDLE_CELL_LIMIT_PCT) --search-limit-pct $(SEARCH_TOTAL_LIMIT_PCT) \
 	  --report $(POWER_DIR)/power_ratios.txt
 

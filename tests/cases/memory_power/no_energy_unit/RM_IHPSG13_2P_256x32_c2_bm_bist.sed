@@ -1,0 +1,1 @@
+/capacitive_load_unit/d
