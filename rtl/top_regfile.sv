@@ -172,8 +172,6 @@ module top_regfile
     if (!rst_n) begin
       rstate <= R_IDLE;
       rf_done <= 1'b0;
-      ctxrd_req <= 1'b0;
-      pacc_req <= 1'b0;
     end else begin
       rf_done <= 1'b0;
       case (rstate)
@@ -183,10 +181,8 @@ module top_regfile
               rf_done <= 1'b1;
             end else if (sel_context) begin
               rstate <= R_CONTEXT;
-              ctxrd_req <= 1'b1;
             end else begin
               rstate <= R_PARTITION;
-              pacc_req <= 1'b1;
             end
           end
         end
@@ -194,7 +190,6 @@ module top_regfile
         R_CONTEXT: begin
           if (ctxrd_ack) begin
             rstate <= R_IDLE;
-            ctxrd_req <= 1'b0;
             rf_done <= 1'b1;
           end
         end
@@ -202,7 +197,6 @@ module top_regfile
         R_PARTITION: begin
           if (pacc_ack) begin
             rstate <= R_IDLE;
-            pacc_req <= 1'b0;
             rf_done <= 1'b1;
           end
         end
@@ -226,6 +220,11 @@ module top_regfile
 
   // the bridge starts an access only while no other is open here
   assign rf_ready = (rstate == R_IDLE);
+
+  // The requests are decoded from the state, not kept in flip-flops of their own. A power-up state could
+  // otherwise hold an access with its request low, which no neighbour answers before a core reset.
+  assign ctxrd_req = (rstate == R_CONTEXT);
+  assign pacc_req = (rstate == R_PARTITION);
 
   // request fields come from the bridge, which holds them until rf_done
   assign ctxrd_index = rf_addr[10:5];

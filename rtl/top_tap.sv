@@ -180,11 +180,12 @@ module top_tap (
   assign outstanding = bist_req | ack_tck;
   assign fail_load = done_tck & ~outstanding;
 
+  // the flags hold while done stays high, so they load once, in the first cycle of fail_load
   logic fail_clk;
 
   clock_gate u_fail_gate (
     .clk     (tck),
-    .en      (fail_load),
+    .en      (fail_load && !status_done),
     .test_en (scan_en),
     .gclk    (fail_clk)
   );
