@@ -244,6 +244,66 @@ the plan was changed before the work began.
        pins.
      - the partition's timing at the clock stage and at sign-off, run r12
 
+Plan of release 3.0
+===================
+
+The plan of release 3.0 (power at idle and in search-only traffic, with the memories' power counted
+from their accesses) was read once against the requirements and the project at release 2.0. Each case
+was checked against the RTL and the kit's Liberty files, and the plan was changed before the work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 35 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A gate enabled from running flip-flops misses a port event that must be taken at its own edge.
+       With the bridge's ``hclk`` registers gated, an AHB read of the ID at idle finds nothing enabled at
+       the address edge, ``hreadyout`` stays high, and the master ends the data phase with OKAY and zero
+       data, and a write is lost. A sample word accepted while the sample input's mask is gated never
+       completes a set, and the TAP controller must follow ``tms`` at every ``tck`` edge.
+     - high
+     - Registers that take a port event at its edge stay on the running clock, or their gate is
+       enabled from the port's own decode (the bridge's address phase, from ``hsel & hready &
+       htrans[1]``).
+     - review cases ``idle_bus``, ``idle_samples``, ``idle_tap`` and ``idle_resets`` (section Release
+       3.0), which must fail on the fault copy ``gate_late``; the sign-off bench
+   * - R18
+     - A gate that closes as its unit goes idle holds the unit's pulses high. A scheduler gated on its
+       state alone closes at the edge that sets ``noise_update``, so the threshold restarts its update
+       every cycle, a LOAD write at idle is never applied and a BIST from the TAP waits in its hold state
+       for ever. A register file gated on ``rf_start`` keeps ``rf_done`` high, so the next access ends at
+       once with old data.
+     - high
+     - Each unit gate's cause covers the unit's state, its pulses, acknowledges and pending comparisons,
+       and the gate stays open for three cycles after the cause, as the root gates do.
+     - review cases ``idle_load`` and ``idle_bist``, which must fail on ``gate_late``; the drop counter's
+       proof of the queue's gate (``make prove`` and ``make prove-queue-gate-fault``); ``make
+       check-gate-activity``
+   * - R19
+     - The memory-power method named Liberty groups that the macros do not have. On the 512x64 macro,
+       ``A_CLK`` holds one scalar energy per state of ``MEN``, ``WEN`` and ``REN`` (read 68.9 pJ, write
+       80.0 pJ), while groups keyed on ``A_MEN`` alone sit on ``A_DIN`` and ``A_ADDR`` at about 0.23 pJ,
+       so a script written from the plan would read about 300 times low or find nothing.
+     - medium
+     - The edges of each clock pin are counted in each ``MEN``/``WEN``/``REN`` state and multiplied by
+       those energies. The static drop at 1.25 times full load is restated with this memory power.
+     - ``make check-memory-power-cases``, whose cases include a missing group and a missing energy
+       unit; the power and IR report of release 3.0
+
+The same reading found these consistent with the project: the quoted power and flip-flop figures
+against the power and IR report of run r12, the margins of run r12, the room for added gate levels
+under the insertion and skew limits, port budgets counted from the mean clock arrival, the gated share,
+``rst_n`` alone at idle reopening the gates, the BIST and its closing reset, scan shift with
+``scan_en`` as the test enable, the ID scheme, and the search-only target, which binds before the idle
+target once memory power is counted from accesses.
+
+
 Release 1.2 change
 ==================
 

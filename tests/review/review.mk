@@ -8,7 +8,8 @@ REVIEW_SEEDS ?= 1 2 3
 # accesses, which wait for a period's end, while samples arrive
 REVIEW_RUNS ?= together together_long together_random orders orders_long orders_random core_mid core_mid_long \
   bus_mid bus_mid_long bus_first all_three bist_hold bist_hold_long bist_reset_length tap_alone tap_release \
-  tap_core_fall tap_core_fall_fine core_bus core_bus_long core_bus_random bist_bus bist_end reads
+  tap_core_fall tap_core_fall_fine core_bus core_bus_long core_bus_random bist_bus bist_end reads \
+  idle_bus idle_samples idle_tap idle_resets idle_load idle_bist
 REVIEW_ARGS_together_long := +case=together +long
 REVIEW_ARGS_together_random := +case=together
 REVIEW_ARGS_orders_long := +case=orders +long
@@ -30,18 +31,21 @@ REVIEW_BENCH_TESTS ?= registers resets tap
 # (tests/faults) restores release 1.2's copies of the core's state, and each run of REVIEW_MUST_FAIL_copies_up must
 # fail on it with a violation of the kind named there, after running to its summary. Its other runs are printed and
 # judge nothing. read_early opens the read gates in the cycle of the read, and bridge_okay lets transfers end OKAY
-# in a core reset or a BIST. The review's own checks of these must fail on each.
-REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay
+# in a core reset or a BIST. The review's own checks of these must fail on each. gate_late enables five gates of
+# release 3.0 too late or closes them too early, and each case of events at closed gates must fail on it.
+REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay gate_late
 REVIEW_MUST_PASS := rtl busy_free
 REVIEW_PATCH_busy_free := tests/review/busy_copy_free.patch
 REVIEW_PATCH_copies_up := tests/faults/copies_up.patch
 REVIEW_PATCH_read_early := tests/review/read_gate_early.patch
 REVIEW_PATCH_bridge_okay := tests/review/bridge_okay.patch
+REVIEW_PATCH_gate_late := tests/review/gate_late.patch
 REVIEW_RUNS_rtl = $(REVIEW_RUNS) $(addprefix bench_,$(REVIEW_BENCH_TESTS))
 REVIEW_RUNS_busy_free = $(REVIEW_RUNS_rtl)
 REVIEW_RUNS_copies_up = $(REVIEW_RUNS_rtl)
 REVIEW_RUNS_read_early := reads
 REVIEW_RUNS_bridge_okay := core_bus bist_bus
+REVIEW_RUNS_gate_late := idle_bus idle_samples idle_tap idle_resets idle_load idle_bist
 
 # RUN:KIND that must fail on a fault's copy, KIND being outcome, copy, crossing, read or reset
 REVIEW_MUST_FAIL_copies_up := together:outcome together_long:outcome together_random:outcome orders:outcome \
@@ -49,6 +53,8 @@ REVIEW_MUST_FAIL_copies_up := together:outcome together_long:outcome together_ra
   tap_core_fall:outcome tap_core_fall_fine:outcome core_bus:copy core_bus_long:copy core_bus_random:copy bist_bus:copy
 REVIEW_MUST_FAIL_read_early := reads:read
 REVIEW_MUST_FAIL_bridge_okay := core_bus:reset bist_bus:reset
+REVIEW_MUST_FAIL_gate_late := idle_bus:outcome idle_samples:outcome idle_tap:outcome idle_resets:outcome \
+  idle_load:outcome idle_bist:outcome
 
 # A seeded random start of the RTL's registers is the simulator's own option, so it comes from tools/gatesim.mk
 # as $(call gatesim_rtl_random,SEED,MODULE). Without it a random run fails.

@@ -706,6 +706,7 @@ module review_tb;
   `include "review_resets.svh"
   `include "review_tap.svh"
   `include "review_release2.svh"
+  `include "review_release3.svh"
 
   initial begin
     string name;
@@ -744,6 +745,12 @@ module review_tb;
       "bist_bus": run_bist_bus();
       "bist_end": run_bist_end();
       "reads": run_reads();
+      "idle_bus": run_idle_bus();
+      "idle_samples": run_idle_samples();
+      "idle_tap": run_idle_tap();
+      "idle_resets": run_idle_resets();
+      "idle_load": run_idle_load();
+      "idle_bist": run_idle_bist();
       default: fail($sformatf("unknown case %s", name));
     endcase
 
