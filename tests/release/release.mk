@@ -1,7 +1,7 @@
 RELEASE_DIR := build/release_tests
 RELEASE_THREADS ?= 1
 RELEASE_PHASES := 0 1 2 3 4 5 6 7
-RELEASE_XPROP_SEEDS := $(shell seq 1 16)
+RELEASE_XPROP_SEEDS := $(shell seq 1 16) 116 195
 RELEASE_ID := 4d440300
 RELEASE_RESETS := rst_n,hresetn,trst_n
 
@@ -150,8 +150,9 @@ gatesim-release-id: $(RELEASE_DIR)/top/id_all.status $(RELEASE_DIR)/top/idwrong_
 	$(call release_expect_fail,top/idwrong_all,ID read gave OKAY $(RELEASE_ID)); \
 	[ $$failed -eq 0 ]
 
-# random_hresetn and random_all, all three resets asserted and released together, over 16 seeds each, in
-# four parts. A seed that fails is listed and fails the target.
+# random_hresetn and random_all, all three resets asserted and released together, over seeds 1 to 16 and the
+# two that held a transfer in release 2.0 (116 and 195), in four parts. A seed that fails is listed and fails
+# the target.
 RELEASE_XPROP_PARTS := random_hresetn-1 random_hresetn-2 random_all-1 random_all-2
 release_xprop_seeds = $(if $(filter 1,$(1)),$(wordlist 1,8,$(RELEASE_XPROP_SEEDS)),$(wordlist 9,$(words $(RELEASE_XPROP_SEEDS)),$(RELEASE_XPROP_SEEDS)))
 
