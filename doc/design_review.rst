@@ -328,8 +328,10 @@ that ``hrdata`` is zero outside a read that ends OKAY, that the request
 fields stay unchanged while the register file serves an access, and that
 both halves stay in step after a core reset. Its bounded-response tasks ask
 every transfer to end within 250 solver steps, with each clock toggling at
-least every third step, unless the register file holds an access whose
-request to a neighbour is low. Each task name below is one of the proof's
+least every third step. Up to release 2.0 they excepted a register file that
+held an access whose request to a neighbour was low. From release 3.0 the
+requests are decoded from the access state, and the proofs run without the
+exception. Each task name below is one of the proof's
 tasks (``BRIDGE_TASKS``). Tasks ending in ``_clean`` start only from states
 whose acknowledge is high exactly in ``C_ACK`` (case C3).
 

@@ -167,13 +167,24 @@ module top_regfile
     end
   end
 
+  // An access that its neighbour has not answered after 16,383 cycles ends with ERROR. After a core reset
+  // every neighbour answers well within that (a replica access waits at most for the end of a period,
+  // about 6,300 cycles at 3 lanes), so only a power-up state that no core reset has cleared reaches it:
+  // a scheduler, context engine or partition that holds a task with nothing in flight.
+  logic [13:0] wait_count;
+  logic        wait_over;
+
+  assign wait_over = &wait_count;
+
   // access sequencing
   always_ff @(posedge rf_clk or negedge rst_n) begin
     if (!rst_n) begin
       rstate <= R_IDLE;
       rf_done <= 1'b0;
+      wait_count <= '0;
     end else begin
       rf_done <= 1'b0;
+      wait_count <= (rstate == R_IDLE) ? '0 : wait_count + 14'd1;
       case (rstate)
         R_IDLE: begin
           if (rf_start) begin
@@ -188,14 +199,14 @@ module top_regfile
         end
 
         R_CONTEXT: begin
-          if (ctxrd_ack) begin
+          if (ctxrd_ack || wait_over) begin
             rstate <= R_IDLE;
             rf_done <= 1'b1;
           end
         end
 
         R_PARTITION: begin
-          if (pacc_ack) begin
+          if (pacc_ack || wait_over) begin
             rstate <= R_IDLE;
             rf_done <= 1'b1;
           end
@@ -215,6 +226,9 @@ module top_regfile
       rf_rdata <= ctxrd_data;
     end else if (rstate == R_PARTITION && pacc_ack) begin
       rf_rdata <= rf_write ? '0 : pacc_rdata;
+    end else if (rstate != R_IDLE && wait_over) begin
+      rf_error <= 1'b1;
+      rf_rdata <= '0;
     end
   end
 

@@ -454,9 +454,7 @@ module bridge_check #(
   end
 
   // bounded response
-  // The neighbours answer within five clk cycles. An access that the register file holds without its
-  // request to a neighbour never ends before a core reset, and the count of a waiting transfer restarts
-  // while one is held.
+  // The neighbours answer within five clk cycles.
   //
   // A transfer's wait is cut at the steps of the handshake, and each stage waits on one clock and
   // is bounded in edges of that clock alone, so the proof is shallow and needs no ratio between the
@@ -483,8 +481,6 @@ module bridge_check #(
   reg [3:0] stage_limit;
   reg       stage_edge;
 
-  wire orphan = core_rst_n && ((regfile_state == R_PARTITION && !pacc_req)
-                               || (regfile_state == R_CONTEXT && !ctxrd_req));
   wire taken = clk_rise && core_rst_n && bridge_state == C_IDLE && bridge_req_clk
                && regfile_state == R_IDLE && bridge_up_clk;
 
@@ -528,9 +524,7 @@ module bridge_check #(
       stage_edges <= 4'd0;
     end else begin
       stage <= stage_next;
-      if (orphan) begin
-        stage_edges <= 4'd0;
-      end else if (stage_next != stage) begin
+      if (stage_next != stage) begin
         stage_edges <= {3'd0, stage_edge};
       end else if (stage_edge && stage_edges != 4'hf) begin
         stage_edges <= stage_edges + 4'd1;
