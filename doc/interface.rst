@@ -254,9 +254,19 @@ cases that answer ERROR are these:
      - The broadcast replica window is write-only
    * - Wrong size or alignment
      - ``hsize`` other than 2, or ``haddr[1:0]`` other than 0
+   * - No answer from inside the core
+     - A context, replica or ``RECIP`` access that is not answered within
+       16,383 ``clk`` cycles. Only a core that has not been reset since
+       power-up can reach it.
 
 While ``hresetn`` is low the slave drives ``hreadyout`` high, ``hresp`` low and
 ``hrdata`` zero, and it accepts no transfer.
+
+Software sees release 3.0 as release 2.0 with one difference, the value of
+``ID``. Every other register, reset value, response and wait is the same
+after a reset of the core. Only a core that has not been reset since power-up
+sees the new ERROR case for an access that no unit inside answers, where
+release 2.0 could hold such a transfer until ``rst_n``.
 
 Register map
 ------------
@@ -275,11 +285,11 @@ Unused bits read as zero, and writes to them are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D440200
-     - [31:16] 0x4D44, [15:8] major release 0x02, [7:0] metal revision
-       within the major release, 0x00 in release 2.0.
+     - 0x4D440300
+     - [31:16] 0x4D44, [15:8] major release 0x03, [7:0] metal revision
+       within the major release, 0x00 in release 3.0.
        Releases 1.0 to 1.3 read 0x4D440100, 0x4D440100, 0x4D440101 and
-       0x4D440102.
+       0x4D440102, and release 2.0 reads 0x4D440200.
    * - 0x0004
      - ``CTRL``
      - RW
