@@ -68,7 +68,7 @@ module top_bist_ctrl
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .cause     (accept || state != B_IDLE),
+    .cause     (accept || state != B_IDLE || bist_start),
     .hold_open (1'b0),
     .en        (bist_clk_en),
     .gclk      (bist_clk)

@@ -157,8 +157,9 @@ module top_report_queue
 
   assign rpt_data = half_rdata;
 
-  // unit clock: open while a report is on its way in, in the queue or at the port, and through a BIST
-  assign que_cause = rpt_push || in_valid || read_wait || rpt_valid || read_ptr != write_ptr;
+  // unit clock: open while a report is on its way in, in the queue or at the port, and while the test
+  // engine runs
+  assign que_cause = rpt_push || in_valid || read_wait || rpt_valid || read_ptr != write_ptr || mbist_busy;
 
   unit_clock_gate u_unit_gate (
     .clk       (clk),

@@ -45,3 +45,14 @@ prove-queue-gate-fault:
 	else \
 	  tail -n 5 $(FORMAL_DIR)/queue_gate_early/sby.log; echo "prove: the faulty queue gate was not caught (exit $$status)"; exit 1; \
 	fi
+
+# Each unit gate of the top, the bridge's read data gate and the TAP's load gates against release 2.0's next
+# state: a register that would change at an edge its gate stops is a counterexample. Another rtl folder can
+# be given, such as a copy with tests/review/gate_cause.patch, to see them fail.
+FORMAL_GATE_RTL ?= rtl
+
+.PHONY: prove-gates
+prove-gates:
+	@mkdir -p $(FORMAL_DIR)
+	TMPDIR=/tmp FORMAL_GATE_RTL=$(FORMAL_GATE_RTL) $(SBY) -f -j 2 --prefix $(FORMAL_DIR)/unit_gate_hold tests/formal/unit_gate_hold.sby
+	TMPDIR=/tmp FORMAL_GATE_RTL=$(FORMAL_GATE_RTL) $(SBY) -f --prefix $(FORMAL_DIR)/load_gate tests/formal/load_gate.sby

@@ -9,7 +9,8 @@ REVIEW_SEEDS ?= 1 2 3
 REVIEW_RUNS ?= together together_long together_random orders orders_long orders_random core_mid core_mid_long \
   bus_mid bus_mid_long bus_first all_three bist_hold bist_hold_long bist_reset_length tap_alone tap_release \
   tap_core_fall tap_core_fall_fine core_bus core_bus_long core_bus_random bist_bus bist_end reads \
-  idle_bus idle_samples idle_tap idle_resets idle_load idle_bist
+  idle_bus idle_samples idle_tap idle_resets idle_load idle_bist gate_tails gate_scan gate_resets gate_resets_random \
+  queue_held queue_held_random pulse_power_up
 REVIEW_ARGS_together_long := +case=together +long
 REVIEW_ARGS_together_random := +case=together
 REVIEW_ARGS_orders_long := +case=orders +long
@@ -20,9 +21,11 @@ REVIEW_ARGS_bist_hold_long := +case=bist_hold +long
 REVIEW_ARGS_tap_core_fall_fine := +case=tap_core_fall +fall_from=40 +fall_span=20 +trials=80
 REVIEW_ARGS_core_bus_long := +case=core_bus +long
 REVIEW_ARGS_core_bus_random := +case=core_bus
+REVIEW_ARGS_gate_resets_random := +case=gate_resets
+REVIEW_ARGS_queue_held_random := +case=queue_held
 
 # runs that start every register of the design in a state drawn from the seed
-REVIEW_RANDOM := together_random orders_random core_bus_random
+REVIEW_RANDOM := together_random orders_random core_bus_random gate_resets_random queue_held_random
 
 # the bench's own runs, named bench_TEST
 REVIEW_BENCH_TESTS ?= registers resets tap
@@ -33,19 +36,23 @@ REVIEW_BENCH_TESTS ?= registers resets tap
 # judge nothing. read_early opens the read gates in the cycle of the read, and bridge_okay lets transfers end OKAY
 # in a core reset or a BIST. The review's own checks of these must fail on each. gate_late enables five gates of
 # release 3.0 too late or closes them too early, and each case of events at closed gates must fail on it.
-REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay gate_late
+# gate_cause leaves five causes out of release 3.0's gates, and the cases that work the gates' tails, scan,
+# resets and a report held at the port must fail on it.
+REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay gate_late gate_cause
 REVIEW_MUST_PASS := rtl busy_free
 REVIEW_PATCH_busy_free := tests/review/busy_copy_free.patch
 REVIEW_PATCH_copies_up := tests/faults/copies_up.patch
 REVIEW_PATCH_read_early := tests/review/read_gate_early.patch
 REVIEW_PATCH_bridge_okay := tests/review/bridge_okay.patch
 REVIEW_PATCH_gate_late := tests/review/gate_late.patch
+REVIEW_PATCH_gate_cause := tests/review/gate_cause.patch
 REVIEW_RUNS_rtl = $(REVIEW_RUNS) $(addprefix bench_,$(REVIEW_BENCH_TESTS))
 REVIEW_RUNS_busy_free = $(REVIEW_RUNS_rtl)
 REVIEW_RUNS_copies_up = $(REVIEW_RUNS_rtl)
 REVIEW_RUNS_read_early := reads
 REVIEW_RUNS_bridge_okay := core_bus bist_bus
 REVIEW_RUNS_gate_late := idle_bus idle_samples idle_tap idle_resets idle_load idle_bist
+REVIEW_RUNS_gate_cause := gate_tails gate_scan gate_resets queue_held
 
 # RUN:KIND that must fail on a fault's copy, KIND being outcome, copy, crossing, read or reset
 REVIEW_MUST_FAIL_copies_up := together:outcome together_long:outcome together_random:outcome orders:outcome \
@@ -55,6 +62,7 @@ REVIEW_MUST_FAIL_read_early := reads:read
 REVIEW_MUST_FAIL_bridge_okay := core_bus:reset bist_bus:reset
 REVIEW_MUST_FAIL_gate_late := idle_bus:outcome idle_samples:outcome idle_tap:outcome idle_resets:outcome \
   idle_load:outcome idle_bist:outcome
+REVIEW_MUST_FAIL_gate_cause := gate_tails:outcome gate_scan:outcome gate_resets:outcome queue_held:outcome
 
 # A seeded random start of the RTL's registers is the simulator's own option, so it comes from tools/gatesim.mk
 # as $(call gatesim_rtl_random,SEED,MODULE). Without it a random run fails.

@@ -707,6 +707,7 @@ module review_tb;
   `include "review_tap.svh"
   `include "review_release2.svh"
   `include "review_release3.svh"
+  `include "review_break3.svh"
 
   initial begin
     string name;
@@ -751,6 +752,11 @@ module review_tb;
       "idle_resets": run_idle_resets();
       "idle_load": run_idle_load();
       "idle_bist": run_idle_bist();
+      "gate_tails": run_gate_tails();
+      "gate_scan": run_gate_scan();
+      "gate_resets": run_gate_resets();
+      "queue_held": run_queue_held();
+      "pulse_power_up": run_pulse_power_up();
       default: fail($sformatf("unknown case %s", name));
     endcase
 
