@@ -137,7 +137,13 @@ module xprop_tb;
     end
   endtask
 
-  realtime watchdog_ns = 400000.0;
+  // A power-up state can hold an access that only the register file's wait limit ends, 16,383 clk cycles
+  // or about 6,400 hclk cycles, and a transfer can meet two in a row, so the master waits longer than that.
+  realtime watchdog_ns = 1000000.0;
+
+  initial begin
+    ahb.wait_limit = 14000;
+  end
 
   initial begin
     forever begin

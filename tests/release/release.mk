@@ -206,40 +206,57 @@ gatesim-release-fault: $(call release_runs,fault_copies_up,bus) $(call release_r
 	fi; \
 	[ $$failed -eq 0 ]
 
-# RTL runs that force the register file's start, which the sign-off bench may not do, as it never reaches
-# inside the design: stray_access opens an access that the bridge did not start while transfers run, and
-# stale_access leaves the bridge in its access state with none in the register file. Each must pass on the
-# RTL and fail with a failing check on the copy with old_bridge. STRAY_COPIES=rtl runs the RTL alone.
-STRAY_TESTS := stray_access stale_access
-STRAY_COPIES ?= rtl fault_old_bridge
+# RTL runs that force state inside the design, which the sign-off bench may not do, as it never reaches
+# inside it: stray_access opens a register access that the bridge did not start while transfers run, and
+# stale_access leaves the bridge in its access state with none in the register file. neighbour_stuck holds
+# the context engine in its scan, the scheduler in a search and a partition with a pass active, as power-up
+# states can, in a core that is then not reset: each access to that neighbour must end with ERROR at the
+# register file's wait limit, and the next one to a local register with OKAY. Each run must pass on the RTL
+# and fail with a failing check on its own fault copy (STRAY_FAULT_run). STRAY_COPIES lists rtl, fault for
+# each run's own copy, or a named copy, and STRAY_COPIES=rtl runs the RTL alone.
+STRAY_TESTS := stray_access stale_access neighbour_stuck
+STRAY_FAULT_stray_access := fault_old_bridge
+STRAY_FAULT_stale_access := fault_old_bridge
+STRAY_FAULT_neighbour_stuck := fault_no_wait_limit
+STRAY_COPIES ?= rtl fault
 STRAY_DIR := $(RELEASE_DIR)/stray
 
-test-stray: $(addsuffix /rtl.done,$(addprefix $(RELEASE_DIR)/,$(filter fault_%,$(STRAY_COPIES))))
+# runs as TEST:COPY
+stray_runs := $(foreach test,$(STRAY_TESTS),$(foreach copy,$(STRAY_COPIES), \
+  $(test):$(if $(filter fault,$(copy)),$(STRAY_FAULT_$(test)),$(copy))))
+stray_fault_copies := $(sort $(filter fault_%,$(foreach run,$(stray_runs),$(lastword $(subst :, ,$(run))))))
+.SECONDARY: $(foreach copy,$(stray_fault_copies),$(addprefix $(RELEASE_DIR)/$(copy)/,src.stamp rtl.done))
+
+# The bench's run selection names stray_access and stale_access alone, so the later runs go under
+# stray_access with +stray_run.
+test-stray: $(addsuffix /rtl.done,$(addprefix $(RELEASE_DIR)/,$(stray_fault_copies)))
 	@mkdir -p $(STRAY_DIR)
 	@failed=0; \
-	for test in $(STRAY_TESTS); do \
-	  for copy in $(STRAY_COPIES); do \
-	    log=$(STRAY_DIR)/$${test}_$$copy.log; prefix=; [ $$copy = rtl ] || prefix=$(RELEASE_DIR)/$$copy/; \
-	    echo +test=$$test > $(STRAY_DIR)/$${test}_$$copy.f; \
-	    start=$$SECONDS; status=0; \
-	    $(call gatesim,morwell_det_tb,tb tests/release,$(GATESIM_CELLS) $(GATESIM_TOP_MACROS) \
-	      $(foreach file,$(TOP_RTL),$${prefix}$(file)) \
-	      $(release_bench_files),$(STRAY_DIR)/$${test}_$$copy.f,STRAY_TESTS,$$log) || status=$$?; \
-	    seconds=$$(( SECONDS - start )); verdict=; \
-	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	      verdict=pass; \
-	    elif [ $$status -ne 0 ] && grep -q 'BENCH FAIL' $$log; then \
-	      verdict=fail; \
-	    fi; \
-	    case $$copy,$$verdict in \
-	      rtl,pass) echo "test-stray: $$test passes on the RTL in $$seconds s";; \
-	      rtl,fail) echo "test-stray: $$test fails on the RTL: $$(grep -m 1 'BENCH FAIL' $$log) ($$log)"; \
-	        failed=$$((failed + 1));; \
-	      *,fail) echo "test-stray: $$test fails on $$copy as it must, in $$seconds s: $$(grep -m 1 'BENCH FAIL' $$log)";; \
-	      *,pass) echo "test-stray: $$test passes on $$copy, which must fail it ($$log)"; failed=$$((failed + 1));; \
-	      *) grep -m 5 -e 'FAIL' -e 'rror' $$log || tail -n 10 $$log; \
-	        echo "test-stray: $$test on $$copy ended without a verdict (exit $$status, $$log)"; failed=$$((failed + 1));; \
-	    esac; \
-	  done; \
+	for run in $(stray_runs); do \
+	  test=$${run%%:*}; copy=$${run#*:}; \
+	  log=$(STRAY_DIR)/$${test}_$$copy.log; prefix=; [ $$copy = rtl ] || prefix=$(RELEASE_DIR)/$$copy/; \
+	  case $$test in \
+	    stray_access|stale_access) echo +test=$$test;; \
+	    *) printf '%s\n' +test=stray_access +stray_run=$$test;; \
+	  esac > $(STRAY_DIR)/$${test}_$$copy.f; \
+	  start=$$SECONDS; status=0; \
+	  $(call gatesim,morwell_det_tb,tb tests/release,$(GATESIM_CELLS) $(GATESIM_TOP_MACROS) \
+	    $(foreach file,$(TOP_RTL),$${prefix}$(file)) \
+	    $(release_bench_files),$(STRAY_DIR)/$${test}_$$copy.f,STRAY_TESTS,$$log) || status=$$?; \
+	  seconds=$$(( SECONDS - start )); verdict=; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    verdict=pass; \
+	  elif [ $$status -ne 0 ] && grep -q 'BENCH FAIL' $$log; then \
+	    verdict=fail; \
+	  fi; \
+	  case $$copy,$$verdict in \
+	    rtl,pass) echo "test-stray: $$test passes on the RTL in $$seconds s";; \
+	    rtl,fail) echo "test-stray: $$test fails on the RTL: $$(grep -m 1 'BENCH FAIL' $$log) ($$log)"; \
+	      failed=$$((failed + 1));; \
+	    *,fail) echo "test-stray: $$test fails on $$copy as it must, in $$seconds s: $$(grep -m 1 'BENCH FAIL' $$log)";; \
+	    *,pass) echo "test-stray: $$test passes on $$copy, which must fail it ($$log)"; failed=$$((failed + 1));; \
+	    *) grep -m 5 -e 'FAIL' -e 'rror' $$log || tail -n 10 $$log; \
+	      echo "test-stray: $$test on $$copy ended without a verdict (exit $$status, $$log)"; failed=$$((failed + 1));; \
+	  esac; \
 	done; \
 	[ $$failed -eq 0 ]
