@@ -50,12 +50,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Hold into the kit's SRAMs needs a margin at the fast corner before routing. The ECO on the routed
-# design times at sign-off's RC corners, so the top keeps only a small one. The partition's input ports
-# read up to 0.07 ns less hold at sign-off than here, where the fast corner shares its session with the
-# slow one and the port budgets count from another register's clock (run r12: pass_shift[3] to shift[3]
-# at +0.031 ns against +0.103 ns), so the partition keeps 0.12 ns.
+# design keeps 0.12 ns at both levels, because the port budgets count from the clock of a register at
+# the mean arrival, which another analysis picks elsewhere. The partition's input ports read up to
+# 0.07 ns less hold at sign-off than here, where the fast corner shares its session with the slow one
+# (run r12: pass_shift[3] to shift[3] at +0.031 ns against +0.103 ns). The top's read 0.06 ns less in
+# the flat analysis, whose reference is a partition's register (release 3.0's first layout: rpt_ready to
+# rpt_valid at +0.045 ns flat against +0.106 ns at the top).
 set hold_margin 0.1
-set eco_hold_margin [expr {$top eq "corr_partition" ? 0.12 : 0.02}]
+set eco_hold_margin 0.12
 
 # Setup keeps a margin through routing for extraction and sign-off's RC corners. A partition's timing
 # view gives the top its internal worst path as the clock pin's minimum period, so the partition
