@@ -230,3 +230,46 @@ check-utilization-corr_partition check-utilization-morwell_det: check-utilizatio
 	  $(PNR_TOOL) -exit checks/power/utilization.tcl > $(POWER_DIR)/utilization_$*.log 2>&1 || status=$$?; \
 	  if [ -s $(POWER_DIR)/utilization_$*.txt ]; then cat $(POWER_DIR)/utilization_$*.txt; else tail -n 20 $(POWER_DIR)/utilization_$*.log; fi; \
 	  exit $$status
+
+# the top's own power by unit and by clock-tree stage, in each window, from the inputs of the power
+# ratios; POWER_SPLIT_ACTIVITY_DIR may name the activity of another build
+POWER_SPLIT_UNITS := u_clock_reset u_ahb_bridge u_regfile u_tap u_bist_ctrl u_sample_input u_scheduler \
+  u_report_queue u_metric_sum u_threshold u_interp u_context
+POWER_SPLIT_CLOCK_UNITS := u_ahb_bridge
+POWER_SPLIT_MIN_ANNOTATED_PCT := 95
+POWER_SPLIT_ACTIVITY_DIR ?= $(POWER_DIR)
+POWER_SPLIT_THREADS ?= 4
+
+power_split_environment = WINDOW=$(1) SAIF=$(POWER_SPLIT_ACTIVITY_DIR)/$(1)_pins.saif SCOPE=$(POWER_SCOPE) REPORT=$(2) \
+  TOP_NETLIST=$(POWER_TOP_NETLIST) PARTITION_NETLIST=$(POWER_PARTITION_NETLIST) \
+  TOP_SPEF=$(POWER_TOP_SPEF) PARTITION_SPEF=$(POWER_PARTITION_SPEF) SDC=constraints/morwell_det.sdc \
+  UNITS="$(POWER_SPLIT_UNITS)" CLOCK_SPLIT_UNITS="$(POWER_SPLIT_CLOCK_UNITS)" MIN_ANNOTATED_PCT=$(POWER_SPLIT_MIN_ANNOTATED_PCT)
+power_split_inputs = $(POWER_SPLIT_ACTIVITY_DIR)/%_pins.saif checks/power/split.tcl checks/power/read_flat.tcl \
+  constraints/morwell_det.sdc $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF)
+
+$(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_power.txt $(POWER_DIR)/$(window)_power_sta.txt): checks/power/read_flat.tcl
+
+.PHONY: power-split power-split-sta
+
+power-split: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_split.txt)
+	@for window in $(POWER_WINDOWS); do \
+	  grep -H -E '^(top_mw|unit_difference_mw|stage_difference_mw) ' $(POWER_DIR)/$${window}_split.txt; \
+	done
+
+$(POWER_DIR)/%_split.txt: $(power_split_inputs)
+	@mkdir -p $(@D)
+	$(call power_split_environment,$*,$@) $(PNR_TOOL) -threads $(POWER_SPLIT_THREADS) -exit checks/power/split.tcl \
+	  > $(POWER_DIR)/$*_split.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/$*_split.log; echo "power: the $* window's split failed" >&2; exit 1; }
+
+# the same split in OpenSTA, whose flip-flops take twice the clock-pin internal power
+power-split-sta: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_split_sta.txt)
+	@for window in $(POWER_WINDOWS); do \
+	  grep -H -E '^(top_mw|unit_difference_mw|stage_difference_mw) ' $(POWER_DIR)/$${window}_split_sta.txt; \
+	done
+
+$(POWER_DIR)/%_split_sta.txt: $(power_split_inputs)
+	@mkdir -p $(@D)
+	$(call power_split_environment,$*,$@) $(STA) -no_splash -threads $(POWER_SPLIT_THREADS) -exit checks/power/split.tcl \
+	  > $(POWER_DIR)/$*_split_sta.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/$*_split_sta.log; echo "power: the $* window's OpenSTA split failed" >&2; exit 1; }
