@@ -67,9 +67,10 @@ EARLY_DEPS_morwell_det = $(if $(filter build/corr_partition/views,$(PARTITION_VI
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the set that continuous integration runs: the bench, the layout flow through detailed routing at
-# both levels with its checks, the early sign-off on the placed layouts, the proofs of the bridge and the
-# TAP, the RTL runs that force a stray access, and the equivalence of the final netlists
-CHECKS := bench flow-check early prove-bridge prove-tap test-stray equiv
+# both levels with its checks, the early sign-off on the placed layouts, the proofs of the bridge, the TAP
+# and the gates, the RTL runs that force state inside the design, the memory-power script's cases, and the
+# equivalence of the final netlists
+CHECKS := bench flow-check early prove-bridge prove-tap prove-gates test-stray check-memory-power-cases equiv
 
 # layout, from the flow's own include
 -include flow/flow.mk
@@ -85,6 +86,7 @@ include checks/sram_model.mk
 include checks/antenna.mk
 include eco/eco.mk
 include tests/release/release.mk
+include checks/gate_activity.mk
 include tests/review/review.mk
 include checks/clock_pin_power.mk
 
@@ -109,20 +111,21 @@ floorplan place:
 	@exit 1
 endif
 
-# Sign-off of release 2.0: both levels to GDS, the sign-off command on the partition and then on the top,
-# and the project's own checks of what the command does not measure, the release tests and the proofs of
-# the bridge and the TAP included. The own checks run beside the sign-off command, except the flat
-# analysis, which reads its IR report. A miss stops nothing, so every check runs.
-OWN_CHECKS := gatesim check-power check-fill-timing check-views check-sram-model \
-  $(addprefix check-spares-,$(LEVELS)) prove-bridge prove-tap gatesim-release gatesim-release-fault test-stray \
-  review check-clock-pin-power
+# Sign-off of release 3.0: both levels to GDS, the sign-off command on the partition and then on the top,
+# and the project's own checks of what the command does not measure, the release tests, the proofs and the
+# gates' activity included. The own checks run beside the sign-off command, except the flat analysis and the
+# IR drop restated with the memories' accessed power, which read its IR reports. A miss stops nothing, so
+# every check runs.
+OWN_CHECKS := gatesim check-power check-gate-activity check-gate-activity-fault check-fill-timing check-views \
+  check-sram-model $(addprefix check-spares-,$(LEVELS)) prove prove-queue-gate-fault prove-bridge prove-tap \
+  prove-gates gatesim-release gatesim-release-fault test-stray review check-clock-pin-power
 SIGNOFF_LEVELS := $(LEVELS)
 
 .PHONY: signoff own-checks signoff-levels $(addprefix signoff-level-,$(LEVELS))
 signoff: build/morwell_det/final.gds handoff
 	status=0; \
 	$(MAKE) -k -j2 signoff-levels own-checks || status=1; \
-	$(MAKE) -k check-flat || status=1; \
+	$(MAKE) -k check-flat power-ir-accessed || status=1; \
 	exit $$status
 
 own-checks:
