@@ -1093,3 +1093,146 @@ Not run or not covered here:
   resets, as in the review of release 1.3.
 - Each sweep has its step and three seeds of clock phases, so a window
   narrower than a step can be missed.
+
+
+Release 3.0
+===========
+
+Release 3.0 adds the core gate above the partitions' and the datapath's root
+gates, a unit gate (``unit_clock_gate``: cause, three-cycle tail, open in BIST
+and in reset) to the scheduler, the register file, the report queue, the BIST
+controller and the bridge's ``clk`` half, and load gates to the bridge's
+address, write-data and read-data registers in ``hclk`` and the TAP's shift
+registers and fail flags in ``tck``. The register file decodes its requests
+from its access state and ends an access that no neighbour answers within
+16,383 cycles with ERROR. The ID reads 0x4D440300. The change was reviewed by
+a reviewer who had no part in it, from the Morwell-DET Specification (sections
+Clock gates of the top, Clocks, resets and modes and Release 3.0), the
+Morwell-DET Interface and the RTL's difference from release 2.0, who worked
+each case below through the gated design and simulated it on the RTL.
+
+The review's cases are in ``tests/review/review_break3.svh`` and the plan's
+cases R17 and R18 in ``tests/review/review_release3.svh``. The idle cases
+first reach idle with every one of the top's 27 gates closed and every gated
+clock still for 1,200 ns, and check again at the edge that takes the event
+that only the gate that the port's own decode opens is open. Two fault copies
+show that the cases can fail. ``gate_late`` (``tests/review/gate_late.patch``)
+enables the bridge's address gate, a sample mask gate and the TAP's data gate
+one cycle late, leaves the pulses and the tail out of the scheduler's cause and
+keeps the unit gates closed in reset, and every idle case must fail on it.
+``gate_cause`` (``tests/review/gate_cause.patch``) leaves five causes out
+(the report held at the port, the LOAD change, the gates in reset, the TAP's
+instruction gate in scan and the fail flags' load during a request), and the
+cases ``gate_tails``, ``gate_scan``, ``gate_resets`` and ``queue_held`` must
+fail on it. ``make prove-gates`` proves that no register behind a unit gate or
+a load gate changes at an edge that its gate stops, from reset over every
+reachable state and for one step from any state. Each of its assertions was
+seen to fail on copies with a single fault of ``gate_cause``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 16 22 20
+
+   * - Case
+     - Case worked
+     - Verdict on release 3.0
+     - Covered by
+     - On the fault copies
+   * - G1
+     - A sample word, and whole sets, arriving at closed gates, with random
+       gaps against the scheduler's tail, under LOAD and without.
+     - none found
+     - ``idle_samples``, ``gate_tails``
+     - fail on ``gate_late`` (the late mask gate loses a word) and
+       ``gate_cause`` (the LOAD change deadlocks)
+   * - G2
+     - AHB reads and writes of every address class at idle (ID, CTRL,
+       STATUS, THRESH_MULT, NOISE_EST, RECIP, CTX, REPLICA, REPLICA_ALL,
+       unmapped, wrong size), single and pipelined.
+     - none found
+     - ``idle_bus``, ``gate_tails``, ``queue_held``
+     - ``idle_bus`` fails on ``gate_late``: the late address capture takes
+       the next transfer's address
+   * - G3
+     - TAP sequences at idle: IDCODE, BIST status, BYPASS, capture and
+       update, reset by TMS, a BIST request.
+     - none found
+     - ``idle_tap``, ``prove-gates`` (``load_gate``)
+     - fail on ``gate_late`` (the late data gate shifts one bit short)
+   * - G4
+     - Each reset alone and all combinations at closed gates, 0 to 7 cycles
+       into the tails and around the end of the BIST's closing reset, with an
+       access in the first cycle after each.
+     - none found. The gates pass the clock while ``rst_n`` is held.
+     - ``idle_resets``, ``gate_resets``, ``gate_resets_random``
+     - fail on both copies (gates closed in reset)
+   * - G5
+     - ``test_mode`` and ``scan_en`` rising and falling with the gates
+       closed, and every gate of the top passing the clock while
+       ``scan_en`` is high.
+     - none found. With ``scan_en`` high the TAP's shift registers and the
+       bridge's address and data registers load at every edge, where release
+       2.0 held them. They are loaded again before any use, and the scan
+       flip-flops shift there anyway.
+     - ``gate_scan``; ``make gatesim-scan`` on the final netlists
+     - ``gate_scan`` fails on ``gate_cause`` (the instruction gate ignores
+       ``scan_en``)
+   * - G6
+     - Random power-up of the gates' latches and tail counters, then the
+       resets.
+     - fault: a power-up state left ``bist_start`` high with the BIST
+       controller idle and its gate closed, so the pulse never fell. The next
+       context readback then started the context engine's BIST in the middle
+       of the access. Fixed: ``bist_start`` is part of the controller's
+       cause, and the queue's cause holds while its BIST engine runs.
+     - ``pulse_power_up``; ``prove-gates`` (task ``any``)
+     - ``pulse_power_up`` failed on the RTL before the fix
+   * - G7
+     - A LOAD write and a BIST start at idle (plan case R18).
+     - none found
+     - ``idle_load``, ``idle_bist``, ``gate_tails``
+     - fail on both copies
+   * - G8
+     - A report held at the port with ``rpt_ready`` low for 100 us, 320
+       reports pushed, 64 dropped and counted, 256 taken in order.
+     - none found. While a report waits at the port the queue's gate and the
+       core gate pass every edge, so that ``rpt_ready`` is taken at its own
+       edge. A stalled consumer keeps the core tree running.
+     - ``queue_held``, ``queue_held_random``
+     - fails on ``gate_cause``
+   * - G9
+     - Every pulse must fall: ``rf_done``, ``pacc_ack``, ``set_take``,
+       ``pass_start``, ``noise_update``, ``noise_reload`` and five more,
+       watched in every case.
+     - G6 alone
+     - every case of the review
+     - 
+   * - G10
+     - A register that would change at an edge its gate stops, which would be
+       a change from release 2.0.
+     - none found. The review also ran release 2.0's and 3.0's RTL side by
+       side in a private lockstep bench, with about 19.9 million comparisons
+       of about 200 signals and no mismatch after a reset.
+     - ``make prove-gates``, ``make prove`` (``gate_closed_holds``)
+     - ``prove-gates`` fails on ``gate_cause``; ``make
+       prove-queue-gate-fault`` fails on ``tests/faults/queue_gate_early.patch``
+   * - G11
+     - The specification's statement that every gate of the core hangs below
+       the core gate.
+     - fault in the document: the sample input's nine gates take the port's
+       words at their own edge and hang from the running clock. The text now
+       says so.
+     - 
+     - 
+
+Not run or not covered here:
+
+- Scan shift through the gated flip-flops of a netlist was not simulated by
+  this review. ``make gatesim-scan`` shifts every chain of the final
+  netlists in ``make signoff``.
+- The cell models have no delays, so the decode-enabled address gate's timing
+  within the AHB budget and glitches on gated clocks are left to static
+  timing.
+- The lockstep comparison with release 2.0 is a private bench of the review
+  and is not in the repository, because it needs release 2.0's RTL under
+  other module names.
