@@ -1,8 +1,9 @@
 # equivalence of each level's last netlist with its rtl: make equiv, equiv-LEVEL
 # EQUIV_NETLIST_LEVEL names the netlist; the synthesis stages of that level guide the proof. A top changed
-# in metal alone (eco/eco.mk) is proved against its patched RTL as morwell_det_mrN once its change exists.
+# in metal alone is proved against its patched RTL as morwell_det_mrN: eco/eco.mk's metal_change calls
+# equiv_change for it, since a change is declared after this file is read.
 
-EQUIV_LEVELS := corr_partition morwell_det $(ECO_CHANGES_EQUIV)
+EQUIV_LEVELS := corr_partition morwell_det
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 600
 
@@ -15,9 +16,6 @@ EQUIV_SOURCES_corr_partition = $(PART_RTL)
 EQUIV_SOURCES_morwell_det = $(TOP_SYNTH_RTL)
 EQUIV_BLACK_BOX_corr_partition := -
 EQUIV_BLACK_BOX_morwell_det := corr_partition
-$(foreach level,$(ECO_CHANGES_EQUIV),$(eval EQUIV_NETLIST_$(level) ?= build/$(level)/final.v) \
-  $(eval EQUIV_DESIGN_$(level) := design.json) $(eval EQUIV_SOURCES_$(level) = $$(addprefix build/$(level)/src/,$$(TOP_SYNTH_RTL))) \
-  $(eval EQUIV_BLACK_BOX_$(level) := corr_partition) $(eval EQUIV_TOP_$(level) := morwell_det))
 
 # clocks and kit memories from the design description, functional views at the slow corner
 equiv_empty :=
@@ -31,14 +29,33 @@ equiv_libraries = $(call equiv_join,$(EQUIV_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_s
   $(foreach macro,$(filter RM_%,$(call equiv_field,$(EQUIV_DESIGN_$(1)),item,macros)), \
   $(EQUIV_LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
 
-.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS))
+.PHONY: equiv
 
-equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
-
-$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $$(EQUIV_NETLIST_$$*) build/%/synth.v
+equiv_rule = \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
 	  tools/equiv.sh $(or $(EQUIV_TOP_$*),$*) $(EQUIV_NETLIST_$*) build/$*/stages build/equiv/$* $(EQUIV_BLACK_BOX_$*) \
 	  $(call equiv_clocks,$*) $(call equiv_libraries,$*) $(EQUIV_SOURCES_$*)
+
+# $(call equiv_level,LEVEL)
+define equiv_level
+.PHONY: equiv-$(1)
+equiv: equiv-$(1)
+equiv-$(1): equiv-%: $$$$(EQUIV_NETLIST_$$$$*) build/%/synth.v
+	$$(equiv_rule)
+endef
+
+# $(call equiv_change,morwell_det_mrN): a changed top against its patched copy of the RTL
+define equiv_change
+EQUIV_LEVELS += $(1)
+EQUIV_NETLIST_$(1) ?= build/$(1)/final.v
+EQUIV_DESIGN_$(1) := design.json
+EQUIV_SOURCES_$(1) = $$(addprefix build/$(1)/src/,$$(TOP_SYNTH_RTL))
+EQUIV_BLACK_BOX_$(1) := corr_partition
+EQUIV_TOP_$(1) := morwell_det
+$$(eval $$(call equiv_level,$(1)))
+endef
+
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_level,$(level))))
 
 # netlist of a layout stage (place, clock, route), with its scan flops and chains, from its database
 EQUIV_STAGES := place clock route
