@@ -4,9 +4,12 @@
 # and routes the changed nets with every other net held, so that the router moves no other wire: the
 # edit writes the changed nets' names and a DEF, eco/hold_nets.py makes the other nets special, the
 # router routes the changed nets there, and their wires go back into the edited database. A change is
-# declared by its ECO_* variables and $(eval $(call metal_change,N)); release 2.0 has none yet. The
-# changes of releases 1.2 and 1.3 were made this way on the tops of releases 1.1 and 1.2, and their
-# patches stay in eco/ as their record.
+# declared by ECO_START_N, ECO_PATCHES_N, ECO_SCRIPT_N, ECO_BENCH_TESTS_N and ECO_SPARES_N and
+# $(eval $(call metal_change,N)); release 3.0 has none yet. The router's count in the scratch design
+# also lists faults of the held nets, which come from writing regular wires as special ones, so the
+# changed top is judged by make check-route-morwell_det_mrN on its final database. The changes of
+# releases 1.2 and 1.3 were made this way on the tops of releases 1.1 and 1.2, and their patches stay
+# in eco/ as their record.
 ECO_COPIED := rtl tb checks/gatesim
 ECO_HELD_FILES := eco/hold_nets.py eco/route_held.tcl eco/splice_wires.py eco/apply_wires.tcl
 # $(call eco_held_route,DIR,LEVEL)
@@ -34,8 +37,9 @@ ECO_ROUTE_$(1) ?= $$(call eco_held_route,$$(MR$(1)_DIR),morwell_det_mr$(1))
 MR$(1)_SYNTH_ARGS = morwell_det $$(MR$(1)_DIR) constraints/morwell_det.sdc corr_partition rst_n,hresetn,trst_n $$(MR$(1)_SYNTH_RTL)
 MR$(1)_ECO_FILES := $$(ECO_START_$(1))/final.odb $$(ECO_SCRIPT_$(1)) $$(ECO_HELD_FILES) eco/eco_lib.tcl tools/eco_route.tcl $$(FLOW_COMMON) \
   flow/morwell_det/setup.tcl flow/morwell_det_mr$(1)/setup.tcl constraints/morwell_det.sdc $$(PARTITION_VIEW_FILES)
-MR$(1)_FINAL_FILES := $$(MR$(1)_DIR)/eco.odb $$(FLOW_COMMON) flow/common/run_final.tcl flow/common/parasitics.tcl \
-  flow/scale_spef.py flow/morwell_det/setup.tcl flow/morwell_det_mr$(1)/setup.tcl constraints/morwell_det.sdc
+MR$(1)_FINAL_FILES := $$(MR$(1)_DIR)/eco.odb $$(FLOW_COMMON) flow/common/run_final.tcl flow/common/macro_clock.tcl \
+  flow/common/guides.tcl flow/common/parasitics.tcl flow/scale_spef.py flow/morwell_det/setup.tcl flow/morwell_det_mr$(1)/setup.tcl \
+  constraints/morwell_det.sdc
 
 $$(MR$(1)_DIR)/src.stamp: FORCE
 	$$(call stamp,$$(ECO_PATCHES_$(1)) eco/design_json.py design.json $$(shell find $$(ECO_COPIED) -type f | sort),$$(ECO_BENCH_TESTS_$(1)))
@@ -145,9 +149,19 @@ MR$(1)_CHECK_VARS = GATESIM_SRC=$$(MR$(1)_DIR)/src GATESIM_TOP_NETLIST=$$(MR$(1)
   POWER_DIR=$$(MR$(1)_DIR)/power UTILIZATION_DB_morwell_det=$$(MR$(1)_DIR)/final.odb \
   FLAT_TOP_NETLIST=$$(MR$(1)_DIR)/final.v FLAT_TOP_SPEF_slow=$$(MR$(1)_DIR)/final_slow.spef FLAT_TOP_SPEF_fast=$$(MR$(1)_DIR)/final_fast.spef \
   FLAT_TOP_LAYOUT=$$(MR$(1)_DIR)/final.gds FLAT_IR_TOP=build/signoff/morwell_det_mr$(1)/report.json FLAT_DIR=$$(MR$(1)_DIR)/flat \
-  FILL_TOP=morwell_det_mr$(1) FILL_DIR=$$(MR$(1)_DIR)/fill_timing VIEWS_DIR=$$(MR$(1)_HANDOFF) VIEWS_REPORTS=$$(MR$(1)_DIR)/views
+  FILL_TOP=morwell_det_mr$(1) FILL_DIR=$$(MR$(1)_DIR)/fill_timing VIEWS_DIR=$$(MR$(1)_HANDOFF) VIEWS_REPORTS=$$(MR$(1)_DIR)/views \
+  RELEASE_METAL_REVISION=$(1) RELEASE_DIR=$$(MR$(1)_DIR)/release_tests
+
+# the router's DRC count, antennas and slack on the changed top, as CI judges a level's route; CI's
+# layout checks take the change's route and spares with the levels'
+.PHONY: check-route-morwell_det_mr$(1)
+check-route-morwell_det_mr$(1): $$(MR$(1)_DIR)/final.odb flow/check_route.py
+	$$(PYTHON) flow/check_route.py morwell_det_mr$(1)
+
+flow-check: check-route-morwell_det_mr$(1) check-spares-morwell_det_mr$(1)
 
 $$(eval $$(call change_spares,$(1)))
+$$(eval $$(call equiv_change,morwell_det_mr$(1)))
 endef
 
 

@@ -118,23 +118,205 @@ proc take_spares {near masters expected} {
   return $best
 }
 
-# the register file's read data bit takes the local data under the local-read select on an a22oi, whose
-# B1 is the partition's data bit and A2 the local one
-proc local_read_term {bit} {
-  set load [driver [pin_net [inst "u_regfile.rf_rdata\[$bit\]\$_DFFE_PP_"] D]]
-  foreach iterm [$load getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set gate [driver [$iterm getNet]]
-    if {[string match sg13g2_buf_* [master_of $gate]]} {
-      set gate [driver [pin_net $gate A]]
-    }
-    if {[master_of $gate] eq "sg13g2_a22oi_1" && [pin_net $gate B1] eq [net "u_scheduler.pacc_rdata\[$bit\]"]} {
-      return $gate
+# Logic of a cell's output pin from the timing libraries, as a Tcl expression over its input pins; a
+# register, latch or clock gate has none.
+proc output_expression {master pin} {
+  global output_expressions
+  if {![info exists output_expressions($master/$pin)]} {
+    set function [get_property [lindex [get_lib_pins $master/$pin] 0] function]
+    if {$function eq "" || [string match *IQ* $function]} {
+      set output_expressions($master/$pin) {}
+    } else {
+      regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$inputs(&)} function
+      set output_expressions($master/$pin) [string map {* && + ||} $function]
     }
   }
-  error "eco: rf_rdata\[$bit\]'s next state has no local term"
+  return $output_expressions($master/$pin)
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Value of a net from the values of the leaf nets that its combinational fan-in reaches (a dict by the
+# database's net names); an error where the fan-in reaches any other source.
+proc net_value {net leaves} {
+  set name [$net getName]
+  if {[dict exists $leaves $name]} {
+    return [dict get $leaves $name]
+  }
+  set iterm [driver_iterm $net]
+  if {$iterm eq "NULL"} {
+    error "eco: $name reaches no leaf"
+  }
+  set inst [$iterm getInst]
+  set expression [output_expression [master_of $inst] [[$iterm getMTerm] getName]]
+  if {$expression eq ""} {
+    error "eco: $name comes from the register [$inst getName]"
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      if {[$input getNet] eq "NULL"} {
+        error "eco: [$inst getName]/[[$input getMTerm] getName] is open"
+      }
+      set inputs([[$input getMTerm] getName]) [net_value [$input getNet] $leaves]
+    }
+  }
+  return [expr $expression]
+}
+
+# whether the combinational fan-in of a net reaches one of the named nets, within a number of cells
+proc fanin_reaches {net names depth} {
+  set targets [lmap name $names {net $name}]
+  set front [list $net]
+  set seen [list $net]
+  for {set level 0} {$level <= $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      if {$net in $targets} {
+        return 1
+      }
+      set iterm [driver_iterm $net]
+      if {$iterm eq "NULL" || [output_expression [master_of [$iterm getInst]] [[$iterm getMTerm] getName]] eq ""} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        set source [$input getNet]
+        if {[$input isInputSignal] && $source ne "NULL" && [lsearch -exact $seen $source] < 0} {
+          lappend seen $source
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
+# Nets within a number of cells after the leaf nets whose logic is the given function of the leaves
+# alone. The function is a lambda that takes the leaves' values as a list, in the order of the names.
+proc nets_by_function {leaf_names function depth} {
+  set combinations [expr {1 << [llength $leaf_names]}]
+  set front [lmap name $leaf_names {net $name}]
+  set keys [lmap leaf $front {$leaf getName}]
+  set seen {}
+  set found {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          set candidate [$output getNet]
+          if {[$output isOutputSignal] && $candidate ne "NULL" && [lsearch -exact $seen $candidate] < 0} {
+            lappend seen $candidate
+            lappend next $candidate
+          }
+        }
+      }
+    }
+    foreach net $next {
+      set equal 1
+      for {set code 0} {$code < $combinations && $equal} {incr code} {
+        set leaves {}
+        set values {}
+        set bit 0
+        foreach key $keys {
+          dict set leaves $key [expr {($code >> $bit) & 1}]
+          lappend values [expr {($code >> $bit) & 1}]
+          incr bit
+        }
+        if {[catch {net_value $net $leaves} got] || $got != [apply $function $values]} {
+          set equal 0
+        }
+      }
+      if {$equal} {
+        lappend found $net
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# The register file's read data bit takes the local data under the local-read select on an AND-OR-invert
+# gate whose other terms take the partition's and the contexts' data. Synthesis puts that gate a few
+# cells before the data flop (release 1.1: an a22oi with the local data on A2; release 3.0: an a221oi
+# with it on B2), so the gate is the one in the flop's fan-in with a pin on the partition's data bit. The
+# local data is the pin of another AND term whose fan-in reaches the register index and leaves out the
+# access state, which its partner, the select, reaches. Where synthesis split the local data over
+# several terms (release 2.0's bit 8), no pin qualifies and the query stops. The equivalence check of
+# the changed netlist is the proof that the pin was the whole local data. Returns the gate and the pin.
+proc local_read_input {bit} {
+  set partition_data [net "u_scheduler.pacc_rdata\[$bit\]"]
+  set state {u_regfile.rstate[0] u_regfile.rstate[1]}
+  set index [lmap address {2 3 4 5 6 7} {string cat "u_ahb_bridge.rf_addr\[" $address "\]"}]
+  set front [list [pin_net [inst "u_regfile.rf_rdata\[$bit\]\$_DFFE_PP_"] D]]
+  set found {}
+  for {set level 0} {$level < 6 && $found eq {}} {incr level} {
+    set next {}
+    foreach net $front {
+      set iterm [driver_iterm $net]
+      if {$iterm eq "NULL" || [output_expression [master_of [$iterm getInst]] [[$iterm getMTerm] getName]] eq ""} {
+        continue
+      }
+      set gate [$iterm getInst]
+      foreach input [$gate getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          if {[$input getNet] eq $partition_data} {
+            lappend found $gate
+          }
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength $found] != 1 || ![regexp {^sg13g2_a2+1?oi_} [master_of [lindex $found 0]]]} {
+    error "eco: rf_rdata\[$bit\]'s fan-in has no single AND-OR-invert gate on the partition's data bit"
+  }
+  set gate [lindex $found 0]
+  set terms {}
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal]} {
+      set pin [[$input getMTerm] getName]
+      dict lappend terms [string index $pin 0] $pin
+    }
+  }
+  set local {}
+  dict for {term pins} $terms {
+    if {[llength $pins] != 2 || [pin_net $gate [lindex $pins 0]] eq $partition_data
+        || [pin_net $gate [lindex $pins 1]] eq $partition_data} {
+      continue
+    }
+    set state_reach [lmap pin $pins {fanin_reaches [pin_net $gate $pin] $state 16}]
+    set index_reach [lmap pin $pins {fanin_reaches [pin_net $gate $pin] $index 16}]
+    foreach pin $pins select [lreverse $pins] reaches_state $state_reach reaches_index $index_reach {
+      if {!$reaches_state && $reaches_index && [fanin_reaches [pin_net $gate $select] $state 16]} {
+        lappend local $pin
+      }
+    }
+  }
+  if {[llength $local] != 1} {
+    error "eco: [$gate getName] has no single local data pin beside the local-read select"
+  }
+  return [list $gate [lindex $local 0]]
+}
+
+# the gate alone, where the local data is on A2 (release 1.1's netlist)
+proc local_read_term {bit} {
+  lassign [local_read_input $bit] gate pin
+  if {$pin ne "A2"} {
+    error "eco: rf_rdata\[$bit\]'s local data is on [$gate getName]/$pin, not A2"
+  }
+  return $gate
 }
 
 # every net that gains or loses a pin is routed again
@@ -231,6 +413,61 @@ proc reroute_touched {} {
   eco_layer_range $names Metal2-Metal3
   eco_detailed_route [report_file eco_drc.rpt] $high_nets
   check_antennas -report_file [report_file eco_antenna.rpt]
+}
+
+# routing level of a net's highest wire, 0 for a net without one
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
+# The touched nets, less those kept (nets that only lose a pin, cut with cut_wire_at), lose their wires
+# and are routed again on Metal2 and Metal3 in a scratch design in which every other net is held
+# (eco/hold_nets.py, eco/route_held.tcl), so that the router moves nothing else. A net whose wire
+# reaches Metal4 or above would lose shapes on masks that a change in metal alone keeps, so the edit
+# stops on it: the change must take a net whose wire stays below Metal4, or a copy from a spare cell.
+proc hand_over_touched {kept} {
+  global touched build_dir
+  set tech [[ord::get_db] getTech]
+  set routed {}
+  set high {}
+  foreach net $touched {
+    if {[lsearch -exact $kept $net] >= 0} {
+      continue
+    }
+    set level [wire_top_level $net]
+    if {$level > 3} {
+      lappend high "[$net getName] ([[$tech findRoutingLayer $level] getName])"
+    }
+    lappend routed $net
+  }
+  if {$high ne {}} {
+    error "eco: the wires of [join $high {, }] reach above Metal3, and routing them again would change those masks"
+  }
+  foreach net $routed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set names [lsort [lmap net $routed {$net getName}]]
+  puts "eco: [llength $names] nets change pins: $names"
+  set file [open $build_dir/eco_nets.txt w]
+  puts $file [join $names \n]
+  close $file
+  write_db $build_dir/eco_edit.odb
+  write_def $build_dir/eco_edit.def
 }
 
 # Cuts a routed net's wire off one of its pins. The router writes a wire as separate paths, one segment,

@@ -37,7 +37,9 @@ proc centre_um {inst} {
 }
 
 # A negative run deletes the clusters that DROP_CLUSTER names before the check, which must then fail.
-# "nearest" names the cluster nearest to the register that is farthest from every cluster.
+# "nearest" names every cluster within reach of the register that is farthest from every cluster, since
+# where clusters stand close together the next one still reaches it (release 3.0's top: 141.3 um with
+# the nearest cluster alone deleted).
 if {[info exists ::env(DROP_CLUSTER)]} {
   set drop $::env(DROP_CLUSTER)
   if {$drop eq "nearest"} {
@@ -74,7 +76,13 @@ if {[info exists ::env(DROP_CLUSTER)]} {
       }
       if {$nearest > $farthest} {
         set farthest $nearest
-        set drop $nearest_cluster
+        set least_served [list $x $y]
+      }
+    }
+    set drop {}
+    dict for {cluster centre} $centres {
+      if {hypot([lindex $least_served 0] - [lindex $centre 0], [lindex $least_served 1] - [lindex $centre 1]) <= $reach_um} {
+        lappend drop $cluster
       }
     }
   }
@@ -88,6 +96,7 @@ if {[info exists ::env(DROP_CLUSTER)]} {
         }
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
+        break
       }
     }
   }

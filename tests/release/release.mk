@@ -2,7 +2,10 @@ RELEASE_DIR := build/release_tests
 RELEASE_THREADS ?= 1
 RELEASE_PHASES := 0 1 2 3 4 5 6 7
 RELEASE_XPROP_SEEDS := $(shell seq 1 16) 116 195
-RELEASE_ID := 4d440300
+# a top changed in metal alone reads its metal revision in the ID's low byte (RELEASE_METAL_REVISION=N)
+RELEASE_METAL_REVISION ?= 0
+RELEASE_ID := 4d4403$(shell printf %02x $(RELEASE_METAL_REVISION))
+RELEASE_WRONG_REVISION := $(shell echo $$(( $(RELEASE_METAL_REVISION) + 1 )))
 RELEASE_RESETS := rst_n,hresetn,trst_n
 
 release_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -52,8 +55,8 @@ release_plusargs = $(strip \
   $(if $(filter tap tapfault,$(1)),+case=tap +phases=$(words $(RELEASE_PHASES)) +phase=$(2)) \
   $(if $(filter tapfault,$(1)),+tap_fault) \
   $(if $(filter tapreset,$(1)),+case=tap_core_reset +phases=$(words $(RELEASE_PHASES)) +phase=$(2)) \
-  $(if $(filter id,$(1)),+case=id) \
-  $(if $(filter idwrong,$(1)),+case=id +metal_revision=1))
+  $(if $(filter id,$(1)),+case=id +metal_revision=$(RELEASE_METAL_REVISION)) \
+  $(if $(filter idwrong,$(1)),+case=id +metal_revision=$(RELEASE_WRONG_REVISION)))
 
 release_run_netlist = $(patsubst %/,%,$(dir $(1)))
 release_run_case = $(firstword $(subst _, ,$(notdir $(1))))
