@@ -27,19 +27,19 @@ morwell_det,bench_idle_start_ns,1.57953e+06
 morwell_det,bench_period_cycles,5296
 morwell_det,bench_search_end_ns,1.57953e+06
 morwell_det,bench_search_start_ns,954570
-morwell_det,cell_area_um2,396969
+morwell_det,cell_area_um2,403160
 morwell_det,core_area_um2,6.70825e+06
 morwell_det,die_area_um2,6.74446e+06
-morwell_det,excepted_endpoints,2286
+morwell_det,excepted_endpoints,2332
 morwell_det,exceptions,10
-morwell_det,hold_slack_ns,0.073157
+morwell_det,hold_slack_ns,0.121892
 morwell_det,max_delays_ns,97.8125
 morwell_det,period_ns,7.8125
-morwell_det,power_mw,82.131
-morwell_det,setup_slack_ns,0.518038
-morwell_det,synth_cells,14843
-morwell_det,timed_endpoints,26074
-morwell_det,wire_length_um,2.03208e+06
+morwell_det,power_mw,78.1603
+morwell_det,setup_slack_ns,0.529879
+morwell_det,synth_cells,14725
+morwell_det,timed_endpoints,26321
+morwell_det,wire_length_um,2.09787e+06
 morwell_det_mr1,bench_cycles,290498
 morwell_det_mr1,bench_full_end_ns,954570
 morwell_det_mr1,bench_full_start_ns,329610
