@@ -10,19 +10,21 @@ Morwell-DET Specification, section Floorplan. The ports and registers are
 specified in the Morwell-DET Interface, and power and IR drop are reported in
 the Morwell-DET Power and IR Report.
 
-This is release 2.0, a revision of every layer built from one RTL (the
-Morwell-DET Specification, section Release 2.0). It keeps the outline, the
-pins and the places of the partitions of releases 1.1 to 1.3 by design
-(section Release 2.0 for the comparison of the LEF). The sizes and pins below
-are read from the hand-off views of run r12.
+This is release 3.0, a revision of every layer of the top that lowers the
+block's power at idle and in search-only traffic (the Morwell-DET
+Specification, section Release 3.0). It keeps the outline, the pins and the
+places of the partitions of releases 1.1 to 2.0 by design, and the
+partition's layout of release 2.0 (section Release 3.0 for the comparison of
+the LEF). The sizes and pins below are read from the hand-off views of run
+r13.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
    * - Level
-     - Size (um), run r12
-     - Pins in the LEF, run r12
+     - Size (um), run r13
+     - Pins in the LEF, run r13
    * - ``morwell_det``
      - 3,180.48 x 2,120.58
      - 241 signal pins, 175 on the west edge and 66 (the report port) on the
@@ -34,43 +36,97 @@ are read from the hand-off views of run r12.
        Metal4. 21 TopMetal1 supply stripes per rail.
 
 
-Release 2.0
+Release 3.0
 ===========
 
-The chip sees these differences from release 1.3:
+The chip sees these differences from release 2.0:
 
-- Every mask is new. Release 2.0 is placed and routed anew from an RTL that
-  holds the changes of releases 1.2 and 1.3, which those releases made in
-  metal alone, and a new read path in the partition.
-- The ID register reads 0x4D440200 (major release 2, metal revision 0),
-  where release 1.3 read 0x4D440102, so that software can tell the releases
+- Every mask is new, because the top is placed and routed anew. Release 3.0
+  adds a core gate above the root gates of the partitions and the datapath,
+  five unit gates below it and three load gates each in ``hclk`` and ``tck``
+  (the Morwell-DET Specification, section Clock gates of the top), so that at
+  idle the core's tree stops at the core gate. The partition's RTL does not
+  change, so its GDS, its LEF and each of its other hand-off views are those
+  of release 2.0 byte for byte.
+- The ID register reads 0x4D440300 (major release 3, metal revision 0),
+  where release 2.0 read 0x4D440200, so that software can tell the releases
   apart.
-- The Liberty, SPEF and netlist views are new, since the layout is new. The
-  ports, the port budgets and the project's constraints are those of release
-  1.3. The SDC and arrival views are written again from the new layout, so
-  the register whose clock pin a port budget names (``-reference_pin``, section
-  Hand-off views) and the mean clock arrivals can differ.
-- No spare cell is in use (section Spare cells), since the changes that used
-  eleven of them in release 1.3 are now in the RTL.
-- The top's LEF keeps the size, every pin's layer and rectangles and the
-  pin order of release 1.3. Its antenna figures (``ANTENNAPARTIALMETALAREA``,
-  ``ANTENNAMAXAREACAR`` and the like) and its obstructions differ, because
-  they follow the wiring inside the block. The same holds for the
-  partition's LEF inside the hand-off. The comparison is of the hand-off
-  views of run r12 against those of run r11.
+- A core that has not been reset since power-up ends a context, replica or
+  ``RECIP`` access that no unit inside answers with ERROR after 16,383
+  ``clk`` cycles (about 128 us), where release 2.0 could hold the transfer
+  until ``rst_n``. The register file now decodes its requests from its
+  access state and bounds its wait, so that no power-up state can hold the
+  bus. After a core reset the limit is never reached, and software sees no
+  other difference (the Morwell-DET Interface, section Transfers).
+- The mean clock arrival at the top's registers is later, because most of
+  them now sit below one or two more gates. At the slow corner ``clk``
+  arrives at 3.087 ns against 2.530 ns, ``hclk`` at 0.961 ns against 0.850
+  ns and ``tck`` at 1.027 ns against 0.945 ns. The port budgets count from
+  these arrivals, which the arrival views carry (section Port timing). The
+  flat insertion delay of ``clk`` rises from 2.605 to 3.159 ns and its skew
+  from 0.320 to 0.378 ns, within the limits of 5.1 and 0.7 ns.
+- The Liberty, SPEF and netlist views of the top are new, since its layout is
+  new. The ports, the port budgets and the project's constraints are those of
+  release 2.0. The SDC views differ from release 2.0's only in the register
+  whose clock pin each port budget names (``-reference_pin``, section
+  Hand-off views).
+- The top's LEF keeps the size, the 243 pins in their order, their directions
+  and every rectangle of their ports. Its antenna figures and its
+  obstructions differ, because they follow the wiring inside the top. The
+  comparison is of the hand-off views of run r13 against those of run r12.
+- The standard cells draw less power at idle and in search-only traffic,
+  which is the aim of the release. Memory power is now counted from the
+  macros' accesses in the sustained run, because the timer takes each
+  macro's enable as independent of its clock and undercounts it. At 1.25
+  times full load with this memory power, the static IR drop of both levels
+  together is estimated at 0.88% on ``VDD`` and 0.84% on ``VSS``, against the
+  limit of 2% (the Morwell-DET Specification, section Verification, gives
+  the method).
+- The top carries 30 spare clusters, where release 2.0 had 32, because the
+  clusters follow the placement of the top's registers, which is new (section
+  Spare cells). No spare cell is in use.
+- The top's two ``clk`` scan chains hold 1,588 flip-flops each, where release
+  2.0's held 1,577, because the register file's wait counter and the enables
+  of the new gates add flip-flops in ``clk`` (section Scan and BIST).
+
+.. list-table:: Power of the block (mW), typical corner, activity of the sustained run (``make check-power-ratios``)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Window
+     - Standard cells, release 2.0 (run r12)
+     - Standard cells, release 3.0 (run r13)
+     - Memories as the timer counts them, both releases
+     - Memories from their accesses, both releases
+   * - Full load
+     - 58.148
+     - 55.495
+     - 14.804
+     - 45.914
+   * - Search-only
+     - 14.598
+     - 11.528
+     - 0.292
+     - 6.886
+   * - Idle
+     - 3.862
+     - 0.688
+     - 0.005
+     - 0.005
+
+The memories' accesses are the same in both releases, and counting them on
+run r12's netlists and activity gives release 2.0 the same memory power.
+With the memories from their accesses the block draws 101.408 mW at full
+load, 18.414 mW in search-only traffic and 0.693 mW at idle, against
+104.062, 21.484 and 3.867 mW in release 2.0.
 
 The outline and the pins are frozen at their places of release 1.1, and the
 partitions stand where they stood, so the block fits the same place in the
-chip. Every other behaviour at the ports is that of release 1.3. The
-``hclk`` copy of the core's busy state now reads the core as busy after
-``hresetn``, where release 1.3 read it as free, but in those ``hclk`` edges
-the bridge already answered ERROR on the copy of the core's reset state, so
-no transfer ends differently (the Morwell-DET Design Review, section Release
-2.0, case E16). The read path of the partition's macros changes their timing
-inside the block and nothing at its ports.
+chip. Every other behaviour at the ports is that of release 2.0.
+
 
 Earlier releases
-----------------
+================
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +156,46 @@ Earlier releases
        request that ``rst_n`` meets in its handshake is dropped with refused
        clear. The same five masks changed against release 1.2, with new fill on
        Metal2 and Metal3.
+   * - 2.0
+     - 0x4D440200
+     - Every layer, from one RTL that holds the changes of releases 1.2 and
+       1.3, with a new read path in the partition (section Release 2.0)
 
 Releases 1.2 and 1.3 kept the LEF of release 1.1 byte for byte (runs r09 to
 r11).
+
+Release 2.0
+-----------
+
+The chip sees these differences between release 2.0 and release 1.3:
+
+- Every mask is new. Release 2.0 is placed and routed anew from an RTL that
+  holds the changes of releases 1.2 and 1.3, which those releases made in
+  metal alone, and a new read path in the partition.
+- The ID register reads 0x4D440200 (major release 2, metal revision 0),
+  where release 1.3 read 0x4D440102, so that software can tell the releases
+  apart.
+- The Liberty, SPEF and netlist views are new, since the layout is new. The
+  ports, the port budgets and the project's constraints are those of release
+  1.3. The SDC and arrival views are written again from the new layout, so
+  the register whose clock pin a port budget names (``-reference_pin``, section
+  Hand-off views) and the mean clock arrivals can differ.
+- No spare cell is in use (section Spare cells), since the changes that used
+  eleven of them in release 1.3 are now in the RTL.
+- The top's LEF keeps the size, every pin's layer and rectangles and the
+  pin order of release 1.3. Its antenna figures (``ANTENNAPARTIALMETALAREA``,
+  ``ANTENNAMAXAREACAR`` and the like) and its obstructions differ, because
+  they follow the wiring inside the block. The same holds for the
+  partition's LEF inside the hand-off. The comparison is of the hand-off
+  views of run r12 against those of run r11.
+
+Every other behaviour at the ports of release 2.0 is that of release 1.3.
+The ``hclk`` copy of the core's busy state reads the core as busy after
+``hresetn``, where release 1.3 read it as free, but in those ``hclk`` edges
+the bridge already answered ERROR on the copy of the core's reset state, so
+no transfer ends differently (the Morwell-DET Design Review, section Release
+2.0, case E16). The read path of the partition's macros changes their timing
+inside the block and nothing at its ports.
 
 
 Ports and edges
@@ -151,15 +244,27 @@ Clocks
      - Notes
    * - ``clk``
      - SoC clock generator
-     - Enters at the south-west corner and drives a tree with root gates at
-       the die's centre. Neighbours are balanced against the insertion delay
-       limit of the Morwell-DET Specification, section Power and clock.
+     - Enters at the south-west corner and drives a tree with the core gate
+       where it enters the band and the root gates below it near the die's
+       centre. Neighbours are balanced against the insertion delay limit of
+       the Morwell-DET Specification, section Power and clock.
    * - ``hclk``
      - Fabric clock
-     - Serves only the AHB half of the bridge.
+     - Serves only the AHB half of the bridge, with three load gates.
    * - ``tck``
      - SoC test clock
-     - Serves only the TAP. ``tdo`` changes on the falling edge.
+     - Serves only the TAP, with three load gates. ``tdo`` changes on the
+       falling edge.
+
+Below the core gate hang the root gates of the four partitions and the top's
+datapath and the five unit gates of the top (scheduler, register file, report
+queue, BIST controller and the ``clk`` half of the bridge). At idle every gate
+is closed. Only the synchronizers and the registers that take a port event at
+its own edge run on the ungated clocks, that is the sample input, the
+bridge's transfer state and response and the TAP controller (the Morwell-DET
+Specification, section Clock gates of the top). In run r13 the flat
+insertion delay of ``clk`` at the slow corner is at most 3.159 ns and its
+skew 0.378 ns, against the limits of 5.1 and 0.7 ns.
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Their frequencies are given in the Morwell-DET
@@ -187,7 +292,10 @@ Where ``tck`` is stopped while no tester is connected, ``trst_n`` must be
 held low whenever ``rst_n`` is, because the TAP half of the BIST handshake
 can only clear with ``tck`` running. Tying ``trst_n`` to the power-on reset
 serves this. At power-up all three resets are asserted together and released
-as above.
+as above. Until ``rst_n`` has been asserted once after power-up, a context,
+replica or ``RECIP`` access can end with ERROR after 16,383 ``clk`` cycles
+(the Morwell-DET Interface, section Transfers). A core that has been reset
+never reaches that limit.
 
 After ``rst_n`` is released the block clears its history on its own and then
 waits for software, which loads it as given in the Morwell-DET Interface,
@@ -205,7 +313,7 @@ script places them. TopMetal2 is used for power only, as horizontal stripes
 over the whole block, and the SoC routes no signal over the block on
 TopMetal2 (the LEF obstructs that layer over the block).
 
-.. list-table:: Supply taps, from the top's LEF of run r12 (um)
+.. list-table:: Supply taps, from the top's LEF of run r13 (um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -240,7 +348,7 @@ synchronizers, so in scan test the three reset ports drive the flip-flops'
 resets directly. Every clock shifts at the shift rate, and each chain stays
 in one clock domain.
 
-.. list-table:: Chains of the final netlists, run r12
+.. list-table:: Chains of the final netlists, run r13 (gate-level scan shift runs)
    :header-rows: 1
    :widths: 24 26 50
 
@@ -252,7 +360,7 @@ in one clock domain.
      - 582 and 583 alternately (partition p holds chains 4p to 4p + 3)
    * - 16, 17
      - ``clk``
-     - 1,577 each
+     - 1,588 each
    * - 18
      - ``hclk``
      - 91
@@ -260,7 +368,7 @@ in one clock domain.
      - ``tck``
      - 75
 
-The longest chain takes 1,577 shift cycles to load.
+The longest chain takes 1,588 shift cycles to load, 63.5 us at the shift rate.
 
 Memory BIST is run through the TAP, which answers IDCODE and BYPASS and can
 join the SoC's test access chain. The instructions and the test sequence are
@@ -277,7 +385,7 @@ Both levels carry clusters of spare cells for changes made in metal alone.
 The mix of a cluster, the reasons for it and the rules of their placement are
 given in the Morwell-DET Specification, section Engineering changes.
 
-.. list-table:: Spare cells of the final layouts, run r12
+.. list-table:: Spare cells of the final layouts, run r13
    :header-rows: 1
    :widths: 40 30 30
 
@@ -286,42 +394,48 @@ given in the Morwell-DET Specification, section Engineering changes.
      - ``morwell_det`` (own)
    * - Clusters
      - 32
-     - 32
+     - 30
    * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 64 each
-     - 64 each
+     - 60 each
    * - ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``,
        ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
        ``sg13g2_mux2_1``
      - 32 each
-     - 32 each
+     - 30 each
    * - ``sg13g2_sdfrbp_1`` (scan flip-flop with reset)
      - 32
-     - 32
+     - 30
    * - ``sg13g2_slgcp_1`` (clock gate with test enable)
      - 32
-     - 32
+     - 30
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 160, 32
-     - 160, 32
+     - 150, 30
+   * - Spare cell area
+     - 9,580 um2, 2.27% of the cell area
+     - 8,981 um2, 2.23% of the cell area
 
 Every spare cell is named ``spare_NN_KIND_I`` after its cluster ``NN``, its
 cell without the library prefix and its index in the cluster (for example
 ``spare_07_nand2_1_0``), and its inputs are on the nets ``spare_NN_low_J``
-of the cluster's tie-low cells. The centre of every cluster is listed in
-``doc/spares/corr_partition.csv`` and ``doc/spares/morwell_det.csv``, which
-``make check-spares-LEVEL`` writes (partition coordinates as drawn, R0).
-In run r12 every register lies within 150 um of a cluster's centre (134.6 um
-at most in the partition and 130.7 um at the top), and every spare cell within
-50 um of its cluster's centre (30.9 um and 40.2 um at most).
+of the cluster's tie-low cells. ``make check-spares-LEVEL`` writes the centre
+of every cluster to ``build/LEVEL/reports/spare_clusters.csv`` (partition
+coordinates as drawn, R0), and ``doc/spares/corr_partition.csv`` and
+``doc/spares/morwell_det.csv`` keep a copy. In run r13 every register lies
+within 150 um of a cluster's centre (134.6 um at most in the partition and
+132.2 um at the top), and every spare cell within 80 um of its cluster's
+centre (30.9 um and 51.1 um at most). The top has 30 clusters where release
+2.0 had 32, because the layout places them from the top's registers, whose
+placement is new.
 
-No spare cell is in use in release 2.0 at either level, and ``make
+No spare cell is in use in release 3.0 at either level, and ``make
 check-spares-LEVEL`` fails if one is. Releases 1.2 and 1.3 used eleven of the
 top's spare cells for their changes in metal, and
 ``doc/spares/morwell_det_mr2_used.csv`` keeps release 1.3's list as its
-record. Their changes are in the RTL of release 2.0, whose first change in
-metal will be metal revision 1.
+record. Their changes are in the RTL from release 2.0 on. The first change in
+metal of release 3.0 will be metal revision 1 (ID 0x4D440301).
 
 A change in metal cuts a spare input off its tie net and wires it to its new
 signal, and takes the spare output to its loads. The spare flip-flop and
@@ -345,16 +459,17 @@ included. The chip's fill step must leave the block's area alone. Fill keeps
 same distances inside the block's edge, so shapes of the SoC placed outside
 the outline keep the kit's spacing to the block's fill.
 
-Release 2.0's fill is drawn anew at both levels, as every other layer is.
-A change in metal alone redoes the fill on Metal1 to Metal3 near its wires
-and keeps it box for box on every other layer.
+Release 3.0's fill is drawn anew at the top, as every other layer of the
+top is. The partition's GDS, its fill included, is that of release 2.0. A
+change in metal alone redoes the fill on Metal1 to Metal3 near its wires and
+keeps it box for box on every other layer.
 
-The global densities of run r12 are given below. The partition's own GDS
+The global densities of run r13 are given below. The partition's own GDS
 leaves TopMetal1 and TopMetal2 to the top, so its density is judged at the
 top, where the sign-off command runs the kit's density deck (``[decks]
 density``).
 
-.. list-table:: Global density (%), run r12
+.. list-table:: Global density (%), run r13
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -365,72 +480,73 @@ density``).
      - ``corr_partition``
      - Minimum
    * - Activ
-     - 34.41
-     - 37.33
+     - 34.42
+     - 37.34
      - 35.23
-     - 36.44
+     - 36.47
      - 35
    * - GatPoly
-     - 21.49
-     - 21.49
-     - 22.72 (run r09)
-     - 22.72 (run r09)
+     - 21.47
+     - 21.47
+     - 22.61
+     - 22.61
      - 15
    * - Metal1
-     - 29.18
-     - 37.00
+     - 29.21
+     - 36.99
      - 29.35
-     - 36.36
+     - 36.38
      - 35
    * - Metal2
-     - 18.33
-     - 40.44
+     - 18.35
+     - 40.36
      - 18.71
      - 40.36
      - 35
    * - Metal3
-     - 22.92
-     - 42.28
+     - 22.95
+     - 42.25
      - 22.55
      - 42.80
      - 35
    * - Metal4
-     - 20.12
-     - 40.09
+     - 20.19
+     - 39.97
      - 20.33
      - 40.41
      - 35
    * - Metal5
-     - 14.03
-     - 44.34
+     - 14.10
+     - 44.31
      - 13.01
      - 46.01
      - 35
    * - TopMetal1
-     - 20.02
-     - 41.70
-     - 10.70 (run r09)
-     - 10.70 (run r09)
+     - 20.01
+     - 41.74
+     - 10.70
+     - 10.70
      - 25
    * - TopMetal2
      - 33.01
      - 51.05
-     - 0.00 (run r09)
-     - 0.00 (run r09)
+     - 0.00
+     - 0.00
      - 25
 
-The top's columns with fill are the deck's, from the sign-off command's run.
-The columns without fill and the partition's column with fill come from the
-fill stage's summary (``build/LEVEL/reports/fill.txt``). The deck was not run
-on the partition's own GDS in run r12, so the partition's GatPoly,
-TopMetal1 and TopMetal2 figures are the deck's of run r09. GatPoly gets no
-fill, and the top's GatPoly figure is the deck's in both columns. The
-partition's TopMetal1 and TopMetal2 are filled by the top. Every maximum holds
-(the highest 800 um window is Metal3 at 54.05% at the top, against 75%). The least dense 800 um windows with fill, which the
-deck wants at 25% or more, are these (%, from the fill stage's summary,
-which places the windows as the deck does):
+The columns with fill are the deck's. The top's come from the sign-off
+command's run. The partition's come from the same deck run alone on the
+partition's GDS of run r13 (the kit's ``run_drc.py`` with
+``--density_only``), which flags TM1.c and TM2.c there because the top fills
+those layers. The columns without fill come from the fill stage's summary
+(``build/LEVEL/reports/fill.txt``). GatPoly gets no fill, and the
+partition's TopMetal1 and TopMetal2 are filled by the top, so those figures
+are the deck's in both columns. Every maximum holds (the highest 800 um
+window is Metal3 at 54.05% at the top, against 75%). The least dense 800 um
+windows with fill, which the deck wants at 25% or more, are these (%, from
+the fill stage's summary, which places the windows as the deck does):
 
-.. list-table:: Least dense 800 um window with fill (%), run r12
+.. list-table:: Least dense 800 um window with fill (%), run r13
    :header-rows: 1
    :widths: 28 24 24
 
@@ -441,22 +557,22 @@ which places the windows as the deck does):
      - 34.74
      - 36.14
    * - Metal1
-     - 35.97
+     - 36.07
      - 35.87
    * - Metal2
-     - 29.50
+     - 29.46
      - 31.47
    * - Metal3
-     - 30.58
+     - 30.63
      - 33.82
    * - Metal4
-     - 30.00
+     - 29.63
      - 33.51
    * - Metal5
-     - 30.85
+     - 30.89
      - 38.22
    * - TopMetal1
-     - 36.80
+     - 36.69
      - left to the top
    * - TopMetal2
      - 50.53
@@ -464,12 +580,12 @@ which places the windows as the deck does):
 
 The fill adds capacitance that the SPEF views do not hold. Its effect on
 timing is measured by ``make check-fill-timing`` (the Morwell-DET
-Specification, section Fill): in run r12 every mode keeps positive setup and
+Specification, section Fill): in run r13 every mode keeps positive setup and
 hold slack at both levels and flat with it. The fill takes 0.071 ns of
-setup from the partition and 0.020 ns from the top in ``func`` at the slow
-corner (0.177 ns in ``shift``, with 7.3 ns left), flat setup falls from
-0.207 to 0.136 ns, and hold gains 0 to 0.020 ns everywhere. The fill
-is taken as grounded metal, the upper bound of its capacitance.
+setup from the partition and 0.115 ns from the top in ``func`` at the slow
+corner (0.099 ns from the top in ``shift``, with 7.5 ns left), flat setup
+falls from 0.207 to 0.136 ns, and hold gains 0 to 0.014 ns everywhere. The
+fill is taken as grounded metal, the upper bound of its capacitance.
 
 
 Port timing
@@ -537,7 +653,7 @@ A Liberty view alone cannot place the budgets' reference, a register inside
 the block, so each SDC comes with the mean clock arrival from which its
 budgets count. In ``func`` and ``bist`` these are:
 
-.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r12
+.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r13
    :header-rows: 1
    :widths: 28 14 14 14
 
@@ -546,17 +662,17 @@ budgets count. In ``func`` and ``bist`` these are:
      - Typical
      - Fast
    * - ``morwell_det``, ``clk``
-     - 2.530
-     - 1.575
-     - 1.027
+     - 3.087
+     - 1.920
+     - 1.249
    * - ``morwell_det``, ``hclk``
-     - 0.850
-     - 0.525
-     - 0.342
+     - 0.961
+     - 0.604
+     - 0.394
    * - ``morwell_det``, ``tck``
-     - 0.945
-     - 0.591
-     - 0.399
+     - 1.027
+     - 0.643
+     - 0.418
    * - ``corr_partition``, ``clk``
      - 1.273
      - 0.791
@@ -572,7 +688,7 @@ in ``func`` and ``bist`` and 14 ns in ``shift``.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.0 below into
+``make handoff`` builds the views of release 3.0 below into
 ``build/handoff``, both levels from their final layouts, one folder for each
 level, and writes the checksum of every file into
 ``build/handoff/SHA256SUMS``. Each view is rebuilt only when the content of
@@ -636,10 +752,12 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views of release 2.0 were written from the final layouts of run r12 (a
-clean checkout of commit fc111fa). Those of release 1.3 came from run r11 (a
-clean checkout of commit 584a3e1), and those of release 1.2 from run r10. The
-files are not committed.
+The views of release 3.0 were written from the final layouts of run r13 (a
+clean checkout of commit 2634935). The partition's views are byte for byte
+those of release 2.0, since its layout did not change. Those of release 2.0
+came from run r12 (a clean checkout of commit fc111fa), those of release 1.3
+from run r11 (a clean checkout of commit 584a3e1), and those of release 1.2
+from run r10. The files are not committed.
 
 View checks
 ===========
@@ -691,9 +809,9 @@ the reader does not know fails it. Reports go to ``build/views``.
      - Bit order within a vector, port order, supply pins, and whether the
        LEF's pins match the netlist's.
 
-The check passes on the views of run r12, with these smallest margins:
+The check passes on the views of run r13, with these smallest margins:
 
-.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r12
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r13
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -703,10 +821,10 @@ The check passes on the views of run r12, with these smallest margins:
      - Hold, fast
      - Port
    * - ``morwell_det``
-     - 0.719
-     - ``smp_data[27]``
-     - 0.119
-     - ``rpt_data[29]``, ``rpt_data[30]``
+     - 0.642
+     - ``smp_data[26]``
+     - 0.109
+     - ``rpt_data[61]``
    * - ``corr_partition``
      - 0.499
      - ``cxl_valid``
@@ -716,9 +834,10 @@ The check passes on the views of run r12, with these smallest margins:
 The check takes no credit for clock reconvergence. For ``smp_valid`` at the
 slow corner of run r06, a timer session on the top's netlist and SPEF with the
 same SDC gave a setup slack of 1.139 ns against the check's 1.143 ns. This
-comparison was not repeated on later runs. In run r12 the check gives
-``smp_valid`` a setup margin of 0.980 ns. The check was seen to fail on a copy of the views of
-run r06 with one partition pin moved by 10 um in the LEF, one setup arc of the
-top's slow view related to ``hclk``, ``haddr`` one bit narrower in the top's
-netlist, an SDC command that the reader does not know, one SPEF removed, and
-an input delay raised until the budget could not be met.
+comparison was not repeated on later runs. In run r13 the check gives
+``smp_valid`` a setup margin of 0.860 ns (0.980 ns in run r12). The check
+was seen to fail on a copy of the views of run r06 with one partition pin
+moved by 10 um in the LEF, one setup arc of the top's slow view related to
+``hclk``, ``haddr`` one bit narrower in the top's netlist, an SDC command that
+the reader does not know, one SPEF removed, and an input delay raised until
+the budget could not be met.
