@@ -5,20 +5,33 @@ Morwell-DET Power and IR Report
 Morwell-DET runs from one supply, ``VDD`` and ``VSS``, at 128 MHz. Its power
 comes from four copies of the correlator partition ``corr_partition`` and
 from the top level ``morwell_det``, which hold three and six SRAM macros. The
-clock is gated at the top's root gates for each partition and for the top's
-datapath, and inside each partition for every lane, the pass engine, the
-cancel unit and the macros' read registers. Every macro's enable is low when
-it is not accessed. The power limits and the IR-drop limit are those of the
-Morwell-DET Specification, sections Budgets and Power and clock.
+top's core gate sits above the root gates for each partition and for the
+top's datapath, and above a gate for each unit of the top whose state holds
+while it waits. The sample input's gates hang from the running ``clk``, and
+the bridge's and the TAP's data registers have load gates on ``hclk`` and
+``tck``. Inside each partition the
+clock is gated for every lane, the pass engine, the cancel unit and the
+macros' read registers. Every macro's enable is low when it is not accessed.
+The power limits and the IR-drop limit are those of the Morwell-DET
+Specification, sections Budgets and Power and clock, and its section Clock
+gates of the top lists the gates.
 
-Every figure below is of run r12 (release 2.0), read from its outputs in
-``build/``, and names the command that made it. Release 2.0 is an all-layer
-revision. Its partition has clock-gated macro read registers and 469 more
-hold buffers than that of release 1.1, and its top holds the 1.2 and 1.3
-logic in its RTL. Power is given at the typical corner (1.2 V, 25 C) with
-the routed parasitics at nominal resistance and capacitance. A figure marked
-*estimate* rests on a partition's abstract or on the macros' power as the
-timer counts it (see Not analysed).
+Every figure below is of run r13 (release 3.0), read from its outputs in
+``build/``, and names the command that made it. Run r13 built a clean
+checkout of commit 2634935 from an empty ``build/`` with ``make signoff
+SIGNOFF_FLAGS=--record``. ``make power-sta``, ``make power-split`` and ``make
+power-split-sta`` ran on the same build afterwards. Release 3.0 is an
+all-layer revision that lowers the power at idle and in search-only traffic.
+The partition's RTL is that of release 2.0, and the sign-off command's
+figures of the partition equal those of run r12.
+
+Release 2.0's figures are the baseline of the release targets. They come from
+run r12's netlists, parasitics and activity, analysed by the same scripts, and
+OpenSTA's from a second build of commit fc111fa, equal to run r12's layout.
+Power is given at the typical corner (1.2 V, 25 C) with the routed parasitics
+at nominal resistance and capacitance. A figure marked *estimate* rests on a
+partition's abstract, on the macros' power as a timer counts it, or on a
+scaling (see Not analysed).
 
 
 Workloads
@@ -29,7 +42,7 @@ workload (``+test=workload``) on the final netlists of both levels, with the
 kit's cell and memory models and no cell delays. Its ``FIGURE`` lines give
 three windows of 624.96 us each, about ten sample periods.
 
-.. list-table:: Windows of the gate-level run, run r12 (``make check-power-ratios``)
+.. list-table:: Windows of the gate-level run, run r13 (``make check-power-ratios``)
    :header-rows: 1
    :widths: 16 54 30
 
@@ -48,9 +61,9 @@ three windows of 624.96 us each, about ten sample periods.
        drained
      - 1,579,534 to 2,204,494
 
-Every window annotates all pins with activity. The share of net time spent
-unknown, which the timer counts as neither level, is 1.77% at full load and
-1.49% in the other two windows.
+In every window the layout tool's timer annotates all 495,044 pins with
+activity. The share of net time spent unknown, which the timer counts as
+neither level, is 1.77% at full load and 1.49% in the other two windows.
 
 
 Power of the block
@@ -59,30 +72,38 @@ Power of the block
 The block's power is analysed flat, with the partitions' netlists inside the
 top's and each level's parasitics. Standard cells are the sequential,
 combinational and clock groups of the timer's report, and the clock group
-holds the clock tree and the clock gates.
+holds the clock tree and the clock gates. The memories are counted from their
+accesses (section Memory power). The timer's own memory figure is given
+beside them, because it undercounts the accesses.
 
-.. list-table:: Power of the whole block (mW), run r12 (``make check-power-ratios``)
+.. list-table:: Power of the whole block (mW), run r13 (``make check-power-ratios``)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 20 18 20 18 24
 
    * - Workload
      - Standard cells
-     - Memories (estimate)
+     - Memories from accesses
      - Total
+     - Memories as the timer counts them (estimate)
    * - Full load
-     - 58.148
+     - 55.495
+     - 45.914
+     - 101.408
      - 14.804
-     - 72.953
    * - Search-only
-     - 14.598
+     - 11.528
+     - 6.886
+     - 18.414
      - 0.292
-     - 14.890
    * - Idle
-     - 3.862
+     - 0.688
      - 0.005
-     - 3.867
+     - 0.693
+     - 0.005
 
-.. list-table:: Standard cells of the whole block by group (mW), run r12 (``make check-power-ratios``, the timer's full report)
+With the timer's memory figure the totals are 70.299, 11.820 and 0.693 mW.
+
+.. list-table:: Standard cells of the whole block by group (mW), run r13 (``make check-power-ratios``, the timer's full report)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -92,73 +113,120 @@ holds the clock tree and the clock gates.
      - Clock
      - Leakage of the three
    * - Full load
-     - 18.253
-     - 24.929
-     - 14.966
+     - 16.868
+     - 24.931
+     - 13.696
      - 0.027
    * - Search-only
-     - 5.016
-     - 4.911
-     - 4.671
+     - 3.410
+     - 4.912
+     - 3.207
      - 0.027
    * - Idle
-     - 1.770
+     - 0.108
      - 0.016
-     - 2.077
+     - 0.564
      - 0.027
 
-The clock group holds the clock tree's buffers and the clock gates. At idle
-the combinational cells draw only leakage, and the flip-flops' clock pins of
-the top's ungated registers and the clock tree up to the gates draw the rest.
+At idle the combinational cells draw only leakage. The clock group, 0.564 mW,
+is the clock trunks from the ports down to the core gate, the sample input's
+gates and the bus and TAP gates. The sequential group is almost all the clock-pin
+power of the 61 flip-flops of the top that stay on the running clocks
+(section Power of the top by unit and clock-tree stage).
+
+``make power-sta`` runs the same script in OpenSTA on the same build and
+activity.
+
+.. list-table:: Power of the whole block in OpenSTA (mW), run r13 (``make power-sta``)
+   :header-rows: 1
+   :widths: 20 18 20 18 24
+
+   * - Workload
+     - Standard cells
+     - Memories from accesses
+     - Total
+     - Memories as OpenSTA counts them (estimate)
+   * - Full load
+     - 63.339
+     - 45.914
+     - 109.253
+     - 14.759
+   * - Search-only
+     - 13.478
+     - 6.886
+     - 20.364
+     - 0.283
+   * - Idle
+     - 0.788
+     - 0.005
+     - 0.793
+     - 0.005
+
+With OpenSTA's own memory figure the totals are 78.098, 13.760 and 0.793 mW.
+OpenSTA's sequential group is 24.657 mW at full load against the layout
+tool's 16.868 mW. Its clock group equals the layout tool's within 0.01%
+(13.696 mW) and its combinational group lies within 0.3% (24.990 mW), so the
+difference lies in the flip-flops' clock-pin power (section Clock-pin internal
+power of the flip-flops). Both engines annotate the same 495,044 pins from
+the activity file. OpenSTA leaves a further 3,160 pins without activity
+(section Pins without activity in OpenSTA) and gives the macros no switching
+power, which the layout tool's timer puts at 0.045 mW at full load.
 
 
 Power of each level
 ===================
 
 The sign-off command analyses each level on its own over the full-load
-window. The top's analysis counts each partition as a load of the
+window, in OpenSTA. The top's analysis counts each partition as a load of the
 partition's own figure, so the top's figures with the partitions are
 estimates.
 
-.. list-table:: Power at full load by level (mW), run r12 (``signoff run``, check power)
+.. list-table:: Power at full load by level (mW), run r13 (``signoff run``, check power; memories from accesses by ``make check-power-ratios``)
    :header-rows: 1
-   :widths: 30 12 14 14 14 16
+   :widths: 26 10 12 14 12 10 16
 
    * - Level
      - Clock
      - Sequential
      - Combinational
-     - Memories (estimate)
+     - Memories as OpenSTA counts them (estimate)
      - Total
+     - Memories from accesses
    * - ``corr_partition``, one copy
      - 2.820
      - 5.471
      - 6.182
      - 3.698
      - 18.171
+     - 11.370
    * - ``morwell_det``, own cells and macros
-     - 3.502
-     - 5.906
+     - 2.257
+     - 3.181
      - 0.022
      - 0.015
-     - 9.446
+     - 5.475
+     - 0.432
    * - ``morwell_det`` with four partitions (estimate)
      -
      -
      -
-     - 72.701
-     - 82.131
+     - 72.700
+     - 78.160
+     - 45.914
 
 The top's own memory power and total are the command's figures less the four
-partitions (4 x 18.171 mW).
+partitions (4 x 18.171 mW). The memories from accesses are those of
+``u_part0`` and of the top's six macros in the flat count. With them in place
+of the command's memory figures, a partition draws 25.844 mW and the block
+109.267 mW (``make power-ir-accessed``).
 
 The flat analysis of ``make check-power-ratios`` also splits each window by
 level, from the power of every leaf cell and macro below each partition
-instance and outside them. The table gives the top's own share and that of
-``u_part0``. The other three partitions lie within 0.07 mW of it at full and
-search-only load.
+instance and outside them, with the memories as the timer counts them. The
+table gives the top's own share and that of ``u_part0``. The other three
+partitions lie within 0.07 mW of it at full and search-only load.
 
-.. list-table:: Power by level and window, flat analysis (mW), run r12
+.. list-table:: Power by level and window, flat analysis (mW), run r13 (``make check-power-ratios``), and release 2.0's top for comparison
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -167,6 +235,10 @@ search-only load.
      - Search-only
      - Idle
    * - ``morwell_det``, own cells and macros
+     - 4.091
+     - 1.389
+     - 0.667
+   * - The same in release 2.0 (run r12)
      - 6.743
      - 4.458
      - 3.841
@@ -174,91 +246,601 @@ search-only load.
      - 16.550
      - 2.643
      - 0.0065
-   * - Whole block
-     - 72.953
-     - 14.890
-     - 3.867
+   * - Whole block, the timer's memories
+     - 70.299
+     - 11.820
+     - 0.693
 
-The idle partitions draw only leakage, because the top's clock gate stops
-their clock. At full load the flat analysis gives 9.2 mW less than the sign-off
-command's levels added (82.131 mW). Almost all of the difference is
-sequential (18.253 mW flat against 27.790 mW, the levels' sequential groups
-added). The two power engines differ there, not the activity. The flat
-analysis runs in the layout tool's timer, and the sign-off command in
-OpenSTA. In run r08 both annotated a flip-flop's clock pin with the same
-activity (for ``u_part0/cancel_start``, 104,080 transitions in the window),
-but OpenSTA gave that flip-flop 3.59 uW of internal power and the layout
-tool's timer 1.78 uW. The kit's clock-pin tables for ``sg13g2_sdfrbpq_1`` hold
-about 11 fJ for each rising or falling transition, which the lower figure
-matches. Combinational and memory power agree between the two within 1%.
+The idle partitions draw only leakage, because the top's gates stop their
+clock. In OpenSTA (``make power-sta``) the top's own share is 5.595, 1.807
+and 0.767 mW, and that of ``u_part0`` 18.132, 3.024 and 0.0065 mW.
 
-``make power-sta`` runs the same script in OpenSTA on the same activity. It
-was run on a second build of commit fc111fa, equal to run r12's layout (GDS,
-DEF, netlists and parasitics alike). It gave 82.091 mW at full load, with
-9.587 mW for the top's own cells and macros and 18.131 mW for ``u_part0``,
-within 1.5% of the sign-off command's figures for each level. Its sequential
-group is 27.381 mW against the layout tool's 18.253 mW. Its clock group is
-within 0.01% of the layout tool's (14.967 mW) and its combinational group
-within 0.3% (24.988 mW), so the difference lies in the flip-flops'
-clock-pin power. Both engines annotate 493,366 pins from the activity file.
-OpenSTA leaves a further 3,200 pins without activity and gives the macros no
-switching power, where the layout tool's timer leaves none. Its ratios are
-given with the power targets.
+At full load the flat analysis gives 7.9 mW less than the sign-off command's
+levels added (78.160 mW). The difference lies in the sequential group, 16.868
+mW flat against 25.065 mW for the levels' sequential groups added, while the
+flat clock and combinational groups lie 0.16 and 0.18 mW above the levels'.
+The two power engines differ there, not the activity. The flat analysis runs
+in the layout tool's timer, and the sign-off command in OpenSTA. In run r08
+both annotated a flip-flop's clock pin with the same activity (for
+``u_part0/cancel_start``, 104,080 transitions in the window), but OpenSTA gave
+that flip-flop 3.59 uW of internal power and the layout tool's timer 1.78 uW.
+The kit's clock-pin tables for ``sg13g2_sdfrbpq_1`` hold about 11 fJ for each
+rising or falling transition, which the lower figure matches. OpenSTA's flat
+figures lie within 2.2% of the sign-off command's for the top's own share
+(5.595 against 5.475 mW) and within 0.3% for the partition (18.132 against
+18.171 mW).
+
+
+Pins without activity in OpenSTA
+================================
+
+OpenSTA's 3,160 pins without activity (``make power-sta``, the ``.annotation``
+output of each window) are the output pins of the spare cells, which the
+netlist leaves without a net. The top has 30 spare clusters and each
+partition 32, each cluster of 24 cells with 20 such pins (the outputs of its
+16 gates and buffers, ``Q`` and ``Q_N`` of its flip-flop, ``GCLK`` of its
+clock gate and ``L_HI`` of its tie-high cell): 600 pins at the top and 640 in
+each partition. A query of run r13's flat design in OpenSTA found the list
+equal to the list of signal pins without a net. The activity file names only
+nets, so such a pin has nothing to take. OpenSTA counts every pin of a leaf
+cell that is not a supply pin, connected or not, while the layout tool's
+timer leaves unconnected pins out. Both engines give the 3,792 spare cells
+leakage alone, 0.569 uW, about seven millionths of OpenSTA's full-load total,
+so the count changes no figure. In run r12 the top had 32 clusters, and the
+count was 3,200.
+
+
+Power of the top by unit and clock-tree stage
+=============================================
+
+``make power-split`` reads the same flat design and activity as the power
+analysis and splits the top's own power, the cells outside the partition
+instances, two ways, with the memories as the timer counts them. By unit,
+registers, gates and memories go with the unit whose name they start with,
+and other logic with the registers that it feeds. Buffers of the clock tree
+and the other cells that the layout adds have rows of their own. By
+clock-tree stage, the trunk is the tree's buffers with no gate above them,
+each gate counts itself, the tree below it down to the next gate and its
+sinks' clock-pin power, and the ungated sinks count their clock-pin power.
+Both splits add up to the top's total. Release 2.0's figures come from the
+same command on run r12's netlists and activity.
+
+.. list-table:: The top's own power by unit, idle and search-only (mW), release 2.0 (run r12) and release 3.0 (run r13) (``make power-split``)
+   :header-rows: 1
+   :widths: 30 10 10 12 12 13 13
+
+   * - Unit
+     - Ungated flip-flops, r12
+     - Ungated flip-flops, r13
+     - Idle, r12
+     - Idle, r13
+     - Search-only, r12
+     - Search-only, r13
+   * - Clock and reset control
+     - 16
+     - 16
+     - 0.0386
+     - 0.0312
+     - 0.0424
+     - 0.0370
+   * - AHB bridge, ``clk`` half
+     - 87
+     - 2
+     - 0.2372
+     - 0.0055
+     - 0.2381
+     - 0.0064
+   * - AHB bridge, ``hclk`` half
+     - 86
+     - 7
+     - 0.0916
+     - 0.0098
+     - 0.0921
+     - 0.0100
+   * - Register file
+     - 151
+     - 0
+     - 0.4123
+     - 0.0002
+     - 0.4123
+     - 0.0009
+   * - TAP
+     - 72
+     - 18
+     - 0.0309
+     - 0.0087
+     - 0.0309
+     - 0.0087
+   * - BIST controller
+     - 34
+     - 3
+     - 0.0927
+     - 0.0082
+     - 0.0927
+     - 0.0085
+   * - Sample input
+     - 15
+     - 15
+     - 0.0588
+     - 0.0587
+     - 0.0594
+     - 0.0593
+   * - Scheduler
+     - 154
+     - 0
+     - 0.4217
+     - 0.0002
+     - 0.4220
+     - 0.0573
+   * - Report queue
+     - 148
+     - 0
+     - 0.4071
+     - 0.0005
+     - 0.4071
+     - 0.0008
+   * - Metric sum
+     - 0
+     - 0
+     - 0.0008
+     - 0.0008
+     - 0.0042
+     - 0.0042
+   * - Threshold and select
+     - 0
+     - 0
+     - 0.0008
+     - 0.0008
+     - 0.0648
+     - 0.0648
+   * - Interpolation
+     - 0
+     - 0
+     - 0.0002
+     - 0.0002
+     - 0.0414
+     - 0.0414
+   * - Context engine
+     - 0
+     - 0
+     - 0.0008
+     - 0.0008
+     - 0.1791
+     - 0.1786
+   * - Clock tree buffers
+     -
+     -
+     - 2.0467
+     - 0.5398
+     - 2.3513
+     - 0.8895
+   * - Other cells that the layout adds, and logic shared by units
+     -
+     -
+     - 0.0010
+     - 0.0012
+     - 0.0202
+     - 0.0212
+   * - Top total
+     - 763
+     - 61
+     - 3.8412
+     - 0.6668
+     - 4.4578
+     - 1.3885
+
+.. list-table:: The top's own power by clock-tree stage, idle and search-only (mW), release 2.0 (run r12) and release 3.0 (run r13) (``make power-split``)
+   :header-rows: 1
+   :widths: 30 10 10 12 12 13 13
+
+   * - Stage
+     - Cells, r12
+     - Cells, r13
+     - Idle, r12
+     - Idle, r13
+     - Search-only, r12
+     - Search-only, r13
+   * - Trunk of ``clk``
+     - 117 buffers
+     - 26 buffers
+     - 1.8714
+     - 0.4345
+     - 1.8714
+     - 0.4345
+   * - of which to ungated sinks alone
+     - 102 buffers
+     - 8 buffers
+     - 1.4062
+     - 0.1284
+     - 1.4062
+     - 0.1284
+   * - Trunk of ``hclk``
+     - 17 buffers
+     - 11 buffers
+     - 0.1020
+     - 0.0722
+     - 0.1020
+     - 0.0722
+   * - Trunk of ``tck``
+     - 24 buffers
+     - 10 buffers
+     - 0.0730
+     - 0.0328
+     - 0.0730
+     - 0.0328
+   * - Gates with the trees and sinks below them
+     - 35 gates
+     - 47 gates
+     - 0.0288
+     - 0.0226
+     - 0.6155
+     - 0.7147
+   * - Ungated sinks of ``clk``
+     - 597 flip-flops, 2 macros
+     - 28 flip-flops
+     - 1.6317
+     - 0.0774
+     - 1.6327
+     - 0.0774
+   * - Ungated sinks of ``hclk``
+     - 91 flip-flops
+     - 12 flip-flops
+     - 0.0970
+     - 0.0130
+     - 0.0974
+     - 0.0130
+   * - Ungated sinks of ``tck``
+     - 75 flip-flops
+     - 21 flip-flops
+     - 0.0322
+     - 0.0090
+     - 0.0322
+     - 0.0090
+   * - Clock tree
+     -
+     -
+     - 3.8360
+     - 0.6616
+     - 4.4241
+     - 1.3536
+   * - Outside the clock tree
+     -
+     -
+     - 0.0052
+     - 0.0053
+     - 0.0337
+     - 0.0349
+   * - Top total
+     -
+     -
+     - 3.8412
+     - 0.6668
+     - 4.4578
+     - 1.3885
+
+At idle the top's own power falls from 3.841 to 0.667 mW, of which the clock
+tree draws 3.836 and 0.662 mW. No gate of the top passes an edge, so what
+runs is the ``clk`` trunk down to the core gate and the sample input's nine
+gates (26 buffers, 0.435 mW, of which 8 buffers and 0.128 mW serve only
+ungated flip-flops), the ``hclk`` and ``tck`` trunks, and the clock pins of
+the 61 flip-flops that stay on the running clocks (0.099 mW). The sample
+input's gates take the port's words at their own edge, so they hang from the
+trunk and not from the core gate. Their gate cells draw 0.017 mW.
+
+In search-only the top falls from 4.458 to 1.389 mW. The core gate passes
+14.0% of the edges (section Clock gating). Below it the datapath gate's
+subtree draws 0.527 mW and the scheduler's 0.097 mW, since both are open for
+the pass, and the trunk 0.539 mW. The gates' row grows because the
+scheduler's flip-flops, ungated sinks in release 2.0, now sit below a gate.
+
+``make power-split-sta`` gives the same split in OpenSTA. The top's own power
+falls from 5.627 to 0.767 mW at idle and from 6.481 to 1.807 mW in
+search-only. OpenSTA's clock-tree buffers agree with the layout tool's, and
+its registers' clock pins read about twice as high (section Clock-pin
+internal power of the flip-flops).
+
+
+Memory power
+============
+
+The layout tool's timer takes the probability that a macro's enables are
+high as independent of its clock, so it undercounts accesses, most where they
+are rare. Memory power is therefore counted from the macros' accesses. The
+kit's Liberty gives each macro's clock pin (``A_CLK``, and ``B_CLK`` on the
+two-port macros, with ``A_BIST_CLK`` and ``B_BIST_CLK`` for the BIST ports)
+one ``internal_power`` group for each state of its port's ``MEN``, ``WEN``
+and ``REN``, each with a scalar rise energy. Its unit is
+``capacitive_load_unit`` times ``voltage_unit`` squared, 1 pF times 1 V
+squared, or 1 pJ.
+
+The sustained run is made once more with a counter bound to every clock pin
+of every macro model. It counts the pin's rising edges in each state in each
+window, taking the state that held just before the edge.
+``checks/power/memory_power.py`` multiplies each count by the energy of its
+state at the typical corner, divides by the window and adds the macros'
+``cell_leakage_power``. ``make check-power-ratios`` writes the result to
+``build/power/memory_power.txt``.
+
+.. list-table:: Memory power by macro type (mW), run r13 (``make check-power-ratios``, ``build/power/memory_power.txt``)
+   :header-rows: 1
+   :widths: 30 8 18 14 14 14
+
+   * - Macro
+     - Count
+     - Read and write energy (pJ)
+     - Full load
+     - Search-only
+     - Idle
+   * - History, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 36.010, 42.317
+     - 22.902
+     - 2.368
+     - 0.003
+   * - Replica, ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 68.897, 80.016
+     - 22.579
+     - 4.517
+     - 0.002
+   * - Context, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - 39.051, 50.498
+     - 0.423
+     - 0.000
+     - 0.000
+   * - Report queue, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 26.006, 33.450
+     - 0.010
+     - 0.000
+     - 0.000
+   * - All macros
+     - 18
+     -
+     - 45.914
+     - 6.886
+     - 0.005
+   * - All macros, as the timer counts them (estimate)
+     - 18
+     -
+     - 14.804
+     - 0.292
+     - 0.005
+
+The energies are those of an enabled edge with ``REN`` alone and with
+``WEN`` alone. In the full-load window the history macros see 204,800 read
+edges and 163,920 write edges, the replica macros 204,800 read edges, the
+context macros 6,500 reads and 200 writes, and the queue macros 100 of each,
+all instances together. Every other edge comes with ``MEN``, ``WEN`` and
+``REN`` low, which the Liberty gives no energy, and at idle no macro sees an
+access. A partition's three macros draw 11.370 mW at full load and 1.721 mW
+in search-only, and the top's six 0.432 and 0.0005 mW.
+
+The accesses, and with them the memory power, are those of release 2.0 in
+every window. Only the queue macros' clock changed. It now stops with the
+report queue's gate, so that each port of the two macros together sees at
+most 800 edges in a window where it saw 160,000, and none of the edges that
+fell away carried an access.
 
 
 Power targets
 =============
 
-.. list-table:: Power targets, run r12 (``make check-power``, and ``make power-sta`` on a second build of commit fc111fa, equal to run r12's layout)
+.. list-table:: Targets of the specification, run r13 (``make check-power-ratios`` and ``make check-gating``, and ``make power-sta`` for OpenSTA's reading)
    :header-rows: 1
-   :widths: 44 18 18 20
+   :widths: 34 22 22 22
 
    * - Target
-     - Measured
+     - Layout tool's timer
+     - OpenSTA
      - Limit
-     - Source
    * - Idle standard-cell power over full-load standard-cell power
-     - 6.64%
+     - 1.24% (0.688 / 55.495 mW)
+     - 1.24% (0.788 / 63.339 mW)
      - at most 15%
-     - 3.862 / 58.148 mW
-   * - The same in OpenSTA's reading
-     - 8.39%
-     - at most 15%
-     - 5.648 / 67.333 mW
-   * - Search-only total power over full-load total power
-     - 20.41%
+   * - Search-only total power over full-load total power, with the memories
+       from their accesses
+     - 18.16% (18.414 / 101.408 mW)
+     - 18.64% (20.364 / 109.253 mW)
      - at most 35%
-     - 14.890 / 72.953 mW
-   * - The same in OpenSTA's reading
-     - 22.46%
-     - at most 35%
-     - 18.435 / 82.091 mW
-   * - Bound on the search-only ratio
-     - 25.10%
-     - at most 35%
-     - see below
+   * - The same with each engine's own memory figure, not judged
+     - 16.81% (11.820 / 70.299 mW)
+     - 17.62% (13.760 / 78.098 mW)
+     -
    * - Flip-flops behind a clock gate
-     - 93.96%, 92.79% with the spare flip-flops counted as not gated
+     - 99.52%, 98.29% with the spare flip-flops counted as not gated
+     -
      - at least 92%
-     - 11,877 of 12,640, the 160 spare flip-flops left out
 
 The ratios are judged in the layout tool's timer. It reads the flip-flops'
 clock-pin tables as the Liberty defines them, while OpenSTA adds the group
 without a condition to every transition of the pin (see Clock-pin internal
-power of the flip-flops). Both readings meet both limits.
+power of the flip-flops). Both readings meet both limits. Release 2.0 gave
+6.64% and 20.65% in the layout tool's timer and 8.39% and 22.11% in OpenSTA,
+with the memories from their accesses.
 
-Because the memories' power is undercounted (see Not analysed), the
-search-only ratio is also judged against a bound: the larger of the
-standard-cell ratio (25.10%) and each macro type's ratio of enabled time
-(replica 20.00%, history 11.13%, context and queue 0%).
+Release 3.0 has targets of its own against release 2.0, in the same method
+and in both engines' readings (Morwell-DET Specification, section Release
+3.0).
 
-Every flip-flop of the partitions is behind a gate: 2,301 of the 2,330 in a
-copy behind the partition's own gates and the other 29 behind the top's root
-gate of that copy. The top has 2,557 of its own 3,320 behind a gate. Its
-ungated flip-flops are in the scheduler (154), the register file (151), the
-report queue (148), the AHB bridge (87 in ``clk``, 86 in ``hclk``), the TAP
-(72), the BIST controller (34), the sample input (15) and the clock and reset
-control (16). The spare flip-flops, whose clock is tied, are counted apart.
+.. list-table:: Release 3.0's targets against release 2.0 (mW), run r13 and run r12's netlists and activity (``make check-power-ratios``, ``make power-sta``)
+   :header-rows: 1
+   :widths: 28 14 13 13 16 16
+
+   * - Target
+     - Reading
+     - Release 2.0
+     - Release 3.0
+     - Measured
+     - Limit
+   * - Idle standard-cell power
+     - Layout tool's timer
+     - 3.862
+     - 0.688
+     - 17.82% of release 2.0's
+     - at most 50%
+   * - Idle standard-cell power
+     - OpenSTA
+     - 5.648
+     - 0.788
+     - 13.96% of release 2.0's
+     - at most 50%
+   * - Search-only standard-cell power
+     - Layout tool's timer
+     - 14.598
+     - 11.528
+     - 78.97% of release 2.0's
+     - at most 90%
+   * - Search-only standard-cell power
+     - OpenSTA
+     - 18.152
+     - 13.478
+     - 74.25% of release 2.0's
+     - at most 90%
+   * - Full-load total power, standard cells and memories from their
+       accesses
+     - Layout tool's timer
+     - 104.062
+     - 101.408
+     - 2.55% below release 2.0's
+     - at most 1% above
+   * - Full-load total power, standard cells and memories from their
+       accesses
+     - OpenSTA
+     - 113.246
+     - 109.253
+     - 3.53% below release 2.0's
+     - at most 1% above
+
+Release 2.0's OpenSTA figures come from ``make power-sta`` on a second build
+of commit fc111fa, equal to run r12's layout. In search-only most of the
+power lies in the partitions, which release 3.0 leaves as they were. They
+draw 10.43 mW of the window's 11.82 mW in the flat analysis (``make
+power-split``, the timer's memories included).
+
+
+Clock gating
+============
+
+``make check-gating`` follows the clock pin of every flip-flop back through
+buffers and inverters. A flip-flop is behind a gate when that path reaches an
+integrated clock-gating cell. A partition's flip-flops that reach its ``clk``
+port are behind a gate when the top drives that port of the instance from
+one.
+
+.. list-table:: Flip-flops behind a clock gate, run r13 (``make check-gating``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Flip-flops
+     - Behind a gate
+   * - ``corr_partition``, each of the four copies
+     - 2,330
+     - 2,330, of which 2,301 behind the partition's own gates and 29 behind
+       the top's root gate of that copy
+   * - ``morwell_det``, own
+     - 3,342
+     - 3,281
+   * - Whole block
+     - 12,662
+     - 12,601 (99.52%)
+   * - Whole block, the 158 spare flip-flops counted as not gated
+     - 12,820
+     - 12,601 (98.29%)
+
+The top's 61 ungated flip-flops lie in the TAP (18, ``tck``), the sample
+input (15, ``clk``), the clock and reset control (8 in ``clk``, 5 in ``hclk``
+and 3 in ``tck``), the AHB bridge (7 in ``hclk`` and 2 in ``clk``) and the
+BIST controller (3, ``clk``). The Morwell-DET Specification, section Clock
+gates of the top, lists the registers that stay on the running clocks. The
+spare flip-flops, whose clock is tied, are counted apart (30 at the top and
+32 in each partition). In release 2.0 (run r12) 763 of the top's 3,320
+flip-flops had no gate, and the share was 93.96%.
+
+``make check-gate-activity`` reads the edges that each gate of the top
+passes in each window, from the output net's toggles in the window's
+activity. The open share is those edges over the edges of the gate's root
+clock in the window.
+
+.. list-table:: Open share of the top's gates (%), run r13 (``make check-gate-activity``)
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - Gate
+     - Clock above it
+     - Full load
+     - Search-only
+     - Idle
+   * - Core gate (``u_clock_reset.u_core_gate``)
+     - ``clk``
+     - 66.28
+     - 14.00
+     - 0
+   * - Root gate of each partition (``u_clock_reset.g_part_gate[0]`` to ``[3]``)
+     - core gate
+     - 65.05
+     - 13.05
+     - 0
+   * - Datapath (``u_clock_reset.u_dp_gate``)
+     - core gate
+     - 66.17
+     - 13.96
+     - 0
+   * - Scheduler (``u_scheduler.u_unit_gate``)
+     - core gate
+     - 65.08
+     - 13.08
+     - 0
+   * - Register file (``u_regfile.u_unit_gate``)
+     - core gate
+     - 0.019
+     - 0.075
+     - 0
+   * - Report queue (``u_report_queue.u_unit_gate``)
+     - core gate
+     - 0.500
+     - 0
+     - 0
+   * - BIST controller (``u_bist_ctrl.u_unit_gate``)
+     - core gate
+     - 0
+     - 0
+     - 0
+   * - Bridge, ``clk`` half (``u_ahb_bridge.u_unit_gate``)
+     - core gate
+     - 0.053
+     - 0.214
+     - 0
+   * - Bridge read data (``u_ahb_bridge.u_rdata_gate``)
+     - ``hclk``
+     - 0.045
+     - 0.192
+     - 0
+   * - Bridge address phase (``u_ahb_bridge.u_addr_gate``)
+     - ``hclk``
+     - 0.010
+     - 0.038
+     - 0
+   * - Bridge write data (``u_ahb_bridge.u_wdata_gate``)
+     - ``hclk``
+     - 0.010
+     - 0.038
+     - 0
+   * - TAP instruction, data and fail flags (``u_tap.u_ir_gate``,
+       ``u_dr_gate``, ``u_fail_gate``)
+     - ``tck``
+     - 0
+     - 0
+     - 0
+
+The check holds each gate and window to the bound that
+``checks/power/gate_expectations.txt`` gives with its reason, and all 54
+rows pass. At idle no gate passes an edge, while the inputs of the core gate,
+the bridge's read-data gate and the TAP's instruction gate see every edge of
+their clocks. The pass gates are open for one pass a period and its tails in
+search-only (about 1,044 of 8,000 cycles) and for five passes at full load.
 
 
 Static IR drop
@@ -272,7 +854,7 @@ current, the drop at 1.25 times full-load power is the measured drop times
 1.25. The 2% limit at 1.25 times full load is shared as 0.8% in a partition
 and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
 
-.. list-table:: Static IR drop (% of 1.2 V), run r12 (``signoff run``, check ir, and ``make check-ir-sum``)
+.. list-table:: Static IR drop (% of 1.2 V), run r13 (``signoff run``, check ir, and ``make check-ir-sum``)
    :header-rows: 1
    :widths: 20 8 12 12 12 12 24
 
@@ -299,37 +881,111 @@ and 1.2% at the top, which at full load itself are 0.64% and 0.96%.
      - ``_25894_`` (769.55, 359.347)
    * - ``morwell_det`` (estimate)
      - VDD
-     - 0.479 (5.75 mV)
+     - 0.448 (5.38 mV)
      - 0.96
-     - 0.599
+     - 0.560
      - 1.2
-     - ``_16611_`` (1273.07, 1187.25)
+     - ``clkbuf_11_0_0_clk`` (894.22, 1089.13)
    * - ``morwell_det`` (estimate)
      - VSS
-     - 0.474 (5.68 mV)
+     - 0.440 (5.28 mV)
      - 0.96
-     - 0.592
+     - 0.550
      - 1.2
-     - ``_14614_`` (1340.05, 1122.41)
+     - ``clkbuf_leaf_2_clk`` (1209.56, 1047.36)
    * - Sum of the levels
      - VDD
-     - 0.534
+     - 0.503
      - 1.6
-     - 0.668
+     - 0.629
      - 2.0
      -
    * - Sum of the levels
      - VSS
-     - 0.515
+     - 0.481
      - 1.6
-     - 0.644
+     - 0.602
      - 2.0
      -
 
 The sum adds each level's worst spot. The two need not lie on one path, so
-the sum is an upper bound of the drop at any cell. The partition's worst
-spots lie near its middle, and the top's in the upper half of the band,
-between the context macros and the die's centre line.
+the sum is an upper bound of the drop at any cell. The partition's figures
+equal those of run r12. The top's worst spots are clock-tree buffers west of
+the die's centre line, and its drop is lower than release 2.0's (0.479% and
+0.474% in run r12), as is its power in the command (78.160 against
+82.131 mW).
+
+The sign-off command takes the memories' power as OpenSTA counts it, which
+undercounts their accesses. ``make power-ir-accessed``
+(``checks/power/ir_accessed.py``) restates each level's drop with the
+memories from their accesses. It scales the command's drop by the ratio of
+the level's power with those memories to the command's power for the level.
+A partition's power takes the command's figure less its memories
+(3.698 mW) plus the memories of ``u_part0`` from their accesses (11.370 mW,
+the largest of the four copies), 25.844 mW against 18.171 mW. The top's takes
+its own cells, its own memories from their accesses (0.432 mW in place of
+0.015 mW) and each partition at that restated power, 109.267 mW against
+78.160 mW. The scaling spreads the added current like the level's present
+current, while the memories draw theirs at their own supply pins, so the
+restated drop is an estimate.
+
+.. list-table:: Static IR drop with the memories from their accesses (% of 1.2 V, estimate), run r13 (``make power-ir-accessed``)
+   :header-rows: 1
+   :widths: 20 8 14 12 16 14 16
+
+   * - Level
+     - Rail
+     - Power ratio
+     - Command's drop
+     - Restated drop at full load
+     - At 1.25 x full load
+     - Limit at 1.25 x full load
+   * - ``corr_partition``
+     - VDD
+     - 1.4222
+     - 0.0552
+     - 0.0785
+     - 0.0981
+     - 0.8
+   * - ``corr_partition``
+     - VSS
+     - 1.4222
+     - 0.0413
+     - 0.0588
+     - 0.0735
+     - 0.8
+   * - ``morwell_det``
+     - VDD
+     - 1.3980
+     - 0.4480
+     - 0.6263
+     - 0.7829
+     - 1.2
+   * - ``morwell_det``
+     - VSS
+     - 1.3980
+     - 0.4400
+     - 0.6151
+     - 0.7689
+     - 1.2
+   * - Sum of the levels
+     - VDD
+     -
+     -
+     -
+     - 0.8809
+     - 2.0
+   * - Sum of the levels
+     - VSS
+     -
+     -
+     -
+     - 0.8424
+     - 2.0
+
+The same restatement of release 2.0's drop (``make power-ir-accessed`` on run
+r12's sign-off figures and activity) gave 0.826% and 0.816% at the top and
+0.924% and 0.890% for the sum at 1.25 times full load.
 
 
 Power grid
@@ -365,7 +1021,7 @@ Power grid
      - 75.6
      - A VDD and VSS pair per pitch, the first centred 25.8 from the west
        edge. The stripes are the partition's supply pins (21 per rail in runs
-       r08 to r12).
+       r08 to r13).
 
 .. list-table:: Grid of ``morwell_det`` (``flow/morwell_det/pdn.tcl``; um)
    :header-rows: 1
@@ -408,10 +1064,10 @@ The vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2 at the top,
 Metal1 to TopMetal1 in the partition, and Metal4 to Metal5 and Metal5 to
 TopMetal1 over the macros at both levels. The TopMetal2 stripes keep the 5 um
 that the kit's rule TM2.bR asks beside lines wider than 5 um, which
-``make check-tm2-spacing`` confirmed on run r12's layout (70 TopMetal2
+``make check-tm2-spacing`` confirmed on run r13's layout (70 TopMetal2
 shapes, all wider than 5 um).
 
-.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of runs r08 to r12; um)
+.. list-table:: Supply taps of ``morwell_det``, six per rail (from the top's LEF of runs r08 to r13; um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -442,11 +1098,13 @@ Not analysed
 - Power in the ``shift`` and ``bist`` modes, power at the slow and fast
   corners, and leakage at 125 C.
 - Current density and electromigration. The sign-off command writes each
-  segment's current, which nobody has judged.
+  segment's current, which is not judged.
 - The drop of the SoC ring up to the taps.
-- Memory power in full. The timer takes a macro's enable as independent of
-  its gated clock, so it undercounts accesses, and most where they are rare.
-  Every memory figure is therefore an estimate.
+- The energy of the macros' data, address and enable pins, which the count
+  from accesses leaves out (at most 0.9 mW at full load). The sign-off
+  command's power and IR figures keep the memories as OpenSTA counts them,
+  and the drop with the memories from their accesses is a scaling of the
+  command's solve, not a solve of its own.
 - The partition's drop with the top's grid in series at one spot. The top
   sees each partition as a load at its pins, so the levels' drops are only
   added.
@@ -482,7 +1140,7 @@ must, when the hand computation reads an entry as the energy of a whole cycle
 (``CLOCK_PIN_POWER_READING=per-cycle``) or scales the tables by 1.05
 (``CLOCK_PIN_POWER_TABLE_SCALE=1.05``).
 
-.. list-table:: Clock-pin internal power of one ``sg13g2_sdfrbpq_1`` at 128 MHz (uW), from the kit's typical Liberty (``make check-clock-pin-power``)
+.. list-table:: Clock-pin internal power of one ``sg13g2_sdfrbpq_1`` at 128 MHz (uW), from the kit's typical Liberty, run r13 (``make check-clock-pin-power``)
    :header-rows: 1
    :widths: 36 14 18 14 18
 
@@ -525,8 +1183,10 @@ combinational and clock groups of the two agree. To bring OpenSTA's figure
 to the supported reading, the energy of the group without a condition
 (10.59 fJ at 0.1 ns, the mean of its rise and fall) is taken off for every
 transition of each such clock pin. The flat analysis in the layout tool's
-timer therefore gives the block's power, and the power ratios of this report
-take both terms from it. The sign-off command's power, made in OpenSTA, lies
-above it by that excess in the sequential group at every level. The ratios in
-OpenSTA's reading are higher, most of all at idle, where the clock pins of the
-ungated flip-flops draw much of the standard-cell power.
+timer therefore gives the block's standard-cell power, and the power ratios of
+this report take it from there. The sign-off command's power, made in
+OpenSTA, lies above it by that excess in the sequential group at every level.
+In release 2.0 the ratios in OpenSTA's reading were higher, most of all at
+idle (8.39% against 6.64%), where the clock pins of the top's 763 ungated
+flip-flops drew much of the standard-cell power. In release 3.0 both readings
+give 1.24% at idle.
