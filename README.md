@@ -70,7 +70,7 @@ What changed, and why:
 | Coverage, lines and branches | 90% | partition 100%; top 99.58% of lines and 99.51% of branches | r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 85%; top 90% and 85% | r13 |
 | Proofs of the bridge, the register file, the TAP and the gates | every task decided | bridge 8, TAP 3, gates 3 and the drop counter 2 pass (covers reached); the five fault entries and the gate faults fail them as they must | r13, `make prove-bridge`, `prove-tap`, `prove-gates`, `prove`, sign-off check faults |
-| DRC, LVS, antennas | clean | no violation at either level | r13 |
+| DRC, LVS, antennas | clean | no violation at either level; the stricter antenna deck's 31 rules find none | r13; `make check-antenna-strict` on r13's build |
 
 The margins of +0.150 ns setup and +0.040 ns hold and the three power targets against release 2.0 are the
 release's own design targets, measured by the runs named above; the sign-off configurations keep
