@@ -357,6 +357,33 @@ Runs
      - 0
      - 0
      - die 6,744,462, cells 396,969
+   * - r13 trial, the RTL and flow of commit 4f8ab38
+     - top
+     - final layout, flow's timer and flat analysis only
+     - +0.551
+     - 0
+     - +0.074 (flat +0.045)
+     - not read
+     - not read
+     - die 6,744,462
+   * - r13 release 3.0, clean checkout of commit 2634935
+     - partition
+     - sign-off, PASS (record run and release run)
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - die 1,366,374, cells 421,529
+   * - r13 release 3.0, clean checkout of commit 2634935
+     - top
+     - sign-off with density, PASS (record run and release run)
+     - +0.530
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - die 6,744,462, cells 403,160
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
