@@ -24,6 +24,13 @@ and LEF come out byte-identical to run r12's. ``make power-sta``, ``make power-s
      - every one passed, ``review`` with 321 judged runs as they must be
    * - ``check-flat``, ``power-ir-accessed``
      - PASS
+   * - ``signoff run --release`` on the same build with the record added, each level with its own output
+       folder
+     - PASS at ``corr_partition`` (30 checks) and ``morwell_det`` (32 checks)
+   * - ``make check-antenna-strict`` on the same build
+     - PASS, 31 rules, 0 violations
+   * - ``.ci/run`` on a clean clone of commit 1c74bf2 with an empty home folder
+     - PASS in 26 minutes
 
 Measure first
 -------------
