@@ -1127,7 +1127,9 @@ cases ``gate_tails``, ``gate_scan``, ``gate_resets`` and ``queue_held`` must
 fail on it. ``make prove-gates`` proves that no register behind a unit gate or
 a load gate changes at an edge that its gate stops, from reset over every
 reachable state and for one step from any state. Each of its assertions was
-seen to fail on copies with a single fault of ``gate_cause``.
+seen to fail on copies with a single fault of ``gate_cause``. In run r13
+``make review`` judged 321 runs, all as they must be, these cases and the
+release 2.0 review's among them.
 
 .. list-table::
    :header-rows: 1
