@@ -152,8 +152,8 @@ The run records are in `runs/`.
 layout flow through detailed routing at both levels with its layout, route and spare checks, the early
 sign-off on the placed layouts, the proofs of the bridge, the TAP and the gates, the RTL runs that force
 state inside the design, the memory-power script's bad inputs, and the equivalence of both final netlists
-with the RTL. It took 26 minutes on the build machine (a clean checkout of commit 1c74bf2, with an
-empty home folder, beside the sign-off command's release runs).
+with the RTL. It took 22 minutes on the build machine (a clean checkout of commit c937d25, with an
+empty home folder).
 
 A change in metal alone on the 3.0 top is declared in `eco/eco.mk` (its edit script, patches and spare
 cells) and made as releases 1.2 and 1.3 were: the edit on the routed top, the changed nets routed with
