@@ -13,6 +13,10 @@ include tools/tools.mk
 
 LEVELS := corr_partition morwell_det
 
+# the core clock's period, which every gate-level run of a bench takes (+period_ns)
+CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
+GATESIM_PLUSARGS += +period_ns=$(CLK_PERIOD_NS)
+
 # rtl lists, in dependency order, from the design descriptions
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PART_RTL := $(call design_files,designs/corr_partition.json)
@@ -89,6 +93,7 @@ include tests/release/release.mk
 include checks/gate_activity.mk
 include tests/review/review.mk
 include checks/clock_pin_power.mk
+include checks/grade.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 

@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.9444,
+      "target_ns": 6.9444
     },
     {
       "port": "hclk",

@@ -46,7 +46,7 @@ POWER_BENCH_TOP := $(call power_bench_field,top)
 POWER_BENCH_FILES := $(call power_bench_field,files)
 POWER_BENCH_INC := $(call power_bench_field,inc)
 POWER_PACKAGES := $(filter %_pkg.sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(POWER_DESIGN)))
-POWER_PLUSARGS ?= +test=workload
+POWER_PLUSARGS ?= +test=workload +period_ns=$(CLK_PERIOD_NS)
 # window times are whole ns and the simulator counts 1 ps ticks
 POWER_TIMESCALE := 1ns/1ps
 POWER_SCOPE := morwell_det_tb/dut

@@ -11,14 +11,27 @@ if {$mode ni {func shift bist}} {
 }
 
 # clock
-# clk arrives from the root gate of this partition at the top
+# clk arrives from the root gate of this partition at the top. The design's grade is 144 MHz, and the
+# 128 MHz grade is timed on the same layout with CLK_GRADE=128.
+set grade [expr {[info exists ::env(CLK_GRADE)] ? $::env(CLK_GRADE) : 144}]
+set grade_periods {144 6.9444 128 7.8125}
+if {![dict exists $grade_periods $grade]} {
+  error "corr_partition.sdc: unknown grade $grade"
+}
 if {$mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 7.8125
+  set clk_period [dict get $grade_periods $grade]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+
+# 3% of the 128 MHz period at both grades; 3% of 6.9444 ns would be less than the specification's
+# least uncertainty for clk
+if {$mode eq "shift"} {
+  set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+} else {
+  set_clock_uncertainty -setup 0.234375 [get_clocks clk]
+}
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # test controls

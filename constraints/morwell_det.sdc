@@ -11,12 +11,19 @@ if {$mode ni {func shift bist}} {
 }
 
 # clocks
+# The design's grade of clk is 144 MHz, and the 128 MHz grade is timed on the same layout with
+# CLK_GRADE=128.
+set grade [expr {[info exists ::env(CLK_GRADE)] ? $::env(CLK_GRADE) : 144}]
+set grade_periods {144 6.9444 128 7.8125}
+if {![dict exists $grade_periods $grade]} {
+  error "morwell_det.sdc: unknown grade $grade"
+}
 if {$mode eq "shift"} {
   set clk_period 40.0
   set hclk_period 40.0
   set tck_period 40.0
 } else {
-  set clk_period 7.8125
+  set clk_period [dict get $grade_periods $grade]
   set hclk_period 20.0
   set tck_period 50.0
 }
@@ -28,6 +35,11 @@ create_clock -name tck -period $tck_period [get_ports tck]
 foreach {clock period} [list clk $clk_period hclk $hclk_period tck $tck_period] {
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
   set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+# clk keeps 3% of the 128 MHz period at both grades, since 3% of 6.9444 ns would be less than the
+# specification's least uncertainty for it
+if {$mode ne "shift"} {
+  set_clock_uncertainty -setup 0.234375 [get_clocks clk]
 }
 
 # test controls

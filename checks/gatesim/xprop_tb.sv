@@ -6,7 +6,7 @@ module xprop_tb;
 
   import morwell_tb_pkg::*;
 
-  localparam real CLK_PERIOD = 7.8125;
+  localparam real CLK_PERIOD = 6.9444;
   localparam real HCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
   localparam real RESET_NS = 200.0;

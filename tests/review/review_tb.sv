@@ -2,7 +2,7 @@ module review_tb;
 
   import morwell_tb_pkg::*;
 
-  localparam real CLK_PERIOD = 7.8125;
+  localparam real CLK_PERIOD = 6.9444;
   localparam real HCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
   localparam real RESET_MIN_NS = 200.0;
@@ -29,7 +29,7 @@ module review_tb;
   real tck_phase;
 
   initial begin
-    clk_phase = $urandom_range(7812) / 1000.0;
+    clk_phase = $urandom_range(6944) / 1000.0;
     hclk_phase = $urandom_range(19999) / 1000.0;
     tck_phase = $urandom_range(49999) / 1000.0;
     $display("REVIEW clock phases clk %0.3f hclk %0.3f tck %0.3f ns", clk_phase, hclk_phase, tck_phase);
