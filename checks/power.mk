@@ -99,7 +99,7 @@ $(POWER_DIR)/%_power.txt: $(POWER_DIR)/%_pins.saif checks/power/power.tcl $(POWE
 	  || { tail -n 20 $(POWER_DIR)/$*_power.log; echo "power: the $* window's power failed" >&2; exit 1; }
 
 # The same analysis in OpenSTA, the sign-off command's power engine, for comparison only: its
-# flip-flops take twice the clock-pin internal power at the same activity (doc/power_ir.rst).
+# flip-flops take twice the clock-pin internal power at the same activity (the power checks' README).
 STA ?= sta
 
 .PHONY: power-sta

@@ -333,8 +333,8 @@ TopMetal2 (the LEF obstructs that layer over the block).
 Every tap lies at y 0 to 10 on the south edge and at y 2,110.58 to 2,120.58
 on the north edge. The static IR-drop limit of the block covers its own grid
 from the taps inward. The SoC ring must add its own drop within the SoC's
-budget. The grid of both levels is tabulated in the Morwell-DET Power and IR
-Report.
+budget. The grid of both levels is described in the Morwell-DET Power and IR
+Report, section Power grid.
 
 
 Scan and BIST

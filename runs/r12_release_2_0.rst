@@ -242,8 +242,8 @@ review's 213 judged runs come out as they must; the sign-off command's faults ch
 entries. ``make power-sta`` and the stricter antenna deck ran on a second build of commit fc111fa whose
 GDS, DEF and netlists equal this run's byte for byte: OpenSTA gives 82.09 mW flat at full load (ratios
 8.39% and 22.46%, against 6.64% and 20.41% in the layout tool's timer, the difference being OpenSTA's
-reading of the flip-flops' clock pin, section Clock-pin internal power of the flip-flops of the power and
-IR report), and the deck's 31 rules find no violation.
+reading of the flip-flops' clock pin, described in the power checks' README, section Clock-pin internal
+power of the flip-flops), and the deck's 31 rules find no violation.
 
 Not run or not judged:
 

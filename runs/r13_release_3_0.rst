@@ -36,11 +36,12 @@ Measure first
 -------------
 
 Release 2.0's power was measured again in the method of this release, on run r12's netlists and activity
-(commit fc111fa; a rerun reproduced r12's windows and reports). Its memories, counted from their accesses,
-draw 45.914 mW at full load, 6.886 mW in search-only and 0.005 mW at idle, where the timer gave 14.804,
-0.292 and 0.005 mW. The history macros take 22.90 mW at full load and the replicas 22.58 mW. The top's own
-power split by clock-tree stage (``make power-split``, the layout tool's timer) showed where the idle power
-went::
+(commit fc111fa; a rerun reproduced r12's windows and reports). Its OpenSTA figures come from ``make
+power-sta`` on a second build of commit fc111fa, equal to run r12's layout. Its memories, counted from
+their accesses, draw 45.914 mW at full load, 6.886 mW in search-only and 0.005 mW at idle, where the
+timer gave 14.804, 0.292 and 0.005 mW. The history macros take 22.90 mW at full load and the replicas
+22.58 mW. The top's own power split by clock-tree stage (``make power-split``, the layout tool's timer)
+showed where the idle power went::
 
     release 2.0, idle, top 3.841 mW
     trunk clk        117 buffers   1.871 mW   (102 of them, 1.406 mW, serve ungated sinks alone)
@@ -61,11 +62,13 @@ The design
 ----------
 
 The gates' causes cover each unit's state, pulses, acknowledges and pending comparisons, with a
-three-cycle tail, as the plan's review asked (cases R17 and R18). A reviewer who had no part in the change
-found one fault: a power-up state could leave ``bist_start`` high with the BIST controller's gate closed,
-so the pulse never fell (case G6). ``bist_start`` joined the controller's cause, and the queue's cause
-holds while its BIST engine runs. ``make prove-gates`` proves that no register behind a unit or load gate
-changes at an edge that its gate stops.
+three-cycle tail, as the plan's review asked (cases R17 and R18). Each unit gate is open in BIST and in
+reset. Registers that take a port event at its own edge stay on the running clock or are gated from the
+port's own decode. A reviewer who had no part in the change found one fault: a power-up state could leave
+``bist_start`` high with the BIST controller's gate closed, so the pulse never fell (case G6).
+``bist_start`` joined the controller's cause, and the queue's cause holds while its BIST engine runs.
+``make prove-gates`` proves that no register behind a unit or load gate changes at an edge that its gate
+stops.
 
 The plan's reading of release 2.0 also asked for every transfer to end. ``random_hresetn`` with seeds 116
 and 195 hung on release 2.0 because the register file powered up in an access state with its request
@@ -93,15 +96,15 @@ accesses do not change (45.914, 6.886 and 0.005 mW).
      - Release 3.0's target
    * - Standard cells, idle
      - 3.862
-     - 0.688 (17.8%)
+     - 0.688 (17.82%)
      - 5.648
-     - 0.788 (14.0%)
+     - 0.788 (13.96%)
      - at most 50% of 2.0's
    * - Standard cells, search-only
      - 14.598
-     - 11.528 (79.0%)
+     - 11.528 (78.97%)
      - 18.152
-     - 13.478 (74.3%)
+     - 13.478 (74.25%)
      - at most 90% of 2.0's
    * - Total, full load
      - 104.062
@@ -145,7 +148,16 @@ check-gate-activity`` read from the same activity: at idle no gate of the core, 
 in search-only the core gate is open 14.00% of the window, one pass a period; at full load 66.28%.
 
 At full load the sign-off command gives 78.160 mW for the top with its partitions (82.131 mW in r12) and
-18.171 mW for a partition (unchanged).
+18.171 mW for a partition (unchanged). In the flat analysis (the layout tool's timer, the timer's
+memories) the top's own cells and macros draw 4.091, 1.389 and 0.667 mW at full load, search-only and
+idle, against 6.743, 4.458 and 3.841 mW in release 2.0. In search-only most of the power lies in the
+partitions, which this release leaves as they were: they draw 10.43 mW of the window's 11.82 mW (``make
+power-split``, the timer's memories included).
+
+The memories' accesses, and with them their power, are those of release 2.0 in every window. Only the
+queue macros' clock changed. It now stops with the report queue's gate, so that each port of the two
+macros together sees at most 800 edges in a window where it saw 160,000, and none of the edges that fell
+away carried an access.
 
 Timing and clock
 ----------------
@@ -222,20 +234,37 @@ Cells, area and the rest
    * - The same with the memories' accessed power (estimate)
      - VDD 0.924%, VSS 0.890%
      - VDD 0.881%, VSS 0.842%
+   * - Static IR drop of the top alone at full load, sign-off power
+     - VDD 0.479%, VSS 0.474%
+     - VDD 0.448%, VSS 0.440%
+   * - The top alone at 1.25 times full load, the memories' accessed power (estimate)
+     - VDD 0.826%, VSS 0.816%
+     - VDD 0.7829%, VSS 0.7689%
    * - Mutants caught, top (all / control)
      - 90% / 90%
      - 90% / 85%
    * - Coverage, top (lines / branches)
      - 99.83% / 99.84%
      - 99.58% / 99.51%
+   * - Partition cells (synthesis), mutants caught (all / control), coverage
+     - 24,268, 90% / 85%, 100%
+     - 24,268, 90% / 85%, 100%
 
-The top's cells grew by the gates and the hold buffers of the 0.12 ns margin (860 against 285). The
-top's coverage misses the wait limit's branch and the bridge's stale-access branch, which only power-up
-states reach, and the unit gate's branch that holds a tail of zero, which the gate itself never clocks. The two new mutant
-survivors of the top's draw (3 and 93) sit in the report queue's gate and are argued in the
-specification's section Mutants that no output shows. The top's LEF keeps release 2.0's size, 243 pins,
-their order, directions and port shapes; its antenna figures and obstructions differ. The partition's GDS
-density, run with the kit's deck on this release's partition GDS, is that of run r09 within 0.11 points.
+``make check-tm2-spacing`` found the TopMetal2 stripes 5 um apart on this run's layout (70 TopMetal2
+shapes, all wider than 5 um). The density with fill of the top with its partitions passes the kit's rules
+(global Metal1 to Metal5 37.0% to 44.3%, TopMetal1 41.7%, Activ 37.3%). The proofs pass (bridge 8, TAP 3,
+gates 3 and the drop counter 2 tasks, covers reached), and the five fault entries and the gate faults
+fail them as they must.
+
+The top's cells grew by the gates and the hold buffers of the 0.12 ns margin (860 against 285). The top's
+coverage misses the wait limit's branch and the bridge's stale-access branch, which only power-up states
+reach, and the unit gate's branch that holds a tail of zero, which the gate itself never clocks. The two
+new mutant survivors of the top's draw (3 and 93) sit in the report queue's gate and are argued in the
+specification's section Mutants that no output shows. The sign-off command's bars are 90% of lines and
+branches covered and 85% of 30 mutants caught, 70% of 20 in control. The top's LEF keeps release 2.0's
+size, 243 pins, their order, directions and port shapes; its antenna figures and obstructions differ. The
+partition's GDS density, run with the kit's deck on this release's partition GDS, is that of run r09
+within 0.11 points.
 
 What failed or was not checked
 ------------------------------
@@ -246,5 +275,9 @@ What failed or was not checked
   full load) is left out, and the IR restatement scales each level's drop by its power.
 - The wait limit is exercised only on the RTL, with held states that the run forces.
 - No dynamic IR, glitch power or on-chip variation in the views, as in run r12.
+- The release runs of the sign-off command leave out the kit's extra DRC rules at this size. The record
+  run ran them at both levels without a violation.
 - The machinery of a change in metal alone was run on a trial layout of the top that preceded the wait
-  limit, in a scratch copy, not on run r13's layout.
+  limit, in a scratch copy, not on run r13's layout (ID 0x4D440301 through two spare cells, signed off for
+  slack, electrical and routing, the ID read and equivalence). Its scripts were mended where they had
+  assumed release 2.0's netlist.
