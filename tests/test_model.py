@@ -248,7 +248,7 @@ def test_report_hold_drop_and_bist():
 
 def test_register_file():
     model = MorwellModel()
-    assert model.read(ADDR_ID) == 0x4D440300
+    assert model.read(ADDR_ID) == 0x4D440400
     assert model.read(ADDR_THRESH_MULT) == 0xA0
     model.write(ADDR_THRESH_MULT, 0xFFFFFFFF)
     assert model.read(ADDR_THRESH_MULT) == 0xFFF

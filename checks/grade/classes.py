@@ -94,7 +94,7 @@ def main():
             print(f"{session.name:32} {check:6} {name:24} {worst:8.3f} {failing:8d} {under:10d}")
     for miss in misses:
         print(f"MARGIN below {args.limit:.3f} ns: {miss}")
-    print("PASS" if status == 0 else "FAIL", f"timing closed in {len(sessions)} sessions" if status == 0 else "")
+    print(f"PASS timing closed in {len(sessions)} sessions" if status == 0 else "FAIL timing not closed or a session did not run")
     return status
 
 

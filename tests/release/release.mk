@@ -4,7 +4,7 @@ RELEASE_PHASES := 0 1 2 3 4 5 6 7
 RELEASE_XPROP_SEEDS := $(shell seq 1 16) 116 195
 # a top changed in metal alone reads its metal revision in the ID's low byte (RELEASE_METAL_REVISION=N)
 RELEASE_METAL_REVISION ?= 0
-RELEASE_ID := 4d4403$(shell printf %02x $(RELEASE_METAL_REVISION))
+RELEASE_ID := 4d4404$(shell printf %02x $(RELEASE_METAL_REVISION))
 RELEASE_WRONG_REVISION := $(shell echo $$(( $(RELEASE_METAL_REVISION) + 1 )))
 RELEASE_RESETS := rst_n,hresetn,trst_n
 
