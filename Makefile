@@ -116,14 +116,15 @@ floorplan place:
 	@exit 1
 endif
 
-# Sign-off of release 3.0: both levels to GDS, the sign-off command on the partition and then on the top,
-# and the project's own checks of what the command does not measure, the release tests, the proofs and the
-# gates' activity included. The own checks run beside the sign-off command, except the flat analysis and the
-# IR drop restated with the memories' accessed power, which read its IR reports. A miss stops nothing, so
-# every check runs.
+# Sign-off of release 4.0: both levels to GDS, the sign-off command on the partition and then on the top,
+# and the project's own checks of what the command does not measure, the release tests, the proofs, the
+# gates' activity and the 128 MHz grade included. The own checks run beside the sign-off command, except
+# the flat analysis and the IR drop restated with the memories' accessed power, which read its IR
+# reports. A miss stops nothing, so every check runs.
 OWN_CHECKS := gatesim check-power check-gate-activity check-gate-activity-fault check-fill-timing check-views \
   check-sram-model $(addprefix check-spares-,$(LEVELS)) prove prove-queue-gate-fault prove-bridge prove-tap \
-  prove-gates gatesim-release gatesim-release-fault test-stray review check-clock-pin-power
+  prove-gates gatesim-release gatesim-release-fault test-stray review check-clock-pin-power \
+  check-grade-128 check-grade-128-fill
 SIGNOFF_LEVELS := $(LEVELS)
 
 .PHONY: signoff own-checks signoff-levels $(addprefix signoff-level-,$(LEVELS))

@@ -23,7 +23,10 @@ check-grade-128:
 check-grade-128-fill:
 	$(MAKE) check-grade GRADE=128 GRADE_RC=fill
 
-check-grade:
+GRADE_INPUTS = $(if $(filter fill,$(GRADE_RC)),$(foreach level,$(LEVELS),$(foreach corner,$(GRADE_CORNERS),build/$(level)/fill_$(corner).spef)), \
+  $(foreach level,$(LEVELS),build/$(level)/final.spef))
+
+check-grade: $(GRADE_INPUTS)
 	@for level in $(LEVELS); do for corner in $(GRADE_CORNERS); do \
 	  test -f build/$$level/$(GRADE_RC)_$$corner.spef || { echo "FAIL $@: build/$$level/$(GRADE_RC)_$$corner.spef is missing" >&2; exit 1; }; \
 	done; done

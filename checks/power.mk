@@ -273,3 +273,13 @@ $(POWER_DIR)/%_split_sta.txt: $(power_split_inputs)
 	$(call power_split_environment,$*,$@) $(STA) -no_splash -threads $(POWER_SPLIT_THREADS) -exit checks/power/split.tcl \
 	  > $(POWER_DIR)/$*_split_sta.log 2>&1 \
 	  || { tail -n 5 $(POWER_DIR)/$*_split_sta.log; echo "power: the $* window's OpenSTA split failed" >&2; exit 1; }
+
+# maps of the static IR drop of each level, from the sign-off command's node voltages, for the power and
+# IR report
+IR_MAP_PIXEL_corr_partition := 4
+IR_MAP_PIXEL_morwell_det := 8
+.PHONY: ir-maps
+ir-maps: $(foreach level,$(LEVELS),doc/figures/ir_$(level).png)
+
+doc/figures/ir_%.png: build/signoff/%/report.json build/%/final.def checks/power/ir_map.py
+	$(PYTHON) checks/power/ir_map.py build/signoff/$*/ir $@ --def build/$*/final.def --pixel $(IR_MAP_PIXEL_$*)
