@@ -38,7 +38,7 @@ module corr_cancel
   logic unit_active;
 
   logic [3:0]                   step;
-  logic [1:0]                   select_index;
+  logic [SCALES-1:0]            scale_select;
   logic signed [ACC_BITS-1:0]   selected;
   logic [RECIP_BITS-1:0]        selected_recip;
   logic signed [RECIP_BITS:0]   recip_value;
@@ -62,12 +62,14 @@ module corr_cancel
   logic signed [DIFF_BITS-1:0]   diff_i;
   logic signed [DIFF_BITS-1:0]   diff_q;
 
-  function automatic logic signed [GAIN_BITS-1:0] gain_round(input logic signed [FULL_BITS-1:0] value);
+  // the rounding constant is already in the product's sum, and the gain saturates when the bits
+  // above it differ from the sign
+  function automatic logic signed [GAIN_BITS-1:0] gain_saturate(input logic signed [FULL_BITS-1:0] value);
     logic signed [SCALED_BITS-1:0] scaled;
-    scaled = SCALED_BITS'((value + FULL_BITS'(1 << 19)) >>> 20);
-    if (scaled > GAIN_MAX) begin
+    scaled = SCALED_BITS'(value >>> 20);
+    if (!scaled[SCALED_BITS-1] && scaled[SCALED_BITS-2:GAIN_BITS-1] != '0) begin
       return GAIN_BITS'(GAIN_MAX);
-    end else if (scaled < -GAIN_MAX) begin
+    end else if (scaled[SCALED_BITS-1] && (scaled[SCALED_BITS-2:GAIN_BITS-1] != '1 || scaled[GAIN_BITS-2:0] == '0)) begin
       return GAIN_BITS'(-GAIN_MAX);
     end
     return GAIN_BITS'(scaled);
@@ -102,22 +104,25 @@ module corr_cancel
     end
   end
 
-  assign select_valid = step[0] || step[1] || step[2];
-  assign select_index = {step[1] || step[2], step[0] || step[2]};
-  assign select_half = select_index[1];
-  assign select_upper = scale[2];
-  assign select_quadrature = select_index[0];
+  // the metric registers the selection a cycle ahead: A's Q, then B's I and Q
+  assign select_valid = select || step[0] || step[1];
+  assign select_half = step[0] || step[1];
+  assign select_upper = select ? select_scale[2] : scale[2];
+  assign select_quadrature = select || step[1];
 
   // correlation and reciprocal energy of the selected scale
   always_ff @(posedge gclk) begin
     selected <= select ? first_operand[select_scale] : operand[scale[1:0]];
-    selected_recip <= recip[select_scale];
+    if (select) begin
+      selected_recip <= recip[select_scale];
+      scale_select <= SCALES'(1) << select_scale;
+    end
   end
 
   // gain multiply, round and saturate
   assign recip_value = {1'b0, selected_recip};
-  assign full = selected * recip_value;
-  assign gain = gain_round(full);
+  assign full = selected * recip_value + $signed(FULL_BITS'(1 << 19));
+  assign gain = gain_saturate(full);
 
   // each hydrophone's pair of gains shifts in, I first
   clock_gate u_gain_a_gate (
@@ -147,7 +152,12 @@ module corr_cancel
   // gain times replica, zero outside a cancellation so that the sample passes unchanged
   assign gain_i = data_half ? gain_b_i : gain_a_i;
   assign gain_q = data_half ? gain_b_q : gain_a_q;
-  assign replica_byte = replica_word[8*scale +: 8];
+  always_comb begin
+    replica_byte = '0;
+    for (int s = 0; s < SCALES; s++) begin
+      replica_byte |= {8{scale_select[s]}} & replica_word[8*s +: 8];
+    end
+  end
   assign replica_i = replica_byte[3:0];
   assign replica_q = replica_byte[7:4];
 

@@ -12,7 +12,7 @@ module corr_lane
   input  logic [63:0]                      replica_word,
   input  logic [GROUP_BITS-1:0]            replica_group,
   input  logic [31:0]                      sample,
-  input  logic                             acc_first,
+  input  logic                             next_first,
   input  logic                             acc_last,
   input  logic                             acc_half,
   input  logic [GROUP_BITS-1:0]            acc_group,
@@ -28,6 +28,7 @@ module corr_lane
   logic [7:0] replica_byte;
   logic [7:0] replica_delay1;
   logic [7:0] replica_delay2;
+  logic       acc_first;
 
   logic signed [SAMPLE_BITS-1:0]  sample_i;
   logic signed [SAMPLE_BITS-1:0]  sample_q;
@@ -67,10 +68,12 @@ module corr_lane
     end
   end
 
-  // replica waits for the residual
+  // replica waits for the residual. The first-tap flag is registered in every lane, so that one
+  // flag of the pass engine does not fan out to every accumulator bit.
   always_ff @(posedge input_clk) begin
     replica_delay1 <= replica_byte;
     replica_delay2 <= replica_delay1;
+    acc_first <= next_first;
   end
 
   // sample times conjugated replica, accumulated in the same cycle

@@ -53,7 +53,7 @@ module corr_partition
   logic [8:0]            write_tap;
   logic [LANES-1:0]      lane_active;
   logic [LANES-1:0]      lane_accumulate;
-  logic                  acc_first;
+  logic                  next_first;
   logic                  acc_last;
   logic                  acc_half;
   logic [GROUP_BITS-1:0] acc_group;
@@ -167,7 +167,7 @@ module corr_partition
     .write_tap       (write_tap),
     .lane_active     (lane_active),
     .lane_accumulate (lane_accumulate),
-    .acc_first       (acc_first),
+    .next_first      (next_first),
     .acc_last        (acc_last),
     .acc_half        (acc_half),
     .acc_group       (acc_group),
@@ -233,7 +233,7 @@ module corr_partition
   );
 
   // the first correlation for the gains is selected with the scale from the port
-  assign select_scale = cxl_valid ? cxl_scale : cancel_scale;
+  assign select_scale = cxl_scale;
 
   corr_cancel u_cancel (
     .clk               (clk),
@@ -287,7 +287,7 @@ module corr_partition
       .replica_word  (replica_rdata),
       .replica_group (data_group),
       .sample        (lane_sample[l/2]),
-      .acc_first     (acc_first),
+      .next_first    (next_first),
       .acc_last      (acc_last),
       .acc_half      (acc_half),
       .acc_group     (acc_group),

@@ -21,7 +21,7 @@ module corr_pass_engine
   output logic [8:0]            write_tap,
   output logic [LANES-1:0]      lane_active,
   output logic [LANES-1:0]      lane_accumulate,
-  output logic                  acc_first,
+  output logic                  next_first,
   output logic                  acc_last,
   output logic                  acc_half,
   output logic [GROUP_BITS-1:0] acc_group,
@@ -133,7 +133,7 @@ module corr_pass_engine
   assign write_a = stage[3].valid && stage[3].subtract && !stage[3].half;
   assign write_b = stage[3].valid && stage[3].subtract && stage[3].half;
 
-  assign acc_first = stage[4].first;
+  assign next_first = stage[3].first;
   assign acc_last = stage[4].last;
   assign acc_half = stage[4].half;
   assign acc_group = stage[4].group;
