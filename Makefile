@@ -74,7 +74,8 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # both levels with its checks, the early sign-off on the placed layouts, the proofs of the bridge, the TAP
 # and the gates, the RTL runs that force state inside the design, the memory-power script's cases, and the
 # equivalence of the final netlists
-CHECKS := bench flow-check early prove-bridge prove-tap prove-gates test-stray check-memory-power-cases equiv
+CHECKS := bench flow-check early prove-bridge prove-tap prove-gates test-stray check-memory-power-cases \
+  check-loop-cycles check-loop-cycles-fault equiv
 
 # layout, from the flow's own include
 -include flow/flow.mk
@@ -94,6 +95,7 @@ include checks/gate_activity.mk
 include tests/review/review.mk
 include checks/clock_pin_power.mk
 include checks/grade.mk
+include tests/loop/loop.mk
 
 .PHONY: $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
 
@@ -124,7 +126,7 @@ endif
 OWN_CHECKS := gatesim check-power check-gate-activity check-gate-activity-fault check-fill-timing check-views \
   check-sram-model $(addprefix check-spares-,$(LEVELS)) prove prove-queue-gate-fault prove-bridge prove-tap \
   prove-gates gatesim-release gatesim-release-fault test-stray review check-clock-pin-power \
-  check-grade-128 check-grade-128-fill
+  check-grade-128 check-grade-128-fill check-loop-cycles check-loop-cycles-fault
 SIGNOFF_LEVELS := $(LEVELS)
 
 .PHONY: signoff own-checks signoff-levels $(addprefix signoff-level-,$(LEVELS))

@@ -10,6 +10,9 @@ localparam logic [15:0] STRAY_RECIP = ADDR_RECIP + 16'd20;
 localparam int STRAY_ADDRESS_EDGE = 6;
 localparam int STRAY_SHORT_STEPS = 16;
 localparam int STRAY_LONG_STEPS = 4;
+// The steps are spread over the time to a quarter of an hclk period after the address phase, not over clk
+// cycles, so that the sweep meets the request's arrival in clk at either grade of clk.
+localparam real STRAY_STEP_NS = (STRAY_ADDRESS_EDGE + 0.25) * HCLK_PERIOD / STRAY_SHORT_STEPS;
 
 int stray_sequence = 0;
 int stray_plain_waits = 0;
@@ -29,7 +32,7 @@ task automatic start_period();
   wait_cycles(8);
 endtask
 
-// One transfer against a stray access opened step clk cycles after an hclk edge, while the bridge is idle.
+// One transfer against a stray access opened step steps after an hclk edge, while the bridge is idle.
 // The transfer's address phase follows at hclk edge STRAY_ADDRESS_EDGE, so the early steps open the access
 // long before it and the last ones open it just before the request reaches clk.
 task automatic transfer_against_stray(bit write, logic [15:0] addr, logic [31:0] wdata, bit long_access, int step,
@@ -44,7 +47,7 @@ task automatic transfer_against_stray(bit write, logic [15:0] addr, logic [31:0]
       ahb.transfer(write, addr, wdata, 3'd2, rdata, result, waits);
     end
     begin
-      #(step * clk_period);
+      #(step * STRAY_STEP_NS);
       open_stray_access();
     end
   join
