@@ -72,7 +72,7 @@ proc fence_read_registers {halo {masters RM_IHPSG13_*}} {
       continue
     }
     set box [$macro getBBox]
-    set slices [expr {max(1, round([$box getDX] / 100000.0))}]
+    set slices [expr {max(1, round([ord::dbu_to_microns [$box getDX]] / 100.0))}]
     set slice_width [expr {[$box getDX] / $slices}]
 
     # Each register goes to the slice of the macro pin that drives it; the other cells of the group
