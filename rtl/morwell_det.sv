@@ -50,6 +50,7 @@ module morwell_det
   logic                            que_clk_en;
   logic                            bist_clk_en;
   logic                            bridge_clk_en;
+  logic                            bist_wake;
 
   // register access
   logic                            rf_start;
@@ -172,6 +173,8 @@ module morwell_det
     .part_clk_en     (part_clk_en),
     .dp_clk_en       (dp_clk_en),
     .unit_clk_en     ({bridge_clk_en, bist_clk_en, que_clk_en, rf_clk_en, sched_clk_en}),
+    .set_wake        (set_valid),
+    .bist_wake       (bist_wake),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),
@@ -300,7 +303,8 @@ module morwell_det
     .que_bist_done   (que_bist_done),
     .que_bist_fail   (que_bist_fail),
     .core_soft_reset (core_soft_reset),
-    .bist_clk_en     (bist_clk_en)
+    .bist_clk_en     (bist_clk_en),
+    .bist_wake       (bist_wake)
   );
 
   // sample input on the running clock, sequencing below the core gate

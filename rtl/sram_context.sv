@@ -1,5 +1,6 @@
 module sram_context (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -17,6 +18,7 @@ module sram_context (
 
   logic [63:0] dout;
   logic        rd_pending;
+  logic        read_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -43,10 +45,17 @@ module sram_context (
     rd_pending <= (en && !we) || (bist_en && bist_ren);
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rdata <= dout;
-    end
+  // The read registers take the macro's output behind a clock gate, not through an enable multiplexer,
+  // so that the macro's clock can lead them and the read path gets the lead.
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rd_pending),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
   assign bist_dout = rdata;

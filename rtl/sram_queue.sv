@@ -1,5 +1,6 @@
 module sram_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -18,6 +19,7 @@ module sram_queue (
   logic [31:0] a_dout;
   logic [31:0] b_dout;
   logic        rd_pending;
+  logic        read_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -61,10 +63,17 @@ module sram_queue (
     rd_pending <= rd_en || (bist_en && bist_ren);
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rd_data <= b_dout;
-    end
+  // The read registers take the macro's output behind a clock gate, not through an enable multiplexer,
+  // so that the macro's clock can lead them and the read path gets the lead.
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rd_pending),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_data <= b_dout;
   end
 
   assign bist_dout = rd_data;

@@ -23,7 +23,8 @@ module top_bist_ctrl
   input  logic                    que_bist_done,
   input  logic [1:0]              que_bist_fail,
   output logic                    core_soft_reset,
-  output logic                    bist_clk_en
+  output logic                    bist_clk_en,
+  output logic                    bist_wake
 );
 
   localparam logic [4:0] SETTLE_CYCLES = 5'd3;
@@ -59,6 +60,7 @@ module top_bist_ctrl
   end
 
   assign accept = req_clk && tck_up_clk && !bist_ack && (state == B_IDLE);
+  assign bist_wake = req_clk && !bist_ack;
   assign all_done = (&part_bist_done) && ctx_bist_done && que_bist_done;
 
   // unit clock: open from the request until the test's closing reset is over

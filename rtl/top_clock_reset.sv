@@ -14,6 +14,8 @@ module top_clock_reset
   input  logic [PARTITIONS-1:0] part_clk_en,
   input  logic                  dp_clk_en,
   input  logic [CORE_UNITS-1:0] unit_clk_en,
+  input  logic                  set_wake,
+  input  logic                  bist_wake,
   output logic                  port_rst_n,
   output logic                  core_rst_n,
   output logic                  core_down_hclk,
@@ -118,12 +120,55 @@ module top_clock_reset
     .q     (tck_up_clk)
   );
 
-  // The core gate stops the whole core tree at idle. It is open whenever a gate below it is, and
-  // while the core reset is held.
+  // The gates below sit near the clock's entry and see an early clock, so every enable and reset term
+  // that reaches them comes from a register beside the gate. Each enable register loads the next
+  // cycle's enable as its own present enable together with the enables of the units that feed its
+  // causes, because those causes change only at an edge that one of these gates passes. The registers
+  // are open while reset is held.
+  localparam int SCHED_UNIT = 0;
+  localparam int RF_UNIT = 1;
+  localparam int BIST_UNIT = 3;
+  localparam int BRIDGE_UNIT = 4;
+
+  logic                  gate_rst_n;
+  logic [PARTITIONS-1:0] part_gate_en;
+  logic [PARTITIONS-1:0] part_gate_next;
+  logic                  dp_gate_en;
+  logic                  dp_gate_next;
+  logic                  core_gate_en;
+  logic                  core_gate_next;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      part_gate_next[p] = part_clk_en[p] || unit_clk_en[SCHED_UNIT] || unit_clk_en[BIST_UNIT];
+    end
+  end
+
+  assign dp_gate_next = dp_clk_en || |unit_clk_en;
+  assign core_gate_next = |part_clk_en || dp_clk_en || |unit_clk_en;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gate_rst_n <= 1'b0;
+      part_gate_en <= '1;
+      dp_gate_en <= 1'b1;
+      core_gate_en <= 1'b1;
+    end else begin
+      gate_rst_n <= 1'b1;
+      part_gate_en <= part_gate_next;
+      dp_gate_en <= dp_gate_next;
+      core_gate_en <= core_gate_next;
+    end
+  end
+
+  // The core gate stops the whole core tree at idle. Events that the running clock takes (a full
+  // sample set, a TAP request past its synchronizer) open it in the same cycle, straight from those
+  // registers. The bus units' own enables join them, so that the bridge and the register file take a
+  // state that they hold from power-up, or that a stray start opens, at the first edge.
   clock_gate u_core_gate (
     .clk     (clk),
-    .en      (|part_clk_en || dp_clk_en || |unit_clk_en),
-    .test_en (scan_en || !core_rst_n),
+    .en      (core_gate_en || set_wake || bist_wake || unit_clk_en[BRIDGE_UNIT] || unit_clk_en[RF_UNIT]),
+    .test_en (scan_en || !gate_rst_n),
     .gclk    (core_clk)
   );
 
@@ -131,7 +176,7 @@ module top_clock_reset
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_part_gate
     clock_gate u_gate (
       .clk     (core_clk),
-      .en      (part_clk_en[p]),
+      .en      (part_gate_en[p]),
       .test_en (scan_en),
       .gclk    (part_clk[p])
     );
@@ -139,7 +184,7 @@ module top_clock_reset
 
   clock_gate u_dp_gate (
     .clk     (core_clk),
-    .en      (dp_clk_en),
+    .en      (dp_gate_en),
     .test_en (scan_en),
     .gclk    (dp_clk)
   );

@@ -109,6 +109,7 @@ module top_context
   for (genvar k = 0; k < 4; k++) begin : g_macro
     sram_context u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .en        (mem_en[k]),
       .we        (mem_we),
       .addr      (mem_addr),

@@ -46,7 +46,7 @@ module top_regfile
 );
 
   // ID: 'M' 'D', the major release, and in the low byte the metal revision
-  localparam logic [31:0] ID_VALUE = 32'h4D44_0300;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_0400;
 
   // register word indices below 0x100
   localparam logic [5:0] IDX_ID = 6'h00;

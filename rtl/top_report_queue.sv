@@ -119,6 +119,7 @@ module top_report_queue
   for (genvar k = 0; k < 2; k++) begin : g_macro
     sram_queue u_sram (
       .clk       (que_clk),
+      .scan_en   (scan_en),
       .rd_en     (read_issue),
       .rd_addr   (read_ptr[ADDR_BITS-1:0]),
       .rd_data   (half_rdata[k]),

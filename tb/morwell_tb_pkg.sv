@@ -23,7 +23,7 @@ package morwell_tb_pkg;
 
   // ID, with the metal revision in its low byte. +metal_revision=N gives the revision of the design under
   // test, for a netlist changed in metal alone.
-  localparam logic [23:0] ID_DESIGN = 24'h4D44_03;
+  localparam logic [23:0] ID_DESIGN = 24'h4D44_04;
   localparam int METAL_REVISION = 0;
 
   function automatic logic [31:0] id_value();
