@@ -18,7 +18,7 @@ foreach inst [cells_of corr_partition] {
   foreach net_name {VDD VSS} {
     foreach shape [[[$block findInst $inst] findITerm $net_name] getGeometries] {
       lassign $shape layer box
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      lappend centres [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
     }
   }
   set centres [lsort -real $centres]
@@ -82,7 +82,7 @@ foreach net_name {VDD VSS} kind {POWER GROUND} {
   foreach x $tap_x {
     set nearest ""
     foreach box $straps {
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x)}]
+      set distance [expr {abs([ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0 - $x)}]
       if {$nearest eq "" || $distance < $best} {
         set nearest $box
         set best $distance
