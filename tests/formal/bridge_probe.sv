@@ -83,6 +83,8 @@ module bridge_probe
     .part_clk_en     ('0),
     .dp_clk_en       (1'b0),
     .unit_clk_en     ({bridge_clk_en, 1'b0, 1'b0, rf_clk_en, 1'b0}),
+    .set_wake        (1'b0),
+    .bist_wake       (1'b0),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),

@@ -1,6 +1,7 @@
 // read data is left undriven, so the proof takes it as a free value in every cycle
 module sram_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,

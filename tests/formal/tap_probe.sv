@@ -36,6 +36,7 @@ module tap_probe (
 
   logic        core_clk;
   logic        bist_clk_en;
+  logic        bist_wake;
 
   top_clock_reset u_clock_reset (
     .clk             (clk),
@@ -51,6 +52,8 @@ module tap_probe (
     .part_clk_en     ('0),
     .dp_clk_en       (1'b0),
     .unit_clk_en     ({1'b0, bist_clk_en, 1'b0, 1'b0, 1'b0}),
+    .set_wake        (1'b0),
+    .bist_wake       (bist_wake),
     .port_rst_n      (port_rst_n),
     .core_rst_n      (core_rst_n),
     .core_down_hclk  (core_down_hclk),
@@ -101,7 +104,8 @@ module tap_probe (
     .que_bist_done   (que_bist_done),
     .que_bist_fail   (que_bist_fail),
     .core_soft_reset (core_soft_reset),
-    .bist_clk_en     (bist_clk_en)
+    .bist_clk_en     (bist_clk_en),
+    .bist_wake       (bist_wake)
   );
 
   assign bist_accept = u_bist_ctrl.accept;

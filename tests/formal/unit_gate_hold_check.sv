@@ -19,7 +19,8 @@ module unit_gate_hold_check #(
   wire         que_en;
   wire         que_push;
   wire [38:0]  que_state;
-  wire [110:0] que_engine;
+  wire [46:0]  que_engine;
+  wire [1:0]   que_read;
   wire         bist_en;
   wire [31:0]  bist_state;
   wire         bist_pulse;
@@ -43,6 +44,7 @@ module unit_gate_hold_check #(
     .que_push     (que_push),
     .que_state    (que_state),
     .que_engine   (que_engine),
+    .que_read     (que_read),
     .bist_en      (bist_en),
     .bist_state   (bist_state),
     .bist_pulse   (bist_pulse),
@@ -66,7 +68,7 @@ module unit_gate_hold_check #(
   reg [152:0]  rf_before;
   reg          que_en_before;
   reg [38:0]   que_before;
-  reg [110:0]  engine_before;
+  reg [46:0]   engine_before;
   reg          bist_en_before;
   reg [31:0]   bist_before;
   reg          pulse_before;
@@ -138,6 +140,9 @@ module unit_gate_hold_check #(
     // the input register's own gate opens only with the unit's
     if (core_rst_n) begin
       push_opens_queue: assert (!que_push || que_en);
+    end
+    if (FROM_RESET && core_rst_n) begin
+      read_opens_queue: assert (que_read == '0 || que_en);
     end
   end
 

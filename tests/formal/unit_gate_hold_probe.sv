@@ -50,7 +50,8 @@ module unit_gate_hold_probe
   output logic                          que_en,
   output logic                          que_push,
   output logic [38:0]                   que_state,
-  output logic [110:0]                  que_engine,
+  output logic [46:0]                   que_engine,
+  output logic [1:0]                    que_read,
   output logic                          bist_en,
   output logic [31:0]                   bist_state,
   output logic                          bist_pulse,
@@ -243,8 +244,10 @@ module unit_gate_hold_probe
   assign que_push = rpt_push;
   assign que_state = {u_queue.in_valid, u_queue.write_ptr, u_queue.st_drop_count, u_queue.read_wait, u_queue.read_ptr,
                       u_queue.rpt_valid, u_queue.u_unit_gate.tail};
-  assign que_engine = {u_queue.g_macro[0].u_sram.rd_pending, u_queue.g_macro[0].u_sram.rd_data,
-                      u_queue.g_macro[1].u_sram.rd_pending, u_queue.g_macro[1].u_sram.rd_data,
+  // the read data registers sit behind the wrappers' read gates, enabled by rd_pending, which the open
+  // cell passes too, so they are left out here and rd_pending is checked against the unit's enable
+  assign que_read = {u_queue.g_macro[1].u_sram.rd_pending, u_queue.g_macro[0].u_sram.rd_pending};
+  assign que_engine = {u_queue.g_macro[0].u_sram.rd_pending, u_queue.g_macro[1].u_sram.rd_pending,
                       u_queue.u_mbist.element, u_queue.u_mbist.phase, u_queue.u_mbist.addr, u_queue.u_mbist.running,
                       u_queue.u_mbist.finishing, u_queue.u_mbist.bist_men, u_queue.u_mbist.bist_wen,
                       u_queue.u_mbist.bist_ren, u_queue.u_mbist.write_one, u_queue.u_mbist.expect_one,
