@@ -262,11 +262,15 @@ cases that answer ERROR are these:
 While ``hresetn`` is low the slave drives ``hreadyout`` high, ``hresp`` low and
 ``hrdata`` zero, and it accepts no transfer.
 
-Software sees release 3.0 as release 2.0 with one difference, the value of
-``ID``. Every other register, reset value, response and wait is the same
-after a reset of the core. Only a core that has not been reset since power-up
-sees the new ERROR case for an access that no unit inside answers, where
-release 2.0 could hold such a transfer until ``rst_n``.
+Software sees release 4.0 as release 3.0 with one difference, the value of
+``ID`` (0x4D440400). Every other register, reset value, response and wait in
+``clk`` cycles is the same, so the 144 MHz grade differs from the 128 MHz
+grade only in the time that those cycles take.
+
+Release 3.0 differs from release 2.0 in the value of ``ID`` and in one case
+that only a core that has not been reset since power-up can see: the ERROR
+for an access that no unit inside answers, where release 2.0 could hold such
+a transfer until ``rst_n``.
 
 Register map
 ------------
@@ -285,11 +289,12 @@ Unused bits read as zero, and writes to them are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D440300
-     - [31:16] 0x4D44, [15:8] major release 0x03, [7:0] metal revision
-       within the major release, 0x00 in release 3.0.
+     - 0x4D440400
+     - [31:16] 0x4D44, [15:8] major release 0x04, [7:0] metal revision
+       within the major release, 0x00 in release 4.0.
        Releases 1.0 to 1.3 read 0x4D440100, 0x4D440100, 0x4D440101 and
-       0x4D440102, and release 2.0 reads 0x4D440200.
+       0x4D440102, release 2.0 reads 0x4D440200 and release 3.0 reads
+       0x4D440300.
    * - 0x0004
      - ``CTRL``
      - RW
