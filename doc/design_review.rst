@@ -1238,3 +1238,200 @@ Not run or not covered here:
 - The lockstep comparison with release 2.0 is a private bench of the review
   and is not in the repository, because it needs release 2.0's RTL under
   other module names.
+
+
+Release 4.0
+===========
+
+Release 4.0 closes the block at 144 MHz with the same function and cycle
+counts at the ports. In the partition the metric registers its operand
+selection a cycle ahead, in each magnitude unit on the partition clock, and
+the cancel unit asks for A's Q correlation in the request's cycle. The
+rounding takes its round bit and its saturation test from masks of the
+shift, the square and the add of each component are split by a register, the
+cancel unit holds the reciprocal energy and a one-hot byte select of its
+scale from the request, and each lane registers the first-tap flag from the
+pass engine's stage 3 on its input clock. At the top the context and queue
+wrappers take a read gate in place of their enable multiplexer, and the core
+gate, the root gates and the datapath gate take their enables and the core
+gate's reset term from registers beside the gates (``core_gate_en``,
+``part_gate_en``, ``dp_gate_en`` and ``gate_rst_n``), with the held sample
+set, the synchronized BIST request and the bridge's and register file's
+enables as direct terms of the core gate. The ID reads 0x4D440400.
+
+The change was reviewed independently of its design, from the Morwell-DET
+Specification (sections Cancellation loop, Memories, Power and clock and
+Clock gates of the top) and the RTL's difference from release 3.0. Each case
+was worked through the difference and simulated on the RTL. The cases are in
+``tests/review/review_break4.svh``, with the partition's checks in
+``tests/review/review_staged_check.sv``. They compare every retimed stage
+with release 3.0's form in each cycle where a later edge takes its value:
+
+- the metric's operands in the rounding phases and in the cancel unit's
+  three selection cycles, against release 3.0's combinational selection
+- each rounded component against release 3.0's rounding of that operand,
+  each square against its rounded value, and each metric beat against the
+  sum of the four squares of release 3.0's roundings
+- the gain in the four steps of a cancellation against release 3.0's gain
+  rounding, the reciprocal energy against that of the cancelled scale, and
+  the replica byte in every subtracting cycle against the byte of that scale
+- the first-tap flag of every accumulating lane against the pass engine's
+  stage 4, which release 3.0 used
+- the read registers of the four context and two queue wrappers against the
+  enable multiplexer of release 3.0, as for the partition's wrappers since
+  release 1.1
+- in every ``clk`` cycle, the core gate, the four root gates and the
+  datapath gate enabled wherever release 3.0's enable or test enable is high,
+  and ``gate_rst_n`` high from the second edge after the core reset ends.
+
+``staged_load`` runs full load (every pass detects, 132 cancellations in
+each partition with seed 1) with the correlation shift loaded at a LOAD
+release in each of its 16 values, some periods from closed gates and some
+back to back.
+``staged_gates`` asserts ``rst_n`` 0 to 5 cycles after a sample set, a
+transfer or a LOAD change that opened the gates from idle, asserts it again
+in the cycle where ``gate_rst_n`` has not yet followed or in the two cycles
+after, sends a set and a transfer in the first cycles after the release, and
+starts BIST at idle, after a set and straight after a core reset, while the
+root gates' registers lag the BIST controller's gate. ``staged_scan`` leaves a
+random value in ``gate_rst_n`` and each enable register after every ``clk``
+edge while ``scan_en`` is high, as chain data shifting through them would, and
+checks that every gate of the top passes every edge.
+
+Eight fault copies show that the cases can fail, each a patch in
+``tests/review/`` that ``make review`` applies to a copy of the RTL:
+``select_ahead``, ``round_mask``, ``square_add``, ``replica_select`` and
+``first_flag`` break one retimed stage of the partition each, and
+``top_read_early`` opens the context and queue read gates in the cycle of the
+read. ``staged_load`` must fail on each of these six. ``gate_lag`` takes the
+scheduler's enable out of the root gates' registers and the held set out of
+the core gate's direct terms, and ``staged_gates`` must fail on it.
+``scan_registered`` takes the core gate's test enable from ``gate_rst_n``
+alone, cleared by a registered ``scan_en``, and ``staged_scan`` must fail on
+it. On the RTL of commit 75d85b4, ``make review`` with four runs at a time
+ran 441 runs in 1,391 s and judged 363 of them, all as they must be, these
+cases and those of the earlier reviews among them. The other 78 are runs of
+``copies_up`` that are printed and judge nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 18 8 16 20
+
+   * - Case
+     - Case worked
+     - Verdict on release 4.0
+     - Severity
+     - Covered by
+     - On the fault copies
+   * - H1
+     - The metric's operand selection registered a cycle ahead, and the
+       cancel unit's request for A's Q moved into the request's cycle. A
+       cancellation follows every search at full load, and the selection of
+       the next cycle changes hands between the metric and the cancel unit.
+     - none found. Every checked operand equals release 3.0's.
+     -
+     - ``staged_load``
+     - fails on ``select_ahead`` (A's I taken twice)
+   * - H2
+     - The rounding masks at every shift from 0 to 15, with correlations
+       saturated above and below and rounded up.
+     - none found
+     -
+     - ``staged_load``
+     - fails on ``round_mask`` (round bit one place high)
+   * - H3
+     - The square and the add split by a register, with A's metrics of
+       scales 4 to 7 formed in ``waiting`` and B's added in phases 3 to 6.
+     - none found. Every beat equals the sum of the four squares, and the
+       beats leave in phases 6 and 7 as before, so the loop keeps its
+       17 cycles.
+     -
+     - ``staged_load``
+     - fails on ``square_add`` (a stale ``waiting`` in A's half)
+   * - H4
+     - The reciprocal energy and the one-hot replica byte select loaded once
+       at the request, with the scale taken from the port, and read through
+       the four gain steps and every subtracting tap.
+     - none found. Neither register changes while it is read, because a
+       request is taken only while the partition is idle.
+     -
+     - ``staged_load``
+     - fails on ``replica_select`` (the previous cancellation's scale)
+   * - H5
+     - The lanes' first-tap flag registered in each lane from stage 3 on the
+       lane's input clock, at the first tap after idle and at each half and
+       pass boundary.
+     - none found. The input clock passes every edge at which stage 3 holds
+       a tap of the lane's group, so the flag reaches stage 4 with its tap.
+     -
+     - ``staged_load``
+     - fails on ``first_flag`` (flag on the accumulator's clock)
+   * - H6
+     - The context and queue read gates, with context reads of every
+       detection, report reads at the port and the BIST's reads.
+     - none found
+     -
+     - ``staged_load``, ``staged_gates``
+     - ``staged_load`` fails on ``top_read_early``, and reports taken at the
+       port differ from those written
+   * - H7
+     - The registered enables of the core gate, the root gates and the
+       datapath gate, which open one cycle after their cause and stay open one
+       cycle longer, at events that meet the gates closed, at full load, in
+       BIST and in reset.
+     - none found. In ``staged_load`` (seed 1, 211,295 cycles) the core gate
+       is open in 1,572 cycles beyond release 3.0's enable, each root gate in
+       2,807 and the datapath gate in 24,045, mostly for register accesses
+       and reports.
+     -
+     - ``staged_load``, ``staged_gates``, ``staged_scan``
+     - fails on ``gate_lag`` (core gate closed at a held set)
+   * - H8
+     - ``rst_n`` asserted or released in the cycles that the enable registers
+       add, asserted again while ``gate_rst_n`` is low, a set and a transfer
+       in the first cycles after the release, and BIST starts while
+       ``part_gate_en`` lags.
+     - none found. The registers take their open state with the core reset,
+       so the gates pass every edge of the reset and of its last cycle.
+     -
+     - ``staged_gates``
+     - fails on ``gate_lag``
+   * - H9
+     - Scan shift with chain data in ``gate_rst_n`` and every enable register.
+     - none found. ``scan_en`` is a direct term of every test enable.
+     -
+     - ``staged_scan``
+     - fails on ``scan_registered`` (the core gate stops when the chain
+       leaves ``gate_rst_n`` high)
+   * - H10
+     - A register of the retimed stages read in a cycle where it changes, as
+       a multicycle path would allow.
+     - none found. The SDC holds no multicycle path, and every register that
+       the checks of H1 to H5 read was loaded at the edge before from the
+       value that release 3.0 takes.
+     -
+     - H1 to H5
+     -
+   * - H11
+     - The specification against the difference.
+     - fault in the document: the partition's changes (the registered
+       operand selection, the rounding masks, the square register, the
+       cancel unit's held energy and byte select, and the lanes' first-tap
+       register) are not stated in the specification, which describes the
+       top's changes alone (section Release 4.0 at the top). Not fixed here.
+     - low
+     -
+     -
+
+Not run or not covered here:
+
+- The cases run on the RTL with cell models that have no delays. The timing
+  of the early gates' enable registers and of the macros' leads is left to
+  static timing and to the BIST on the final netlists.
+- Scan shift through the netlists' real chains was not simulated by this
+  review. ``make gatesim-scan`` shifts every chain of the final netlists.
+- The partition's checks compare with release 3.0's forms written into the
+  review's checker from the RTL's difference, not with release 3.0's RTL
+  run side by side.
+- Every case runs at 8 lanes. The lanes' first-tap flag at fewer lanes,
+  where a lane has no scale in some groups, was worked by reasoning only.

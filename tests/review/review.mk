@@ -10,7 +10,7 @@ REVIEW_RUNS ?= together together_long together_random orders orders_long orders_
   bus_mid bus_mid_long bus_first all_three bist_hold bist_hold_long bist_reset_length tap_alone tap_release \
   tap_core_fall tap_core_fall_fine core_bus core_bus_long core_bus_random bist_bus bist_end reads \
   idle_bus idle_samples idle_tap idle_resets idle_load idle_bist gate_tails gate_scan gate_resets gate_resets_random \
-  queue_held queue_held_random pulse_power_up
+  queue_held queue_held_random pulse_power_up staged_load staged_gates staged_scan
 REVIEW_ARGS_together_long := +case=together +long
 REVIEW_ARGS_together_random := +case=together
 REVIEW_ARGS_orders_long := +case=orders +long
@@ -38,7 +38,14 @@ REVIEW_BENCH_TESTS ?= registers resets tap
 # release 3.0 too late or closes them too early, and each case of events at closed gates must fail on it.
 # gate_cause leaves five causes out of release 3.0's gates, and the cases that work the gates' tails, scan,
 # resets and a report held at the port must fail on it.
-REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay gate_late gate_cause
+# Release 4.0's cases compare the retimed stages with release 3.0's forms. select_ahead, round_mask, square_add,
+# first_flag and replica_select each break one retimed stage of the partition, and staged_load must fail on
+# each. gate_lag takes two causes out of the early gates' registered enables, and staged_gates must fail on it.
+# scan_registered puts a registered term in place of scan_en in the core gate's test enable, and staged_scan
+# must fail on it. top_read_early opens the context and queue wrappers' read gates in the cycle of the read, and
+# the read register check of staged_load must fail on it.
+REVIEW_COPIES := rtl busy_free copies_up read_early bridge_okay gate_late gate_cause select_ahead round_mask \
+  square_add first_flag replica_select gate_lag scan_registered top_read_early
 REVIEW_MUST_PASS := rtl busy_free
 REVIEW_PATCH_busy_free := tests/review/busy_copy_free.patch
 REVIEW_PATCH_copies_up := tests/faults/copies_up.patch
@@ -46,6 +53,14 @@ REVIEW_PATCH_read_early := tests/review/read_gate_early.patch
 REVIEW_PATCH_bridge_okay := tests/review/bridge_okay.patch
 REVIEW_PATCH_gate_late := tests/review/gate_late.patch
 REVIEW_PATCH_gate_cause := tests/review/gate_cause.patch
+REVIEW_PATCH_select_ahead := tests/review/select_ahead.patch
+REVIEW_PATCH_round_mask := tests/review/round_mask.patch
+REVIEW_PATCH_square_add := tests/review/square_add.patch
+REVIEW_PATCH_first_flag := tests/review/first_flag.patch
+REVIEW_PATCH_replica_select := tests/review/replica_select.patch
+REVIEW_PATCH_gate_lag := tests/review/gate_lag.patch
+REVIEW_PATCH_scan_registered := tests/review/scan_registered.patch
+REVIEW_PATCH_top_read_early := tests/review/top_read_early.patch
 REVIEW_RUNS_rtl = $(REVIEW_RUNS) $(addprefix bench_,$(REVIEW_BENCH_TESTS))
 REVIEW_RUNS_busy_free = $(REVIEW_RUNS_rtl)
 REVIEW_RUNS_copies_up = $(REVIEW_RUNS_rtl)
@@ -53,6 +68,14 @@ REVIEW_RUNS_read_early := reads
 REVIEW_RUNS_bridge_okay := core_bus bist_bus
 REVIEW_RUNS_gate_late := idle_bus idle_samples idle_tap idle_resets idle_load idle_bist
 REVIEW_RUNS_gate_cause := gate_tails gate_scan gate_resets queue_held
+REVIEW_RUNS_select_ahead := staged_load
+REVIEW_RUNS_round_mask := staged_load
+REVIEW_RUNS_square_add := staged_load
+REVIEW_RUNS_first_flag := staged_load
+REVIEW_RUNS_replica_select := staged_load
+REVIEW_RUNS_gate_lag := staged_gates
+REVIEW_RUNS_scan_registered := staged_scan
+REVIEW_RUNS_top_read_early := staged_load
 
 # RUN:KIND that must fail on a fault's copy, KIND being outcome, copy, crossing, read or reset
 REVIEW_MUST_FAIL_copies_up := together:outcome together_long:outcome together_random:outcome orders:outcome \
@@ -63,6 +86,14 @@ REVIEW_MUST_FAIL_bridge_okay := core_bus:reset bist_bus:reset
 REVIEW_MUST_FAIL_gate_late := idle_bus:outcome idle_samples:outcome idle_tap:outcome idle_resets:outcome \
   idle_load:outcome idle_bist:outcome
 REVIEW_MUST_FAIL_gate_cause := gate_tails:outcome gate_scan:outcome gate_resets:outcome queue_held:outcome
+REVIEW_MUST_FAIL_select_ahead := staged_load:outcome
+REVIEW_MUST_FAIL_round_mask := staged_load:outcome
+REVIEW_MUST_FAIL_square_add := staged_load:outcome
+REVIEW_MUST_FAIL_first_flag := staged_load:outcome
+REVIEW_MUST_FAIL_replica_select := staged_load:outcome
+REVIEW_MUST_FAIL_gate_lag := staged_gates:outcome
+REVIEW_MUST_FAIL_scan_registered := staged_scan:outcome
+REVIEW_MUST_FAIL_top_read_early := staged_load:read
 
 # A seeded random start of the RTL's registers is the simulator's own option, so it comes from tools/gatesim.mk
 # as $(call gatesim_rtl_random,SEED,MODULE). Without it a random run fails.
@@ -73,7 +104,7 @@ review_rtl_dir = $(if $(filter rtl,$(1)),rtl,$(REVIEW)/$(1)/rtl)
 review_rtl = $(patsubst rtl/%,$(call review_rtl_dir,$(1))/%,$(TOP_RTL))
 review_bench = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 REVIEW_KIT_MACROS = $(filter-out %/RM_IHPSG13_1P_512x64_c2_bm_bist.v %/RM_IHPSG13_2P_512x32_c2_bm_bist.v,$(GATESIM_TOP_MACROS))
-REVIEW_TB := tests/review/review_read_check.sv tests/review/review_tb.sv
+REVIEW_TB := tests/review/review_read_check.sv tests/review/review_staged_check.sv tests/review/review_tb.sv
 
 # one run as COPY/RUN.SEED, or COPY/bench_TEST.1
 review_run_copy = $(firstword $(subst /, ,$(1)))

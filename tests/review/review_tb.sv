@@ -708,6 +708,7 @@ module review_tb;
   `include "review_release2.svh"
   `include "review_release3.svh"
   `include "review_break3.svh"
+  `include "review_break4.svh"
 
   initial begin
     string name;
@@ -757,6 +758,9 @@ module review_tb;
       "gate_resets": run_gate_resets();
       "queue_held": run_queue_held();
       "pulse_power_up": run_pulse_power_up();
+      "staged_load": run_staged_load();
+      "staged_gates": run_staged_gates();
+      "staged_scan": run_staged_scan();
       default: fail($sformatf("unknown case %s", name));
     endcase
 
