@@ -95,3 +95,11 @@ foreach outputs [list $pass_out $metric_out $cfg_out $bist_out $scan_out] {
   set_output_delay {*}$clk_ref -max $boundary_delay $outputs
   set_output_delay {*}$clk_ref -min 0.0 $outputs
 }
+
+# The metrics enter the top's sum registers, which hang deepest in the top's tree (below the core,
+# datapath and input gates) and are clocked after the partition's registers. In func and bist the
+# partition therefore holds the metrics 0.2 ns past its reference, so that the 520 bits need no hold
+# delay in the band.
+if {$mode ne "shift"} {
+  set_output_delay {*}$clk_ref -min -0.2 $metric_out
+}

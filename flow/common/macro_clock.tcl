@@ -166,8 +166,10 @@ proc tap_macro_clock {buffer input net first_net head_master} {
 
 # Each macro's buffer is moved up the tree, one net at a time, and kept on the net whose lead comes
 # nearest the target. A target of "balance" sizes the lead from the macro's own paths: the lead that
-# gives its read and input paths equal slack at the first net. The clock gates are never passed, so a
-# macro stops with the unit above it.
+# gives its read and input paths equal slack at the first net. A target of "read MARGIN" asks only for
+# the lead at which the read paths keep MARGIN ns, so a macro whose read already keeps it stays on its
+# gate's net, and the nets above carry no extra load. The clock gates are never passed, so a macro
+# stops with the unit above it.
 proc lead_macro_clocks {target buffers head_master} {
   set block [ord::get_db_block]
   dict for {macro buffer_name} $::macro_clock_buffers {
@@ -183,6 +185,8 @@ proc lead_macro_clocks {target buffers head_master} {
     }
     if {$target eq "balance"} {
       set goal [expr {[dict get $timing lead] + ([dict get $timing input] - [dict get $timing read]) / 2}]
+    } elseif {[lindex $target 0] eq "read"} {
+      set goal [expr {[dict get $timing lead] + max(0.0, [lindex $target 1] - [dict get $timing read])}]
     } else {
       set goal $target
     }
@@ -202,7 +206,7 @@ proc lead_macro_clocks {target buffers head_master} {
         set best_net $net
         set best_error [expr {abs($lead - $goal)}]
       }
-      if {$lead > $goal} {
+      if {$lead >= $goal} {
         break
       }
     }

@@ -8,3 +8,8 @@ set macro_halo 5.0
 
 set signal_layers Metal2-TopMetal1
 set place_density 0.82
+
+# The top's macros read in 5.15 to 5.57 ns at the slow corner, so each is led only as far as its read
+# paths keep 0.25 ns after the tree. A feed taken from higher in the tree loads the nets above the
+# macro's gate and delays every register below them.
+set macro_clock_lead {read 0.25}
