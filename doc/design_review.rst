@@ -1418,9 +1418,10 @@ cases and those of the earlier reviews among them. The other 78 are runs of
        operand selection, the rounding masks, the square register, the
        cancel unit's held energy and byte select, and the lanes' first-tap
        register) are not stated in the specification, which describes the
-       top's changes alone (section Release 4.0 at the top). Not fixed here.
+       top's changes alone.
      - low
-     -
+     - the specification's section Release 4.0 states each change of both
+       levels with the path that called for it
      -
 
 Not run or not covered here:
