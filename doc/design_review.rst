@@ -304,6 +304,73 @@ under the insertion and skew limits, port budgets counted from the mean clock ar
 target once memory power is counted from accesses.
 
 
+Plan of release 4.0
+===================
+
+The plan of release 4.0 (a 144 MHz grade on release 3.0's outline and pins) was read once against the
+requirements, the sign-off limits, the kit's Liberty files and the project at release 3.0. Each case was
+checked against the project's files, and the plan was changed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 35 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The top's macro reads fail at 144 MHz with the small leads of release 3.0. The context read
+       (``u_context.g_macro[3].u_sram.u_macro`` to ``rdata``) loses 0.868 ns and lands near -0.35 ns,
+       and the context and queue wrappers still have an enable multiplexer before their read
+       registers, which the macro clock script does not handle.
+     - high
+     - The context and queue wrappers take the partition's read gate, and the macro clock script leads
+       each macro as far as its read path needs: about 1.0 ns in the partition, and at the top as far
+       as the read keeps 0.25 ns (the Morwell-DET Specification, section Power and clock).
+     - the macro clock reports of both levels (``reports/clock_macros.rpt`` and
+       ``reports/final_macros.rpt``); top and flat timing at 6.9444 ns in run r14; review case H6
+   * - R21
+     - A setup uncertainty of 3% of 6.9444 ns (0.208 ns) fails the sign-off limits, which hold at least
+       0.234375 ns for ``clk`` in ``func`` and ``bist``.
+     - medium
+     - Both SDCs set 0.234375 ns as a fixed value for ``clk`` at both grades.
+     - the sign-off command's constraint check (``sdc``) at both levels in run r14
+   * - R22
+     - A stage in each of the planned splits (the cancel step into the metric's rounding, the four-way
+       sum, the threshold and select, both hierarchy crossings) gives 21 to 22 loop cycles against 20.
+     - medium
+     - At most three stages in the loop, each stated in the loop table; the others close within their
+       stages. Release 4.0 adds none: the rounding, the square and the gain were restructured.
+     - ``make check-loop-cycles`` (16 edges in every partition) and its fault copy ``loop_stages``,
+       which must fail; the specification's loop table; review case H10 (no multicycle path)
+   * - R23
+     - The kept outline leaves about 4,300 um2 in the partition and 5,300 um2 at the top, where one
+       stage on the 130-bit metric crossing costs about 33,000 um2.
+     - medium
+     - Restructuring before new stages, and an area budget of each level, paid by area given back
+       (the Morwell-DET Specification, section Release 4.0).
+     - ``make check-utilization`` of both levels in run r14
+   * - R24
+     - An enable register clocked early on the core gate's branch would spread the flat skew to about
+       2.3 ns, and its input from the reset tree would still end at the early clock. A test enable
+       taken from a register alone follows chain data in ``shift``.
+     - medium
+     - Each enable register is an ordinary sink of the balanced tree placed beside its gate, the reset
+       term comes from ``gate_rst_n`` beside the core gate, and ``scan_en`` stays a direct term of
+       every test enable. The bridge's and the register file's enables also reach the core gate
+       directly, since these units must take a state held from power-up at its first edge.
+     - ``make check-flat-clock`` (skew over every flip-flop); the scan flushes through every chain
+       (``make gatesim``); ``make prove-gates``; review cases H7 to H9
+
+The same reading found these consistent with the project: the 0.868 ns loss of every path class, the
+partition macros' access against a lead near 1.0 ns and the inputs' setup with it, hold at the fast
+corner with the lead, the sign-off command's rule on registers at port paths, the room under the
+5.1 ns insertion limit, the port budgets at 6.9444 ns, the limits' longest period, the testbench's
+period argument and its cycle-paced sets, and the power and IR targets against the per-level IR limits.
+
+
 Release 1.2 change
 ==================
 
