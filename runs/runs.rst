@@ -384,6 +384,60 @@ Runs
      - 0
      - 0
      - die 6,744,462, cells 403,160
+   * - r14a first 4.0 layout
+     - partition
+     - GDS
+     - +0.199
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - cells 407,326
+   * - r14a first 4.0 layout
+     - top
+     - GDS
+     - +0.211
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - cells 429,205 (65.7%, over 64%)
+   * - r14b top leads by read margin
+     - top
+     - GDS
+     - +0.265
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - cells 419,250 (64.9%, over 64%)
+   * - r14c top tree skew 0.1 ns
+     - top
+     - ECO (stopped)
+     - +0.175
+     - 0
+     - +0.044
+     - 0
+     - n/a
+     - not measured
+   * - r14d metric hold budget
+     - partition
+     - GDS
+     - +0.151
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - cells 415,971 (64.27%)
+   * - r14d metric hold budget
+     - top
+     - GDS
+     - +0.194
+     - 0
+     - +0.154
+     - 0
+     - 0
+     - cells 404,259 (63.67%)
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
