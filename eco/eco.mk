@@ -5,7 +5,7 @@
 # edit writes the changed nets' names and a DEF, eco/hold_nets.py makes the other nets special, the
 # router routes the changed nets there, and their wires go back into the edited database. A change is
 # declared by ECO_START_N, ECO_PATCHES_N, ECO_SCRIPT_N, ECO_BENCH_TESTS_N and ECO_SPARES_N and
-# $(eval $(call metal_change,N)); release 3.0 has none yet. The router's count in the scratch design
+# $(eval $(call metal_change,N)); release 4.0 has none yet. The router's count in the scratch design
 # also lists faults of the held nets, which come from writing regular wires as special ones, so the
 # changed top is judged by make check-route-morwell_det_mrN on its final database. The changes of
 # releases 1.2 and 1.3 were made this way on the tops of releases 1.1 and 1.2, and their patches stay

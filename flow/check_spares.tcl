@@ -85,6 +85,11 @@ if {[info exists ::env(DROP_CLUSTER)]} {
         lappend drop $cluster
       }
     }
+    # a register already out of reach leaves nothing to delete, and the run would fail on that miss alone
+    if {$drop eq {}} {
+      error [format "no cluster within %.0f um of the least-served register, %.1f um from the nearest: nothing to delete" \
+        $reach_um $farthest]
+    }
   }
   foreach inst [$block getInsts] {
     foreach cluster $drop {
