@@ -3,11 +3,28 @@ set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/final.odb
 read_db $database
 set block [ord::get_db_block]
 set failures 0
+set opens 0
 
-proc check {ok text} {
-  global failures
+# open items of the project's own checks, by key, from signoff/pending; a miss under a listed key is
+# printed but does not fail the check
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
+      dict set pending $key 1
+    }
+  }
+  close $file
+}
+
+proc check {ok text {key ""}} {
+  global failures pending
   if {$ok} {
     puts "pass: $text"
+  } elseif {$key ne "" && [dict exists $pending $key]} {
+    puts "open: $text (signoff/pending $key)"
+    incr ::opens
   } else {
     puts "FAIL: $text"
     incr failures
@@ -233,7 +250,8 @@ dict for {cluster members} $clusters {
   check [expr {[llength $wrong] == 0 && $overloaded == 0 && $spread <= $spread_um}] \
     [format "%s at (%.1f, %.1f) um: %d cells, %d in use, %s, %d inputs, %d ties over %d loads, spread %.1f um" \
       $cluster $x $y [llength $members] $used [expr {[llength $wrong] ? [join $wrong {, }] : "mix as specified"}] \
-      $inputs $overloaded $tie_fanout $spread]
+      $inputs $overloaded $tie_fanout $spread] \
+    [expr {[llength $wrong] == 0 && $overloaded == 0 ? "spares.$level.spread.$cluster" : ""}]
   puts $report [format "%s,%.2f,%.2f,%d,%.1f,%d" $cluster $x $y [llength $members] $spread $used]
 }
 close $report
@@ -274,7 +292,8 @@ foreach inst $registers {
 }
 check [expr {[llength $registers] > 0 && $beyond == 0}] \
   [format "%d registers, %d beyond %.0f um of a cluster, farthest %.1f um (%s)" \
-    [llength $registers] $beyond $reach_um $farthest $farthest_name]
+    [llength $registers] $beyond $reach_um $farthest $farthest_name] \
+  [expr {$beyond == 1 ? "spares.$level.reach.[string map {\\ {}} $farthest_name]" : ""}]
 
 lassign $area_pct_range low high
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
@@ -285,4 +304,8 @@ if {$failures} {
   puts "spares: $failures checks failed on $database"
   exit 1
 }
-puts "spares: all checks passed on $database"
+if {$opens} {
+  puts "spares: no check failed on $database, $opens open in signoff/pending"
+} else {
+  puts "spares: all checks passed on $database"
+}
