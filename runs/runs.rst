@@ -438,6 +438,33 @@ Runs
      - 0
      - 0
      - cells 404,259 (63.67%)
+   * - r14e tdo held, no clusters from registers over blocks
+     - top
+     - GDS
+     - +0.221
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - cells 407,518 (63.93%); spare check fails (spread 343.1 um), not kept
+   * - r14 release 4.0
+     - partition
+     - sign-off
+     - +0.192
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - cells 415,971 (64.27%)
+   * - r14 release 4.0
+     - top
+     - sign-off
+     - +0.188
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - cells 404,259 (63.67%)
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.
