@@ -27,7 +27,7 @@ set cells_only {
 
 if {[info exists ::env(SMALL)] && $::env(SMALL)} {
   # readme picture: the whole die, about 800 pixels wide, wires but no supply
-  save_image -resolution [expr {[$die dx] / 800000.0}] -display_option {Nets/Power false} \
+  save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}] -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} -display_option {Layers/TopMetal2 false} \
     [file normalize build/$level/layout_small.png]
 } elseif {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
@@ -38,7 +38,7 @@ if {[info exists ::env(SMALL)] && $::env(SMALL)} {
     -display_option {Nets/Signal false} -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
     [file normalize build/$level/${stage}_area.png]
 } else {
-  set resolution [expr {max([$die dx], [$die dy]) / 1600000.0}]
+  set resolution [expr {[ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]] / 1600.0}]
   save_image -resolution $resolution {*}$cells_only -display_option {{Misc/Scale bar} true} \
     [file normalize build/$level/$stage.png]
 

@@ -21,6 +21,8 @@ set spare_mix {
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
+# a cluster is laid out in rows of this width before legalization
+set spare_row_width 40.0
 
 # Clusters stand on a grid of tiles over the flip-flops, each at the register nearest the centre of
 # its tile's registers. Legalization moves the cells up to about 20 um, so every register is first
@@ -110,7 +112,7 @@ proc spare_sites {} {
 # combinational and tie cells are dont_touch for every later repair. The flip-flop is left free, as
 # the clock tree builder stops on a dont_touch register, and nothing times it since its clock is tied.
 proc insert_spare_clusters {} {
-  global spare_mix spare_tie_low spare_tie_high spare_tie_fanout
+  global spare_mix spare_tie_low spare_tie_high spare_tie_fanout spare_row_width
   set block [ord::get_db_block]
   set db [ord::get_db]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -158,7 +160,7 @@ proc insert_spare_clusters {} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       set x [expr {$x + [[$inst getMaster] getWidth]}]
-      if {$x - $site_x > 40000} {
+      if {$x - $site_x > [ord::microns_to_dbu $spare_row_width]} {
         set x $site_x
         set y [expr {$y + $row_height}]
       }
