@@ -1,45 +1,45 @@
 name,figure,value
-corr_partition,bench_cycles,290498
-corr_partition,bench_full_end_ns,954570
-corr_partition,bench_full_start_ns,329610
-corr_partition,bench_idle_end_ns,2.20449e+06
-corr_partition,bench_idle_start_ns,1.57953e+06
+corr_partition,bench_cycles,292524
+corr_partition,bench_full_end_ns,862297
+corr_partition,bench_full_start_ns,306777
+corr_partition,bench_idle_end_ns,1.97334e+06
+corr_partition,bench_idle_start_ns,1.41782e+06
 corr_partition,bench_period_cycles,5296
-corr_partition,bench_search_end_ns,1.57953e+06
-corr_partition,bench_search_start_ns,954570
-corr_partition,cell_area_um2,421529
+corr_partition,bench_search_end_ns,1.41782e+06
+corr_partition,bench_search_start_ns,862297
+corr_partition,cell_area_um2,415971
 corr_partition,core_area_um2,1.34959e+06
 corr_partition,die_area_um2,1.36637e+06
 corr_partition,excepted_endpoints,0
 corr_partition,exceptions,2
-corr_partition,hold_slack_ns,0.090569
-corr_partition,period_ns,7.8125
-corr_partition,power_mw,18.1713
-corr_partition,setup_slack_ns,0.261062
-corr_partition,synth_cells,24268
-corr_partition,timed_endpoints,16827
-corr_partition,wire_length_um,1.41916e+06
-morwell_det,bench_cycles,290498
-morwell_det,bench_full_end_ns,954570
-morwell_det,bench_full_start_ns,329610
-morwell_det,bench_idle_end_ns,2.20449e+06
-morwell_det,bench_idle_start_ns,1.57953e+06
+corr_partition,hold_slack_ns,0.148975
+corr_partition,period_ns,6.9444
+corr_partition,power_mw,21.0951
+corr_partition,setup_slack_ns,0.192481
+corr_partition,synth_cells,23370
+corr_partition,timed_endpoints,17073
+corr_partition,wire_length_um,1.37829e+06
+morwell_det,bench_cycles,292524
+morwell_det,bench_full_end_ns,862297
+morwell_det,bench_full_start_ns,306777
+morwell_det,bench_idle_end_ns,1.97334e+06
+morwell_det,bench_idle_start_ns,1.41782e+06
 morwell_det,bench_period_cycles,5296
-morwell_det,bench_search_end_ns,1.57953e+06
-morwell_det,bench_search_start_ns,954570
-morwell_det,cell_area_um2,403160
+morwell_det,bench_search_end_ns,1.41782e+06
+morwell_det,bench_search_start_ns,862297
+morwell_det,cell_area_um2,404259
 morwell_det,core_area_um2,6.70825e+06
 morwell_det,die_area_um2,6.74446e+06
-morwell_det,excepted_endpoints,2332
+morwell_det,excepted_endpoints,2346
 morwell_det,exceptions,10
-morwell_det,hold_slack_ns,0.121892
-morwell_det,max_delays_ns,97.8125
-morwell_det,period_ns,7.8125
-morwell_det,power_mw,78.1603
-morwell_det,setup_slack_ns,0.529879
-morwell_det,synth_cells,14725
-morwell_det,timed_endpoints,26321
-morwell_det,wire_length_um,2.09787e+06
+morwell_det,hold_slack_ns,0.144714
+morwell_det,max_delays_ns,96.9444
+morwell_det,period_ns,6.9444
+morwell_det,power_mw,90.0117
+morwell_det,setup_slack_ns,0.188158
+morwell_det,synth_cells,14348
+morwell_det,timed_endpoints,26399
+morwell_det,wire_length_um,2.20247e+06
 morwell_det_mr1,bench_cycles,290498
 morwell_det_mr1,bench_full_end_ns,954570
 morwell_det_mr1,bench_full_start_ns,329610
