@@ -1,45 +1,58 @@
 # Morwell-DET
 
 Morwell-DET is the multiuser packet-arrival detector and time-scale estimator of an acoustic-network
-gateway SoC, in IHP SG13G2 at 128 MHz. Eight hydrophones feed four hardened correlator partitions
-(`corr_partition`, 8 lanes each) that correlate a 512-sample window with a preamble at eight Doppler time
-scales. The top (`morwell_det`) sums the metrics, tracks the noise, selects the scale, has the partitions
-cancel detected users from their history and reports each arrival through a 256-deep queue. The
-Morwell-DET Specification, Interface, Integration Notes and Power and IR Report are in `doc/`.
+gateway SoC, in IHP SG13G2 at 144 MHz, with a 128 MHz grade timed on the same layout. Eight hydrophones
+feed four hardened correlator partitions (`corr_partition`, 8 lanes each) that correlate a 512-sample
+window with a preamble at eight Doppler time scales. The top (`morwell_det`) sums the metrics, tracks the
+noise, selects the scale, has the partitions cancel detected users from their history and reports each
+arrival through a 256-deep queue. At 144 MHz a sample period of 8,000 cycles serves 18 kS/s hydrophones,
+or gives a 16 kS/s stream 9,000 cycles. The Morwell-DET Specification, Interface, Integration Notes and
+Power and IR Report are in `doc/`.
 
-![Top level, routed (run r13)](doc/figures/morwell_det_final.png)
+![Top level, routed (run r14)](doc/figures/morwell_det_final.png)
 
-This is **release 3.0**, a revision of every layer that lowers the power at idle and in search-only
-traffic through a core gate, unit gates and load gates at the top, and lets every transfer end from any
-power-up state. The ID reads 0x4D440300. The outline, the pins and the partition's layout are those of
-release 2.0. The specification's section Release 3.0 and run record r13 give the causes and figures.
+This is **release 4.0**, a revision of every layer that closes the block at 144 MHz (6.9444 ns) on
+release 3.0's outline, pins and partition places, with the function and every cycle count at the ports
+unchanged. The ID reads 0x4D440400. Timed at 6.9444 ns, release 3.0's layout failed by 0.661 ns in the
+partition and 0.317 ns at the top. The partition's metric and cancel unit were restructured without a new
+stage in the cancellation loop, the macros are clocked about 0.85 ns ahead of their read registers in the
+partition, the top's context and queue wrappers take a read gate, and the early gates' enables come from
+registers beside them. The specification's section Release 4.0 and run record r14 give each path class,
+its change and its figure.
 
-Run r13 took a clean checkout of commit 2634935 with an empty `build/` through
+Run r14 took a clean checkout of commit 7813b96 with an empty `build/` through
 `make signoff SIGNOFF_FLAGS=--record` and gave **SIGNOFF PASS** at `corr_partition` (29 checks) and
-`morwell_det` (31 checks), with every check of the project's own passing, and `signoff run --release` on
-the same build passed at both levels. A release is signed off only where one such run gives SIGNOFF PASS
-at every level and the project's own checks pass.
+`morwell_det` (31 checks). Every check of the project's own passed except the top's spare check, whose two
+misses now stand in `signoff/pending` and print as open. A release is signed off only where one such run
+gives SIGNOFF PASS at every level and the project's own checks pass.
 
 ## Targets
 
-Limits marked (release) are the release's own design targets. The sign-off configurations keep the
+Limits marked (release) are release 4.0's own design targets. The sign-off configurations keep the
 specification's limits.
 
-| Target | Limit | Release 3.0 (run r13) | Measured by |
+| Target | Limit | Release 4.0 (run r14) | Measured by |
 |---|---|---|---|
-| Setup, every mode, slow corner | at least +0.150 ns (release) | partition +0.261, top +0.530, flat +0.207 ns | sign-off, `make check-flat` |
-| Hold, every mode, fast corner | at least +0.040 ns (release) | partition +0.091, top +0.122, flat +0.122 ns | sign-off, `make check-flat` |
-| Setup / hold with the fill's capacitance | setup at least +0.100 ns (release) | partition +0.136 / +0.125, top +0.436 / +0.127, flat +0.136 / +0.127 ns | `make check-fill-timing` |
-| Clock insertion / skew, flat | at most 5.1 / 0.7 ns | 3.159 / 0.378 ns | `make check-flat` |
-| Flip-flops behind a clock gate | at least 92% | 99.52% (98.29% counting spare flip-flops as ungated) | `make check-power` |
-| Idle standard-cell power over full load | at most 15% | 1.24% | `make check-power` |
-| Search-only total power over full load | at most 35% | 18.16% | `make check-power` |
-| Static IR drop at 1.25 x full load, levels added | at most 2% per rail | VDD 0.629%, VSS 0.602%; 0.881%, 0.842% with the memories' accessed power (estimate) | `make check-flat`, `make power-ir-accessed` |
-| Idle standard-cell power against release 2.0 | at most 50% (release) | 17.8% (0.688 of 3.862 mW) | `make check-power`, 2.0 on r12's netlists |
-| Search-only standard-cell power against release 2.0 | at most 90% (release) | 79.0% (11.528 of 14.598 mW) | as above |
-| Full-load total power against release 2.0 | at most 1% above (release) | 2.55% below (101.408 against 104.062 mW) | as above |
+| Setup at 144 MHz, `func` and `bist`, slow corner | at least +0.050 ns (release) | partition +0.192, top +0.188, flat +0.151 ns | sign-off, `make check-flat` |
+| Setup at 144 MHz with the fill's capacitance | not negative (release) | partition +0.054, top +0.168, flat +0.054 ns | `make check-fill-timing` |
+| Hold, both corners | at least +0.040 ns (release) | partition +0.149, top +0.145, flat +0.120 ns | sign-off, `make check-flat` |
+| Scan shift | closed | setup +7.025 ns, hold +0.120 ns flat | `make check-flat` |
+| Setup at 128 MHz on the same layout | at least +0.150 ns, +0.100 ns with fill (release) | partition +1.015, top +1.062, flat +1.019 ns; with fill +0.922, +1.036, +0.922 ns | `make check-grade-128`, `check-grade-128-fill` |
+| Full-load total power against release 3.0 at 128 MHz | at most 18% above (release) | 14.7% above (116.265 against 101.408 mW) | `make check-power` |
+| Search-only standard-cell power against release 3.0 | at most 18% above (release) | 16.7% above (13.450 against 11.528 mW) | `make check-power` |
+| Idle standard-cell power against release 3.0 | at most 18% above (release) | **missed**: 25.9% above (0.866 against 0.688 mW) | `make check-power` |
+| Clock insertion / skew, flat | at most 5.1 / 0.7 ns | 3.131 / 0.453 ns | `make check-flat` |
+| Flip-flops behind a clock gate | at least 92% | 99.47% (98.20% counting spare flip-flops as ungated) | `make check-power` |
+| Idle standard-cell power over full load | at most 15% | 1.34% | `make check-power` |
+| Search-only total power over full load | at most 35% | 18.23% | `make check-power` |
+| Static IR drop at 1.25 x full load, levels added | at most 2% per rail | VDD 0.715%, VSS 0.712%; 0.995%, 0.991% with the memories' accessed power (estimate) | `make check-flat`, `make power-ir-accessed` |
+| Cancellation loop | at most 20 cycles | 17 in the loop table (16 edges counted on the RTL) | `make check-loop-cycles` |
 | Throughput at full load | at most 8,000 cycles | 5,296 | bench `+test=workload` |
-| Utilization with spares, partition / top | 63% / 62% | 64.68% / 63.58% | `make check-power` |
+| Utilization with spares, partition / top | 63% / 62%, within 2 points | 64.27% / 63.67% | `make check-utilization` |
+| Spare cells within reach, top | every register within 150 um, clusters within 80 um | **missed**: one cluster spread over 187.4 um, one register 300.7 um away (open) | `make check-spares-morwell_det` |
+
+The power figures are the layout tool's timer at the typical corner with the memories counted from their
+accesses; OpenSTA's reading is in the power and IR report.
 
 ## Releases
 
@@ -54,23 +67,27 @@ and makes the changes in metal.
 | 1.3 | 0x4D440102 | metal alone, on the 1.2 top | 584a3e1 (9a6c802) | r11 |
 | 2.0 | 0x4D440200 | every layer | fc111fa (357808d) | r12 |
 | 3.0 | 0x4D440300 | every layer, power at idle and search-only | 2634935 (d730972) | r13 |
+| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | 7813b96 (c7b24f5) | r14 |
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Open or not measured in release 3.0:
+`signoff/pending` lists three items of the project's own checks. Open or not measured in release 4.0:
 
+- The top's spare check misses twice: cluster `spare_01` is strung over 187.4 um along the channel between context macros 0 and 1, and the TAP's `tdo` register stands 300.7 um from a cluster centre (about 110 um from the nearest spare cell). Both follow from global placement leaving that register over a partition; one further attempt moved the fault elsewhere and was not kept (run record r14).
+- Idle standard-cell power is 25.9% above release 3.0's, against the release's 18%: the enable registers beside the root and datapath gates keep 17 more trunk buffers of `clk` running at idle (0.334 against 0.128 mW). Clocking them from the core gate's output was not tried in this release.
+- Partition mutant 0 of the draw (a rounding condition stuck at 1) survives the locked testbench and may change the reports; the mutants check passes at 86.7%. The other survivors are argued in the specification to change no output.
+- The core gate takes the bridge's and the register file's enables directly as well as through its enable register, so that these units take a state held from power-up at its first edge (design review, case R24).
 - The proofs assume each reset held from power-up for its minimum length and neighbours that answer within five `clk` cycles; the wait limit runs on the RTL alone (`make test-stray`).
-- Memory power takes the kit's typical-corner clock-pin energies without the data, address and enable pins (at most 0.9 mW at full load); the IR drop with it is a scaling (estimate).
+- Memory power takes the kit's typical-corner clock-pin energies without the data, address and enable pins (at most 0.9 mW at full load at 128 MHz); the IR drop with it is a scaling (estimate).
 - A report held at the port keeps the core tree running (review case G8).
 - `rst_n` falling in a BIST request's handshake drops the request, and software runs the BIST again (case D11).
 - A transfer within three `hclk` edges of the release of `hresetn` alone may end with ERROR.
-- Surviving mutants (top 3 and 3 in control, partition 3 and 3) are argued in the specification to change no output; the top's two new ones are seen by `make prove` and `make check-gate-activity`.
-- OpenSTA counts the flip-flops' clock-pin power about twice, so the ratios are judged in the layout tool's timer; its 3,160 spare-cell pins without activity change no figure.
+- OpenSTA counts the flip-flops' clock-pin power about twice, so the ratios are judged in the layout tool's timer.
 - The fill is timed as grounded metal, an upper bound; the sign-off command extracts without fill.
 - Utilization lies above the outline's 63% and 62%, within the project's two points, on release 1.1's kept outline.
 - The release runs leave out the kit's extra DRC rules at this size; the record run passed them.
 - Dynamic IR drop, glitch power and on-chip variation in the Liberty views are not analysed.
-- The change in metal alone was run on a trial 3.0 top in a scratch copy, not on run r13's layout.
+- The change in metal alone was run on release 4.0's own routed top in a scratch copy (ID 0x4D440401); its DRC run was stopped before it ended, and it is not released.
 
 ## Use
 
