@@ -10,21 +10,20 @@ Morwell-DET Specification, section Floorplan. The ports and registers are
 specified in the Morwell-DET Interface, and power and IR drop are reported in
 the Morwell-DET Power and IR Report.
 
-This is release 3.0, a revision of every layer of the top that lowers the
-block's power at idle and in search-only traffic (the Morwell-DET
-Specification, section Release 3.0). It keeps the outline, the pins and the
-places of the partitions of releases 1.1 to 2.0 by design, and the
-partition's layout of release 2.0 (section Release 3.0 for the comparison of
-the LEF). The sizes and pins below are read from the hand-off views of run
-r13.
+This is release 4.0, a revision of every layer at both levels that runs the
+core clock at 144 MHz, with a 128 MHz grade timed on the same layout (the
+Morwell-DET Specification, section Release 4.0). It keeps the outline, the
+pins and the places of the partitions of releases 1.1 to 3.0 by design
+(section Release 4.0 for the comparison of the LEFs). The sizes and pins
+below are read from the hand-off views of run r14.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
    * - Level
-     - Size (um), run r13
-     - Pins in the LEF, run r13
+     - Size (um), run r14
+     - Pins in the LEF, run r14
    * - ``morwell_det``
      - 3,180.48 x 2,120.58
      - 241 signal pins, 175 on the west edge and 66 (the report port) on the
@@ -36,8 +35,240 @@ r13.
        Metal4. 21 TopMetal1 supply stripes per rail.
 
 
-Release 3.0
+Release 4.0
 ===========
+
+Release 4.0 is one layout for two grades of the core clock. The chip supplies
+the clocks below for the grade that it runs. ``hclk``, ``tck`` and the shift
+clock are those of release 3.0, and so is every port budget given in ns
+(section Port timing).
+
+.. list-table:: Clocks that the chip supplies, by grade
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - 144 MHz grade
+     - 128 MHz grade
+   * - ``clk``
+     - 144 MHz (6.9444 ns)
+     - 128 MHz (7.8125 ns)
+   * - ``hclk``
+     - 50 MHz (20 ns)
+     - 50 MHz (20 ns)
+   * - ``tck``
+     - 20 MHz (50 ns)
+     - 20 MHz (50 ns)
+   * - Every clock in scan shift
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+   * - Setup uncertainty of ``clk``
+     - 0.234375 ns
+     - 0.234375 ns
+   * - Constraints
+     - The project's constraints as they stand, and the SDC views of the
+       hand-off
+     - The project's constraints with ``CLK_GRADE=128``. The hand-off holds
+       no SDC view of this grade.
+   * - Worst setup slack at the slow corner, ``func`` and ``bist``, run r14
+     - Partition +0.192 ns, top +0.188 ns (sign-off command) and flat
+       +0.151 ns (``make check-flat``)
+     - Partition +1.015 ns, top +1.062 ns and flat +1.019 ns (``make
+       check-grade-128``)
+   * - The same with the fill's capacitance, run r14
+     - Partition +0.054 ns, top +0.168 ns and flat +0.054 ns (``make
+       check-fill-timing``)
+     - Partition +0.922 ns, top +1.036 ns and flat +0.922 ns (``make
+       check-grade-128-fill``)
+   * - Worst hold slack at the fast corner, run r14
+     - Partition +0.149 ns, top +0.145 ns (sign-off command) and flat
+       +0.120 ns (``make check-flat``)
+     - Partition +0.150 ns, top +0.154 ns and flat +0.120 ns (``make
+       check-grade-128``)
+
+The setup uncertainty of ``clk`` is 3% of the 128 MHz period at both grades,
+because 3% of 6.9444 ns would fall below the least uncertainty that the
+specification allows. The Liberty views are written with the 144 MHz
+constraints. Their minimum period of ``clk`` at the slow corner is 6.750 ns
+for ``morwell_det`` and 6.810 ns for ``corr_partition`` in run r14 (7.261 and
+7.607 ns in run r13), within the periods of both grades.
+
+The chip sees these differences from release 3.0:
+
+- Every mask is new at both levels. The partition's RTL changed for 144 MHz
+  (the Morwell-DET Specification, section Release 4.0, gives each path and its
+  change). Each partition macro now takes its clock from higher in the
+  partition's tree and leads its read registers by 0.845 to 0.871 ns, where
+  release 3.0's led by 0.406 to 0.668 ns (``reports/final_macros.rpt`` of runs
+  r14 and r13). The partition's GDS, LEF and every other hand-off view are
+  therefore new, and so is its layout inside the top's GDS. The top is placed
+  and routed anew, with read gates in its context and queue wrappers and
+  enable registers beside the core gate and the root gates. The fill of both
+  levels is drawn anew.
+- The ID register reads 0x4D440400 (major release 4, metal revision 0), where
+  release 3.0 read 0x4D440300, so that software can tell the releases apart.
+  Software sees no other difference (the Morwell-DET Interface). Every wait
+  that the interface gives in ``clk`` cycles takes 8/9 of its 128 MHz time in
+  the 144 MHz grade, so the wait limit of 16,383 cycles takes 113.8 us at 144
+  MHz against 128.0 us at 128 MHz. The TAP's IDCODE stays 0x04D44001, as the
+  gate-level BIST runs of r13 and r14 read it.
+- The mean clock arrivals in the arrival views change, because the clock trees
+  of both levels are built anew on new placements. At the slow corner the
+  top's ``clk`` arrives at 3.047 ns against 3.087 ns, ``hclk`` at 1.069 ns
+  against 0.961 ns and ``tck`` at 1.025 ns against 1.027 ns (runs r14 and
+  r13). The partition's registers arrive at 1.360 ns against 1.273 ns. Its
+  macros' clock feeds now leave its tree higher up, which loads the nets above
+  the gates and delays the registers below them (the Morwell-DET
+  Specification, section Clock gates of the top). The port budgets count from
+  these arrivals (section Port timing). The flat insertion delay of ``clk`` is
+  at most 3.131 ns against 3.159 ns, and its skew over every flip-flop 0.453
+  ns against 0.378 ns, within the limits of 5.1 and 0.7 ns (``make
+  check-flat``). The skew grows because the partitions' earliest flip-flops
+  now arrive at 2.678 ns against 2.781 ns, while the latest, at the top,
+  arrive at 3.131 ns against 3.159 ns.
+- The Liberty, SPEF, netlist, SDC and arrival views of both levels are new,
+  since both layouts are new. The port declarations of both netlists are those
+  of release 3.0. The SDC views give ``clk`` 6.9444 ns in ``func`` and
+  ``bist``, so the shares of its period scale with it: the test budget of 25%
+  of the period is 1.736 ns (1.953 ns in release 3.0), the crossings between
+  ``clk`` and the other clocks and the release of ``rst_n`` are bounded to
+  6.9444 ns, and the partition's boundary budget of 35% of the period is 2.431
+  ns (2.734 ns in release 3.0). The partition's 130 metric outputs also carry
+  a minimum output delay of -0.2 ns in ``func`` and ``bist``, so that the
+  top's sum registers need no hold buffers (the Morwell-DET Specification,
+  section Release 4.0). The ``shift`` views differ from release 3.0's only in
+  the register whose clock pin each port budget names (``-reference_pin``).
+- The top's LEF keeps the size (3,180.48 x 2,120.58 um), the 243 pins in their
+  order, their directions and uses and every rectangle of their ports, the six
+  supply taps per rail included. Of its 240 pins with antenna figures, 239
+  have new ones, and its obstructions differ (3,051 rectangles against 3,306),
+  because both follow the wiring inside the top, which is new. The partition's
+  LEF keeps its size (1,558.08 x 876.96 um), its 286 pins in their order,
+  their directions and uses and every rectangle of their ports, its 21 supply
+  stripes per rail included. Of its 283 pins with antenna figures, 242 have
+  new ones, and its obstructions differ (4,041 rectangles against 4,330), for
+  the same reason. The comparison is of the hand-off views of run r14 against
+  those of run r13, by a script that compares the LEFs pin by pin and is not
+  kept in the project.
+- The top carries 34 spare clusters where release 3.0 had 30, and each
+  partition 33 where it had 32, because the clusters follow the placement of
+  each level's registers, which is new at both levels (section Spare cells).
+  No spare cell is in use. The top's spare check has two open misses, which
+  section Spare cells gives.
+- The partition's four scan chains hold 591 flip-flops each, where release
+  3.0's held 582 and 583, because the partition's RTL now registers the
+  one-hot operand selects of its magnitude units, the cancel unit's one-hot
+  scale select and a first-tap flag in each lane (2,364 flip-flops against
+  2,330). The top's two ``clk`` chains hold 1,591 and 1,592 flip-flops, where
+  release 3.0's held 1,588 each, because of the enable registers of the core
+  gate, the datapath's root gate and the four partitions' root gates and the
+  core gate's reset register ``gate_rst_n`` (section Scan and BIST).
+- The block draws more power at 144 MHz, since the core's clock edges come 9/8
+  as often (table below, release 4.0 at 144 MHz against release 3.0 at 128
+  MHz, in the same method and windows of the sustained run). The memories'
+  accesses per cycle are unchanged, so their power rises by 12.5%. With the
+  memories from their accesses, full-load power is 14.7% and search-only power
+  15.1% above release 3.0's. Standard-cell power at idle is 25.9% above
+  release 3.0's, beyond the release's design target of 18%. The enable and
+  reset registers beside the core gate and the root gates run on the ungated
+  clock, so 25 buffers of the ``clk`` trunk serve ungated registers alone,
+  against 8 in release 3.0, and at idle they draw 0.334 mW against 0.128 mW
+  (``make power-split``, ``build/power/idle_split.txt`` of runs r14 and r13).
+  Power at the 128 MHz grade on this layout was not measured.
+
+.. list-table:: Power of the block (mW), typical corner, activity of the sustained run (``make check-power-ratios``)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Window
+     - Standard cells, release 3.0 (run r13, 128 MHz)
+     - Standard cells, release 4.0 (run r14, 144 MHz)
+     - Memories from their accesses, release 3.0
+     - Memories from their accesses, release 4.0
+     - Total, release 3.0
+     - Total, release 4.0
+   * - Full load
+     - 55.495
+     - 64.612
+     - 45.914
+     - 51.652
+     - 101.408
+     - 116.265
+   * - Search-only
+     - 11.528
+     - 13.450
+     - 6.886
+     - 7.746
+     - 18.414
+     - 21.196
+   * - Idle
+     - 0.688
+     - 0.866
+     - 0.005
+     - 0.005
+     - 0.693
+     - 0.871
+
+Idle standard-cell power is 1.34% of full load and search-only total power
+18.23%, against the limits of 15% and 35%. The memories as the timer counts
+them draw 16.652, 0.326 and 0.005 mW in run r14 (14.804, 0.292 and 0.005 mW in
+run r13). At 1.25 times full load with the memories' accessed power, the
+static IR drop of both levels together is estimated at 0.995% on ``VDD`` and
+0.991% on ``VSS``, against 0.881% and 0.842% in run r13 and the limit of 2%
+(``make power-ir-accessed``). The sign-off command's own drops, scaled by
+1.25, sum to 0.715% and 0.712% (``make check-flat``).
+
+The outline and the pins are frozen at their places of release 1.1, and the
+partitions stand where they stood, so the block fits the same place in the
+chip. Every other behaviour at the ports is that of release 3.0.
+
+
+Earlier releases
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Release
+     - ID
+     - Change
+   * - 1.0
+     - 0x4D440100
+     - First release
+   * - 1.1
+     - 0x4D440100
+     - Every layer, on the RTL of release 1.0, with spare cells and fill at
+       both levels
+   * - 1.2
+     - 0x4D440101
+     - In metal alone, on seven spare cells of release 1.1. A transfer that
+       follows a release of ``hresetn`` alone ends with its own result
+       whatever state the core holds. Metal1, Via1, Metal2, Via2 and Metal3
+       changed, with their fill.
+   * - 1.3
+     - 0x4D440102
+     - In metal alone, on four more spare cells. The resets may be released
+       in any order or together, a transfer within three ``hclk`` edges
+       after the release of ``hresetn`` alone may end with ERROR, and a BIST
+       request that ``rst_n`` meets in its handshake is dropped with refused
+       clear. The same five masks changed against release 1.2, with new fill on
+       Metal2 and Metal3.
+   * - 2.0
+     - 0x4D440200
+     - Every layer, from one RTL that holds the changes of releases 1.2 and
+       1.3, with a new read path in the partition (section Release 2.0)
+   * - 3.0
+     - 0x4D440300
+     - Every layer of the top, with the core gate, unit gates and load gates
+       that lower the power at idle and in search-only traffic (section
+       Release 3.0)
+
+Releases 1.2 and 1.3 kept the LEF of release 1.1 byte for byte (runs r09 to
+r11).
+
+Release 3.0
+-----------
 
 The chip sees these differences from release 2.0:
 
@@ -124,46 +355,6 @@ The outline and the pins are frozen at their places of release 1.1, and the
 partitions stand where they stood, so the block fits the same place in the
 chip. Every other behaviour at the ports is that of release 2.0.
 
-
-Earlier releases
-================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 72
-
-   * - Release
-     - ID
-     - Change
-   * - 1.0
-     - 0x4D440100
-     - First release
-   * - 1.1
-     - 0x4D440100
-     - Every layer, on the RTL of release 1.0, with spare cells and fill at
-       both levels
-   * - 1.2
-     - 0x4D440101
-     - In metal alone, on seven spare cells of release 1.1. A transfer that
-       follows a release of ``hresetn`` alone ends with its own result
-       whatever state the core holds. Metal1, Via1, Metal2, Via2 and Metal3
-       changed, with their fill.
-   * - 1.3
-     - 0x4D440102
-     - In metal alone, on four more spare cells. The resets may be released
-       in any order or together, a transfer within three ``hclk`` edges
-       after the release of ``hresetn`` alone may end with ERROR, and a BIST
-       request that ``rst_n`` meets in its handshake is dropped with refused
-       clear. The same five masks changed against release 1.2, with new fill on
-       Metal2 and Metal3.
-   * - 2.0
-     - 0x4D440200
-     - Every layer, from one RTL that holds the changes of releases 1.2 and
-       1.3, with a new read path in the partition (section Release 2.0)
-
-Releases 1.2 and 1.3 kept the LEF of release 1.1 byte for byte (runs r09 to
-r11).
-
 Release 2.0
 -----------
 
@@ -244,10 +435,11 @@ Clocks
      - Notes
    * - ``clk``
      - SoC clock generator
-     - Enters at the south-west corner and drives a tree with the core gate
-       where it enters the band and the root gates below it near the die's
-       centre. Neighbours are balanced against the insertion delay limit of
-       the Morwell-DET Specification, section Power and clock.
+     - Runs at 144 MHz, or at 128 MHz in the 128 MHz grade (section Release
+       4.0). Enters at the south-west corner and drives a tree with the core
+       gate where it enters the band and the root gates below it near the
+       die's centre. Neighbours are balanced against the insertion delay
+       limit of the Morwell-DET Specification, section Power and clock.
    * - ``hclk``
      - Fabric clock
      - Serves only the AHB half of the bridge, with three load gates.
@@ -259,12 +451,13 @@ Clocks
 Below the core gate hang the root gates of the four partitions and the top's
 datapath and the five unit gates of the top (scheduler, register file, report
 queue, BIST controller and the ``clk`` half of the bridge). At idle every gate
-is closed. Only the synchronizers and the registers that take a port event at
-its own edge run on the ungated clocks, that is the sample input, the
-bridge's transfer state and response and the TAP controller (the Morwell-DET
-Specification, section Clock gates of the top). In run r13 the flat
-insertion delay of ``clk`` at the slow corner is at most 3.159 ns and its
-skew 0.378 ns, against the limits of 5.1 and 0.7 ns.
+is closed. Only the synchronizers, the registers that take a port event at its
+own edge (the sample input, the bridge's transfer state and response and the
+TAP controller) and the registers beside the core gate and the root gates that
+drive their enables and the core gate's reset term run on the ungated clocks
+(the Morwell-DET Specification, section Clock gates of the top). In run r14
+the flat insertion delay of ``clk`` at the slow corner is at most 3.131 ns and
+its skew 0.453 ns, against the limits of 5.1 and 0.7 ns.
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Their frequencies are given in the Morwell-DET
@@ -313,7 +506,7 @@ script places them. TopMetal2 is used for power only, as horizontal stripes
 over the whole block, and the SoC routes no signal over the block on
 TopMetal2 (the LEF obstructs that layer over the block).
 
-.. list-table:: Supply taps, from the top's LEF of run r13 (um)
+.. list-table:: Supply taps, from the top's LEF of run r14 (um)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -348,7 +541,7 @@ synchronizers, so in scan test the three reset ports drive the flip-flops'
 resets directly. Every clock shifts at the shift rate, and each chain stays
 in one clock domain.
 
-.. list-table:: Chains of the final netlists, run r13 (gate-level scan shift runs)
+.. list-table:: Chains of the final netlists, run r14 (gate-level scan shift runs)
    :header-rows: 1
    :widths: 24 26 50
 
@@ -357,10 +550,10 @@ in one clock domain.
      - Flip-flops
    * - 0 to 15
      - ``clk``
-     - 582 and 583 alternately (partition p holds chains 4p to 4p + 3)
+     - 591 each (partition p holds chains 4p to 4p + 3)
    * - 16, 17
      - ``clk``
-     - 1,588 each
+     - 1,591 and 1,592
    * - 18
      - ``hclk``
      - 91
@@ -368,7 +561,7 @@ in one clock domain.
      - ``tck``
      - 75
 
-The longest chain takes 1,588 shift cycles to load, 63.5 us at the shift rate.
+The longest chain takes 1,592 shift cycles to load, 63.7 us at the shift rate.
 
 Memory BIST is run through the TAP, which answers IDCODE and BYPASS and can
 join the SoC's test access chain. The instructions and the test sequence are
@@ -385,7 +578,7 @@ Both levels carry clusters of spare cells for changes made in metal alone.
 The mix of a cluster, the reasons for it and the rules of their placement are
 given in the Morwell-DET Specification, section Engineering changes.
 
-.. list-table:: Spare cells of the final layouts, run r13
+.. list-table:: Spare cells of the final layouts, run r14
    :header-rows: 1
    :widths: 40 30 30
 
@@ -393,29 +586,29 @@ given in the Morwell-DET Specification, section Engineering changes.
      - ``corr_partition`` (each copy)
      - ``morwell_det`` (own)
    * - Clusters
-     - 32
-     - 30
+     - 33
+     - 34
    * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 64 each
-     - 60 each
+     - 66 each
+     - 68 each
    * - ``sg13g2_inv_4``, ``sg13g2_buf_1``, ``sg13g2_buf_4``,
        ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
        ``sg13g2_mux2_1``
-     - 32 each
-     - 30 each
+     - 33 each
+     - 34 each
    * - ``sg13g2_sdfrbp_1`` (scan flip-flop with reset)
-     - 32
-     - 30
+     - 33
+     - 34
    * - ``sg13g2_slgcp_1`` (clock gate with test enable)
-     - 32
-     - 30
+     - 33
+     - 34
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 160, 32
-     - 150, 30
+     - 165, 33
+     - 170, 34
    * - Spare cell area
-     - 9,580 um2, 2.27% of the cell area
-     - 8,981 um2, 2.23% of the cell area
+     - 9,879 um2, 2.38% of the cell area
+     - 10,179 um2, 2.52% of the cell area
 
 Every spare cell is named ``spare_NN_KIND_I`` after its cluster ``NN``, its
 cell without the library prefix and its index in the cluster (for example
@@ -423,19 +616,55 @@ cell without the library prefix and its index in the cluster (for example
 of the cluster's tie-low cells. ``make check-spares-LEVEL`` writes the centre
 of every cluster to ``build/LEVEL/reports/spare_clusters.csv`` (partition
 coordinates as drawn, R0), and ``doc/spares/corr_partition.csv`` and
-``doc/spares/morwell_det.csv`` keep a copy. In run r13 every register lies
-within 150 um of a cluster's centre (134.6 um at most in the partition and
-132.2 um at the top), and every spare cell within 80 um of its cluster's
-centre (30.9 um and 51.1 um at most). The top has 30 clusters where release
-2.0 had 32, because the layout places them from the top's registers, whose
-placement is new.
+``doc/spares/morwell_det.csv`` keep the copies of run r14. In the partition
+of run r14 every register lies within 150 um of a cluster's centre (130.7 um
+at most), and every spare cell within 80 um of its cluster's centre (47.8 um
+at most). The top has 34 clusters where release 3.0 had 30, and the
+partition 33 where it had 32, because the layout places them from each
+level's registers, whose placement is new at both levels.
 
-No spare cell is in use in release 3.0 at either level, and ``make
+The top does not meet these two limits. Its spare check has two open misses
+in run r14, and both stand in ``signoff/pending``:
+
+.. list-table:: Open misses of the top's spare check, run r14
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Miss
+     - Figure
+     - Limit
+     - Place (um)
+   * - Distance of the farthest cell of cluster ``spare_01`` from the
+       cluster's centre
+     - 187.4 um
+     - 80 um
+     - centre at (739.4, 968.8)
+   * - Distance of the TAP's ``tdo`` register (``u_tap.tdo``) from the
+       nearest cluster's centre
+     - 300.7 um
+     - 150 um
+     - register at (430.1, 963.9)
+
+Both misses have one cause. Global placement left the ``tdo`` register over
+the partition ``u_part2``, a cluster was sited there, and legalization moved
+both into the channel between context macros 0 and 1, which is kept for
+wires and has no room for a compact cluster. Two attempts to keep clusters
+and registers out of the context channels moved the fault to the channel
+between context macros 2 and 3 (spread 343.1 um, run r14e) and were not
+kept. A change in metal at the ``tdo`` register must therefore take a spare
+cell about 110 um away or more, and a change that uses ``spare_01`` must wire
+to cells up to 187.4 um from its centre. Every other cluster of the top keeps
+its cells within 80 um of its centre (65.3 um at most), and every other
+register of the top lies within 150 um of a cluster's centre. In run r14
+the check failed on these two misses. The check as it stands prints a miss
+that ``signoff/pending`` lists as open and still fails on any other.
+
+No spare cell is in use in release 4.0 at either level, and ``make
 check-spares-LEVEL`` fails if one is. Releases 1.2 and 1.3 used eleven of the
 top's spare cells for their changes in metal, and
 ``doc/spares/morwell_det_mr2_used.csv`` keeps release 1.3's list as its
 record. Their changes are in the RTL from release 2.0 on. The first change in
-metal of release 3.0 will be metal revision 1 (ID 0x4D440301).
+metal of release 4.0 will be metal revision 1 (ID 0x4D440401).
 
 A change in metal cuts a spare input off its tie net and wires it to its new
 signal, and takes the spare output to its loads. The spare flip-flop and
@@ -459,17 +688,16 @@ included. The chip's fill step must leave the block's area alone. Fill keeps
 same distances inside the block's edge, so shapes of the SoC placed outside
 the outline keep the kit's spacing to the block's fill.
 
-Release 3.0's fill is drawn anew at the top, as every other layer of the
-top is. The partition's GDS, its fill included, is that of release 2.0. A
-change in metal alone redoes the fill on Metal1 to Metal3 near its wires and
-keeps it box for box on every other layer.
+Release 4.0's fill is drawn anew at both levels, as every other layer is.
+A change in metal alone redoes the fill on Metal1 to Metal3 near its wires
+and keeps it box for box on every other layer.
 
-The global densities of run r13 are given below. The partition's own GDS
+The global densities of run r14 are given below. The partition's own GDS
 leaves TopMetal1 and TopMetal2 to the top, so its density is judged at the
 top, where the sign-off command runs the kit's density deck (``[decks]
 density``).
 
-.. list-table:: Global density (%), run r13
+.. list-table:: Global density (%), run r14
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -482,48 +710,48 @@ density``).
    * - Activ
      - 34.42
      - 37.34
-     - 35.23
+     - 35.24
      - 36.47
      - 35
    * - GatPoly
-     - 21.47
-     - 21.47
-     - 22.61
-     - 22.61
+     - 21.60
+     - 21.60
+     - 22.78
+     - 22.78
      - 15
    * - Metal1
-     - 29.21
-     - 36.99
-     - 29.35
-     - 36.38
+     - 29.15
+     - 37.06
+     - 29.25
+     - 36.48
      - 35
    * - Metal2
-     - 18.35
-     - 40.36
-     - 18.71
-     - 40.36
+     - 18.17
+     - 40.93
+     - 18.44
+     - 41.08
      - 35
    * - Metal3
-     - 22.95
-     - 42.25
-     - 22.55
-     - 42.80
+     - 22.72
+     - 43.03
+     - 22.24
+     - 43.78
      - 35
    * - Metal4
-     - 20.19
-     - 39.97
-     - 20.33
-     - 40.41
+     - 19.89
+     - 40.38
+     - 19.92
+     - 40.99
      - 35
    * - Metal5
-     - 14.10
-     - 44.31
-     - 13.01
-     - 46.01
+     - 14.59
+     - 44.04
+     - 13.38
+     - 45.60
      - 35
    * - TopMetal1
-     - 20.01
-     - 41.74
+     - 20.22
+     - 41.59
      - 10.70
      - 10.70
      - 25
@@ -535,18 +763,18 @@ density``).
      - 25
 
 The columns with fill are the deck's. The top's come from the sign-off
-command's run. The partition's come from the same deck run alone on the
-partition's GDS of run r13 (the kit's ``run_drc.py`` with
-``--density_only``), which flags TM1.c and TM2.c there because the top fills
-those layers. The columns without fill come from the fill stage's summary
+command's run. The partition's come from the same deck run alone, after the
+run, on the partition's hand-off GDS of run r14 (the kit's ``run_drc.py``
+with ``--density_only``), which flags TM1.c and TM2.c there because the top
+fills those layers. The columns without fill come from the fill stage's summary
 (``build/LEVEL/reports/fill.txt``). GatPoly gets no fill, and the
 partition's TopMetal1 and TopMetal2 are filled by the top, so those figures
 are the deck's in both columns. Every maximum holds (the highest 800 um
-window is Metal3 at 54.05% at the top, against 75%). The least dense 800 um
+window is Metal3 at 56.35% at the top, against 75%). The least dense 800 um
 windows with fill, which the deck wants at 25% or more, are these (%, from
 the fill stage's summary, which places the windows as the deck does):
 
-.. list-table:: Least dense 800 um window with fill (%), run r13
+.. list-table:: Least dense 800 um window with fill (%), run r14
    :header-rows: 1
    :widths: 28 24 24
 
@@ -554,25 +782,25 @@ the fill stage's summary, which places the windows as the deck does):
      - ``morwell_det``
      - ``corr_partition``
    * - Activ
-     - 34.74
-     - 36.14
+     - 34.33
+     - 36.34
    * - Metal1
-     - 36.07
-     - 35.87
+     - 36.21
+     - 36.03
    * - Metal2
-     - 29.46
-     - 31.47
+     - 30.03
+     - 31.11
    * - Metal3
-     - 30.63
-     - 33.82
+     - 31.52
+     - 34.08
    * - Metal4
-     - 29.63
-     - 33.51
+     - 30.98
+     - 33.66
    * - Metal5
-     - 30.89
-     - 38.22
+     - 29.42
+     - 37.27
    * - TopMetal1
-     - 36.69
+     - 37.17
      - left to the top
    * - TopMetal2
      - 50.53
@@ -580,12 +808,16 @@ the fill stage's summary, which places the windows as the deck does):
 
 The fill adds capacitance that the SPEF views do not hold. Its effect on
 timing is measured by ``make check-fill-timing`` (the Morwell-DET
-Specification, section Fill): in run r13 every mode keeps positive setup and
-hold slack at both levels and flat with it. The fill takes 0.071 ns of
-setup from the partition and 0.115 ns from the top in ``func`` at the slow
-corner (0.099 ns from the top in ``shift``, with 7.5 ns left), flat setup
-falls from 0.207 to 0.136 ns, and hold gains 0 to 0.014 ns everywhere. The
-fill is taken as grounded metal, the upper bound of its capacitance.
+Specification, section Fill): in run r14 every mode keeps positive setup and
+hold slack at both levels and flat with it, at 144 MHz. The fill takes 0.097
+ns of setup from the partition and 0.026 ns from the top in ``func`` at the
+slow corner (0.107 ns from the top in ``shift``, with 6.9 ns left), and flat
+setup falls from 0.151 to 0.054 ns. Hold changes by -0.001 to +0.006 ns at
+each level (the top loses 0.001 ns at the fast corner), and flat by +0.003 ns
+at the fast corner (0.123 ns left) and -0.029 ns at the slow corner (0.328 ns
+left). At 128 MHz the same parasitics leave at least +0.922 ns of setup
+(``make check-grade-128-fill``, section Release 4.0). The fill is taken as
+grounded metal, the upper bound of its capacitance.
 
 
 Port timing
@@ -653,7 +885,7 @@ A Liberty view alone cannot place the budgets' reference, a register inside
 the block, so each SDC comes with the mean clock arrival from which its
 budgets count. In ``func`` and ``bist`` these are:
 
-.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r13
+.. list-table:: Mean clock arrival at the registers (ns), from the hand-off views of run r14
    :header-rows: 1
    :widths: 28 14 14 14
 
@@ -662,33 +894,36 @@ budgets count. In ``func`` and ``bist`` these are:
      - Typical
      - Fast
    * - ``morwell_det``, ``clk``
-     - 3.087
-     - 1.920
-     - 1.249
+     - 3.047
+     - 1.890
+     - 1.225
    * - ``morwell_det``, ``hclk``
-     - 0.961
-     - 0.604
-     - 0.394
+     - 1.069
+     - 0.668
+     - 0.436
    * - ``morwell_det``, ``tck``
-     - 1.027
-     - 0.643
-     - 0.418
+     - 1.025
+     - 0.640
+     - 0.422
    * - ``corr_partition``, ``clk``
-     - 1.273
-     - 0.791
-     - 0.514
+     - 1.360
+     - 0.854
+     - 0.562
 
 Every port of ``corr_partition`` is budgeted against a register of the top
 in the band. The top keeps 35% of the clock period for its clock-to-output,
 the wire to the partition's port section and its setup, and the partition
-keeps 65%, so every partition port has an input and output delay of 2.734 ns
-in ``func`` and ``bist`` and 14 ns in ``shift``.
+keeps 65%, so every partition port has an input and output delay of 2.431 ns
+in ``func`` and ``bist`` at 144 MHz (2.734 ns at 128 MHz) and 14 ns in
+``shift``. The partition's metric outputs (``met_data``, ``met_quad`` and
+``met_valid``) also carry a minimum output delay of -0.2 ns in ``func`` and
+``bist``, so the partition holds them 0.2 ns past its clock reference.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 3.0 below into
+``make handoff`` builds the views of release 4.0 below into
 ``build/handoff``, both levels from their final layouts, one folder for each
 level, and writes the checksum of every file into
 ``build/handoff/SHA256SUMS``. Each view is rebuilt only when the content of
@@ -752,12 +987,13 @@ or ``corr_partition`` (for example ``build/handoff/morwell_det/morwell_det.gds``
      - The mean clock arrival at the registers, in ns, one line per clock and
        corner, written in the same session as the SDC.
 
-The views of release 3.0 were written from the final layouts of run r13 (a
-clean checkout of commit 2634935). The partition's views are byte for byte
-those of release 2.0, since its layout did not change. Those of release 2.0
-came from run r12 (a clean checkout of commit fc111fa), those of release 1.3
-from run r11 (a clean checkout of commit 584a3e1), and those of release 1.2
-from run r10. The files are not committed.
+The views of release 4.0 were written from the final layouts of run r14 (a
+clean checkout of commit 7813b96), at the 144 MHz grade. Those of release 3.0
+came from run r13 (a clean checkout of commit 2634935), where the partition's
+views were byte for byte those of release 2.0. Those of release 2.0 came from
+run r12 (a clean checkout of commit fc111fa), those of release 1.3 from run
+r11 (a clean checkout of commit 584a3e1), and those of release 1.2 from run
+r10. The files are not committed.
 
 View checks
 ===========
@@ -809,9 +1045,10 @@ the reader does not know fails it. Reports go to ``build/views``.
      - Bit order within a vector, port order, supply pins, and whether the
        LEF's pins match the netlist's.
 
-The check passes on the views of run r13, with these smallest margins:
+The check passes on the views of run r14, with these smallest margins at
+144 MHz:
 
-.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r13
+.. list-table:: Port budget margins (ns), ``make check-views`` on the views of run r14
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -821,23 +1058,23 @@ The check passes on the views of run r13, with these smallest margins:
      - Hold, fast
      - Port
    * - ``morwell_det``
-     - 0.642
-     - ``smp_data[26]``
-     - 0.109
-     - ``rpt_data[61]``
+     - 0.452
+     - ``smp_data[13]``
+     - 0.173
+     - ``scan_in[16]``
    * - ``corr_partition``
-     - 0.499
-     - ``cxl_valid``
-     - 0.115
-     - ``cfg_wdata[24]``
+     - 0.450
+     - ``cxl_scale[1]``
+     - 0.159
+     - ``bist_start``
 
 The check takes no credit for clock reconvergence. For ``smp_valid`` at the
 slow corner of run r06, a timer session on the top's netlist and SPEF with the
 same SDC gave a setup slack of 1.139 ns against the check's 1.143 ns. This
-comparison was not repeated on later runs. In run r13 the check gives
-``smp_valid`` a setup margin of 0.860 ns (0.980 ns in run r12). The check
-was seen to fail on a copy of the views of run r06 with one partition pin
-moved by 10 um in the LEF, one setup arc of the top's slow view related to
-``hclk``, ``haddr`` one bit narrower in the top's netlist, an SDC command that
-the reader does not know, one SPEF removed, and an input delay raised until
-the budget could not be met.
+comparison was not repeated on later runs. In run r14 the check gives
+``smp_valid`` a setup margin of 0.609 ns at 144 MHz (0.860 ns in run r13 at
+128 MHz). The check was seen to fail on a copy of the views of run r06 with
+one partition pin moved by 10 um in the LEF, one setup arc of the top's slow
+view related to ``hclk``, ``haddr`` one bit narrower in the top's netlist, an
+SDC command that the reader does not know, one SPEF removed, and an input
+delay raised until the budget could not be met.
