@@ -40,7 +40,7 @@ specification's limits.
 | Setup at 128 MHz on the same layout | at least +0.150 ns, +0.100 ns with fill (release) | partition +1.015, top +1.062, flat +1.019 ns; with fill +0.922, +1.036, +0.922 ns | `make check-grade-128`, `check-grade-128-fill` |
 | Full-load total power against release 3.0 at 128 MHz | at most 18% above (release) | 14.7% above (116.265 against 101.408 mW) | `make check-power` |
 | Search-only standard-cell power against release 3.0 | at most 18% above (release) | 16.7% above (13.450 against 11.528 mW) | `make check-power` |
-| Idle standard-cell power against release 3.0 | at most 18% above (release) | **missed**: 25.9% above (0.866 against 0.688 mW) | `make check-power` |
+| Idle standard-cell power against release 3.0 | at most 18% above (release) | **missed**: 25.9% above (0.866 against 0.688 mW); OpenSTA 26.6% above | `make check-power`, `make power-sta` |
 | Clock insertion / skew, flat | at most 5.1 / 0.7 ns | 3.131 / 0.453 ns | `make check-flat` |
 | Flip-flops behind a clock gate | at least 92% | 99.47% (98.20% counting spare flip-flops as ungated) | `make check-power` |
 | Idle standard-cell power over full load | at most 15% | 1.34% | `make check-power` |
