@@ -28,7 +28,7 @@ the same build, and ``signoff run --release`` at each level with its own output 
    * - ``signoff run --release`` on the same build with the record added
      - @@RELEASE@@
    * - ``make check-antenna-strict`` on the same build
-     - @@ANTENNA@@
+     - PASS, 31 rules, 0 violations
 
 Measure first
 -------------
@@ -140,7 +140,9 @@ parasitics; ``bist`` reads as ``func``:
      - +0.120
      - +7.025
 
-The worst setup paths of run r14 are the partition's gain multiply (``u_cancel.selected_recip`` to
+The figures by path class in the specification's section Release 4.0 come from ``make check-grade
+GRADE=144`` on run r14d's build, whose final DEF of both levels equals run r14's byte for byte. The worst
+setup paths of run r14 are the partition's gain multiply (``u_cancel.selected_recip`` to
 ``u_cancel.gain_b_q``, +0.151 ns in the project's timing), its history reads (+0.169 ns) and a context
 read at the top (+0.194 ns). The fill takes up to 0.097 ns in the partition (gain multiply again). At
 128 MHz on the same layout (``make check-grade-128``, ``check-grade-128-fill``) setup reads +1.015,
