@@ -26,9 +26,12 @@ the same build, and ``signoff run --release`` at each level with its own output 
    * - ``check-flat``, ``power-ir-accessed``
      - PASS
    * - ``signoff run --release`` on the same build with the record added
-     - @@RELEASE@@
+     - PASS at ``corr_partition`` (30 checks) and ``morwell_det`` (32 checks), each level with its own output
+       folder, with signoff/pending listing the two spare misses
    * - ``make check-antenna-strict`` on the same build
      - PASS, 31 rules, 0 violations
+   * - ``.ci/run`` on a clean clone of commit 9b7f597 with an empty home folder
+     - PASS in 23 minutes
 
 Measure first
 -------------
