@@ -5,32 +5,7 @@ read_db $database
 set outline [derive_outline $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set failures 0
-
-# open items of the project's own checks, by key, from signoff/pending
-set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
-      dict set pending $key 1
-    }
-  }
-  close $file
-}
-
-# A miss under a key that signoff/pending lists is printed but does not fail the check.
-proc check {ok text {key ""}} {
-  global failures pending
-  if {$ok} {
-    puts "pass: $text"
-  } elseif {$key ne "" && [dict exists $pending $key]} {
-    puts "open: $text (signoff/pending $key)"
-  } else {
-    puts "FAIL: $text"
-    incr failures
-  }
-}
+source flow/check_results.tcl
 
 proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -2,34 +2,7 @@ source flow/common/setup.tcl
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
-set failures 0
-set opens 0
-
-# open items of the project's own checks, by key, from signoff/pending; a miss under a listed key is
-# printed but does not fail the check
-set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
-      dict set pending $key 1
-    }
-  }
-  close $file
-}
-
-proc check {ok text {key ""}} {
-  global failures pending
-  if {$ok} {
-    puts "pass: $text"
-  } elseif {$key ne "" && [dict exists $pending $key]} {
-    puts "open: $text (signoff/pending $key)"
-    incr ::opens
-  } else {
-    puts "FAIL: $text"
-    incr failures
-  }
-}
+source flow/check_results.tcl
 
 proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
