@@ -25,7 +25,9 @@ Run r14 took a clean checkout of commit 7813b96 with an empty `build/` through
 `morwell_det` (31 checks). Every check of the project's own passed except the top's spare check, whose two
 misses now stand in `signoff/pending` and print as open. `signoff run --release` on the same build
 passed at both levels (30 and 32 checks). A release is signed off only where one such run gives SIGNOFF
-PASS at every level and the project's own checks pass.
+PASS at every level and the project's own checks pass, so release 4.0 is signed off by the sign-off
+command but not by that rule: its spare check failed in run r14, and its idle power misses the release's
+own target (Open items).
 
 ## Targets
 
