@@ -30,8 +30,8 @@ the same build, and ``signoff run --release`` at each level with its own output 
        folder, with signoff/pending listing the two spare misses
    * - ``make check-antenna-strict`` on the same build
      - PASS, 31 rules, 0 violations
-   * - ``.ci/run`` on a clean clone of commit 9b7f597 with an empty home folder
-     - PASS in 23 minutes
+   * - ``.ci/run`` on a clean clone of commit 9b7f597, and of commit bb1c964, with an empty home folder
+     - PASS in 23 minutes each; both rebuilt the layouts of run r14 byte for byte in the final DEF
 
 Measure first
 -------------

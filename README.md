@@ -104,7 +104,7 @@ and makes the changes in metal.
 `make ci` runs the testbench with coverage and mutants, the layout flow through detailed routing with its
 checks, the early sign-off, the proofs of the bridge, the TAP and the gates, the forced-state RTL runs, the
 memory-power script's bad inputs, the loop check on the RTL with its fault copy and the equivalence of
-both final netlists. It took 23 minutes on the build machine (a clean checkout of commit 9b7f597, with an
+both final netlists. It took 23 minutes on the build machine (a clean checkout of commit bb1c964, with an
 empty home folder). The specification's section Verification lists the project's own checks, and the
 power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74, and
 `make check-antenna-strict`, outside `make signoff`, about 15.
