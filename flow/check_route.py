@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fails on a router DRC violation, an antenna violation or negative routed slack that signoff/pending does not list."""
+"""Fails on a router DRC violation, an antenna violation, negative routed setup slack or routed hold slack
+below the hold margin that the ECO keeps (flow/common/setup.tcl), where signoff/pending does not list it."""
 import re
 import sys
 from pathlib import Path
@@ -25,6 +26,12 @@ def read(path):
     return path.read_text()
 
 
+setup_tcl = Path("flow/common/setup.tcl")
+margin_match = re.search(r"^set eco_hold_margin (\S+)$", setup_tcl.read_text(), re.M) if setup_tcl.is_file() else None
+if not margin_match:
+    sys.exit(f"route check: {level}: no eco_hold_margin in {setup_tcl}")
+hold_margin = float(margin_match.group(1))
+
 misses = []
 
 drc = read(build / "reports" / "final_drc.rpt")
@@ -48,9 +55,10 @@ for kind in ("max", "min"):
     if not match:
         sys.exit(f"route check: {level}: no {kind} slack in final_slack.rpt")
     value = float(match.group(1))
-    print(f"route check: {level}: worst {kind} slack {value:.3f} ns")
-    if value < 0 and not listed("slack"):
-        misses.append(f"{kind} slack {value:.3f} ns")
+    limit = hold_margin if kind == "min" else 0.0
+    print(f"route check: {level}: worst {kind} slack {value:.3f} ns (limit {limit:.3f} ns)")
+    if value < limit and not listed("slack"):
+        misses.append(f"{kind} slack {value:.3f} ns below {limit:.3f} ns")
 
 if misses:
     sys.exit(f"route check: {level}: FAIL, not in signoff/pending: {', '.join(misses)}")

@@ -25,9 +25,11 @@ close $report
 set drc_nets [lsort -unique $drc_nets]
 puts "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
-# Repair only where the routed timing misses, or setup comes within its margin. Every net whose pins change, or whose cells move,
-# loses its wires and is routed again; all other wires stay.
-if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [llength $drc_nets] > 0} {
+# Repair where setup or hold comes within its margin, or the router left a violation. Every net whose pins
+# change, or whose cells move, loses its wires and is routed again; all other wires stay.
+puts [format "eco: routed setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f)" [expr {$setup_slack * 1e9}] \
+  $eco_setup_margin [expr {$hold_slack * 1e9}] $eco_hold_margin]
+if {$setup_slack < $eco_setup_margin * 1e-9 || $hold_slack < $eco_hold_margin * 1e-9 || [llength $drc_nets] > 0} {
   set block [ord::get_db_block]
   proc net_pins {net} {
     set pins {}
@@ -81,7 +83,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [llength $drc_nets] >
     -top_routing_layer $top_layer -verbose 1
   check_antennas -report_file [report_file eco_antenna.rpt]
 } else {
-  puts "eco: routed timing meets at every corner, nothing to repair"
+  puts "eco: routed setup and hold keep their margins at every corner and the router left no violation, nothing to repair"
 }
 
 write_db $build_dir/eco.odb
