@@ -174,7 +174,10 @@ Words are assembled into sets of eight by sequence number as given in the
 Morwell-DET Specification, section Sample sets. ``smp_ready`` is low while a
 complete set waits for the hold buffer, while the core is in reset, and from
 a BIST start until the end of the core reset that closes the BIST. It is high
-at all other times, including the history clear after a reset.
+at all other times, including the history clear after a reset. After ``rst_n``
+rises, ``smp_ready`` is first high after the third ``clk`` edge, so the first
+word is taken on the fourth. ``smp_valid`` may fall, and ``smp_data`` change,
+before a transfer. Only transferred words are taken.
 
 
 Report port
@@ -440,8 +443,8 @@ Word w of a context is half h of macro k, with w = 2k + h.
      - 1:0
      - last_metric[33:32]
 
-Bits not listed read as zero once the context has been written. A context
-whose valid flag is clear reads whatever its words last held.
+Bits not listed read as zero. A context whose valid flag is clear reads
+zero.
 
 Start-up
 --------
@@ -730,7 +733,8 @@ Concurrent requests
    * - ``rst_n`` alone in mid-traffic
      - The assembled and held sets and the queued reports are lost. An AHB
        transfer in its handshake ends OKAY if its acknowledge came before the
-       reset, and in ERROR otherwise. ``smp_ready`` and ``rpt_valid`` stay low
+       reset, and in ERROR otherwise. A write that ends in ERROR may or may
+       not have been carried out. ``smp_ready`` and ``rpt_valid`` stay low
        until the core leaves reset, on the second ``clk`` edge after
        ``rst_n`` rises. An AHB transfer whose address phase falls within
        three ``hclk`` edges after that may end OKAY or ERROR, and later ones
