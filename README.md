@@ -24,7 +24,9 @@ Run r14 took a clean checkout of commit 7813b96 with an empty `build/` through
 `make signoff SIGNOFF_FLAGS=--record` and gave **SIGNOFF PASS** at `corr_partition` (29 checks) and
 `morwell_det` (31 checks). Every check of the project's own passed except the top's spare check, whose two
 misses now stand in `signoff/pending` and print as open. `signoff run --release` on the same build
-passed at both levels (30 and 32 checks). A release is signed off only where one such run gives SIGNOFF
+passed at both levels (30 and 32 checks). Run r15 rebuilt the same layouts from a clean checkout of
+commit 81f7881, whose ECO stage now enters its repair whenever routed hold is below the 0.12 ns that it
+keeps, and gave SIGNOFF PASS at both levels again with every recorded figure equal to run r14's. A release is signed off only where one such run gives SIGNOFF
 PASS at every level and the project's own checks pass, so release 4.0 is signed off by the sign-off
 command but not by that rule: its spare check failed in run r14, and its idle power misses the release's
 own target (Open items).
@@ -70,7 +72,7 @@ and makes the changes in metal.
 | 1.3 | 0x4D440102 | metal alone, on the 1.2 top | 584a3e1 (9a6c802) | r11 |
 | 2.0 | 0x4D440200 | every layer | fc111fa (357808d) | r12 |
 | 3.0 | 0x4D440300 | every layer, power at idle and search-only | 2634935 (d730972) | r13 |
-| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | 7813b96 (c7b24f5) | r14 |
+| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | 7813b96 (c7b24f5) | r14; r15 at 81f7881 |
 
 ## Open items
 
@@ -89,6 +91,7 @@ and makes the changes in metal.
 - The fill is timed as grounded metal, an upper bound; the sign-off command extracts without fill.
 - Utilization lies above the outline's 63% and 62%, within the project's two points, on release 1.1's kept outline.
 - The release runs leave out the kit's extra DRC rules at this size; the record run passed them.
+- The ECO skips a routed layout that keeps its setup and hold margins and has no router violation, and with it the repair of the routed wires' slews that every ECO up to run r14 ran; both levels of release 4.0 enter it (run record r15).
 - Dynamic IR drop, glitch power and on-chip variation in the Liberty views are not analysed.
 - The change in metal alone was run on release 4.0's own routed top in a scratch copy (ID 0x4D440401); its DRC run was stopped before it ended, and it is not released.
 
@@ -106,7 +109,7 @@ checks, the early sign-off, the proofs of the bridge, the TAP and the gates, the
 memory-power script's bad inputs, the loop check on the RTL with its fault copy and the equivalence of
 both final netlists. It took 23 minutes on the build machine (a clean checkout of commit bb1c964, with an
 empty home folder). The specification's section Verification lists the project's own checks, and the
-power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74, and
+power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74 to 93, and
 `make check-antenna-strict`, outside `make signoff`, about 15.
 
 The sign-off command `signoff`, installed on the build machine, is the project's sign-off and is needed
