@@ -101,6 +101,8 @@ bench cycles) equals run r14's to the last digit, so the record file did not cha
    * - ``make check-route-corr_partition``, ``check-route-morwell_det``
      - PASS: hold +0.150 and +0.154 ns against the 0.12 ns margin, setup +0.151 and +0.194 ns, no
        router or antenna violation (``flow/check_route.py`` on run r15's build)
+   * - ``signoff run --release`` on the same build, each level with its own output folder
+     - PASS at ``corr_partition`` (30 checks) and ``morwell_det`` (32 checks)
 
 Not checked or not met
 ----------------------
@@ -112,5 +114,8 @@ Not checked or not met
   partition above, the final electrical report listed the same 64 capacitance entries at the replica
   macro's outputs as run r15's and no slew entry; a later layout that skips it is judged by sign-off's
   electrical check alone.
-- ``signoff run --release``, ``make power-sta`` and ``make check-antenna-strict`` were not run again;
-  their figures are run r14's, on the same layouts.
+- ``make power-sta`` and ``make check-antenna-strict`` were not run again; their figures are run r14's,
+  on the same layouts.
+
+CI (``.ci/run`` on a clean clone of commit 3baca0c, empty home folder) passed in 40 minutes, beside the
+release runs above; its route check read the same figures as run r15's.

@@ -26,7 +26,7 @@ Run r14 took a clean checkout of commit 7813b96 with an empty `build/` through
 misses now stand in `signoff/pending` and print as open. `signoff run --release` on the same build
 passed at both levels (30 and 32 checks). Run r15 rebuilt the same layouts from a clean checkout of
 commit 81f7881, whose ECO stage now enters its repair whenever routed hold is below the 0.12 ns that it
-keeps, and gave SIGNOFF PASS at both levels again with every recorded figure equal to run r14's. A release is signed off only where one such run gives SIGNOFF
+keeps, and gave SIGNOFF PASS at both levels again with every recorded figure equal to run r14's (release runs: 30 and 32 checks). A release is signed off only where one such run gives SIGNOFF
 PASS at every level and the project's own checks pass, so release 4.0 is signed off by the sign-off
 command but not by that rule: its spare check failed in run r14, and its idle power misses the release's
 own target (Open items).
@@ -107,8 +107,8 @@ and makes the changes in metal.
 `make ci` runs the testbench with coverage and mutants, the layout flow through detailed routing with its
 checks, the early sign-off, the proofs of the bridge, the TAP and the gates, the forced-state RTL runs, the
 memory-power script's bad inputs, the loop check on the RTL with its fault copy and the equivalence of
-both final netlists. It took 23 minutes on the build machine (a clean checkout of commit bb1c964, with an
-empty home folder). The specification's section Verification lists the project's own checks, and the
+both final netlists. It took 23 minutes on the build machine alone (a clean checkout of commit bb1c964, with an
+empty home folder), and 40 beside two sign-off runs (commit 3baca0c). The specification's section Verification lists the project's own checks, and the
 power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74 to 93, and
 `make check-antenna-strict`, outside `make signoff`, about 15.
 
