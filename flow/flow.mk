@@ -110,7 +110,8 @@ build/$(1)/routed.gds: build/$(1)/final.def flow/common/gds.py $$($(1)_GDS_INPUT
 	$$(GDS_MERGE) $(1) build/$(1)/final.def $$@ $$($(1)_GDS_INPUTS) > build/$(1)/gds.log 2>&1 \
 	  || (tail -n 20 build/$(1)/gds.log; false)
 
-build/$(1)/final.gds build/$(1)/fill_shapes.txt &: build/$(1)/routed.gds flow/common/fill.py
+build/$(1)/final.gds build/$(1)/fill_shapes.txt &: build/$(1)/routed.gds flow/common/fill.py \
+  flow/morwell_det/floorplan.tcl
 	$$(FILL) $(1) build/$(1)/routed.gds build/$(1)/final.gds build/$(1)/reports/fill.txt \
 	  build/$(1)/fill_shapes.txt > build/$(1)/fill.log 2>&1 || (tail -n 20 build/$(1)/fill.log; false)
 

@@ -75,6 +75,24 @@ def micron(value):
     return int(round(value / dbu))
 
 
+# The top routes to a partition's pins inside the partition's outline: its floorplan blocks its own
+# wires on Metal1 to Metal5 only partition_inset um inside each partition. A partition's fill keeps
+# clear of that strip as well, by the layer's space on top of it, since the top's wires are drawn
+# after the partition's fill and don't see it.
+def top_wire_reach():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "morwell_det", "floorplan.tcl")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[:2] == ["set", "partition_inset"]:
+                return float(words[2])
+    sys.exit(f"fill: no 'set partition_inset' line in {path}")
+
+
+edge = {"corr_partition": top_wire_reach(), "morwell_det": 0.0}[level]
+edge_layers = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+
+
 def indexes(name, purpose=None):
     number, datatype = layer_numbers[name + "." + (purpose or "drawing")]
     found = []
@@ -145,7 +163,7 @@ def fill_pieces(name):
             clearances += [(layer, micron(distance)) for layer in indexes(*other.split("."))]
 
     # bounds of the fill
-    area = pya.Region(die).sized(-space)
+    area = pya.Region(die).sized(-space - (micron(edge) if name in edge_layers else 0))
     if name == "Activ":
         excluded = cell_outlines.sized(space)
     elif name in over_blocks:
@@ -314,8 +332,9 @@ with open(shapes_path, "w") as handle:
         for box in fill[name]:
             handle.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
 
-lines = [f"fill of {level}: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, densities of the whole "
-         f"hierarchy over the die, windows {window * dbu:.0f} um at a {step * dbu:.0f} um step",
+lines = [f"fill of {level}: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, Metal1 to Metal5 fill "
+         f"{edge:.2f} um and the layer's space inside the outline, densities of the whole hierarchy over the die, "
+         f"windows {window * dbu:.0f} um at a {step * dbu:.0f} um step",
          f"{'layer':<10} {'shapes':>8} {'fill um2':>12} {'drawn %':>8} {'filled %':>9} {'window min %':>13} {'window max %':>13}"]
 for name in levels[level]:
     drawn, filled, lowest, highest = densities(name)

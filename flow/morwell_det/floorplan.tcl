@@ -45,6 +45,7 @@ foreach inst $partitions site $partition_sites {
 
 # The partitions route on Metal1 to Metal5 all over, and their abstract leaves gaps between its
 # shapes there. The top keeps its own wires out of them on those layers, short of the pins at the edge.
+# The partition's fill (flow/common/fill.py) reads partition_inset and keeps clear of that strip.
 set tech [ord::get_db_tech]
 set partition_inset 3.0
 foreach inst $partitions {
