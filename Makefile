@@ -123,7 +123,7 @@ endif
 # gates' activity and the 128 MHz grade included. The own checks run beside the sign-off command, except
 # the flat analysis and the IR drop restated with the memories' accessed power, which read its IR
 # reports. A miss stops nothing, so every check runs.
-OWN_CHECKS := gatesim check-power check-gate-activity check-gate-activity-fault check-fill-timing check-views \
+OWN_CHECKS := gatesim check-power check-gate-activity check-gate-activity-fault check-fill-timing check-fill-edges check-fill-edges-fault check-views \
   check-sram-model $(addprefix check-spares-,$(LEVELS)) prove prove-queue-gate-fault prove-bridge prove-tap \
   prove-gates gatesim-release gatesim-release-fault test-stray review check-clock-pin-power \
   check-grade-128 check-grade-128-fill check-loop-cycles check-loop-cycles-fault
