@@ -75,7 +75,7 @@ clock are those of release 3.0, and so is every port budget given in ns
        +0.151 ns (``make check-flat``)
      - Partition +1.015 ns, top +1.062 ns and flat +1.019 ns (``make
        check-grade-128``)
-   * - The same with the fill's capacitance, run r14
+   * - The same with the fill's capacitance, run r16 (as run r14)
      - Partition +0.054 ns, top +0.168 ns and flat +0.054 ns (``make
        check-fill-timing``)
      - Partition +0.922 ns, top +1.036 ns and flat +0.922 ns (``make
@@ -686,18 +686,22 @@ included. The chip's fill step must leave the block's area alone. Fill keeps
 1.0 um from every other shape of its layer on Metal1, Metal4 and Metal5,
 0.6 um on Metal2 and Metal3 and 4.9 um on TopMetal1 and TopMetal2, and the
 same distances inside the block's edge, so shapes of the SoC placed outside
-the outline keep the kit's spacing to the block's fill.
+the outline keep the kit's spacing to the block's fill. Inside each
+partition, fill on Metal1 to Metal5 keeps a further 3.0 um from the
+partition's outline: the top routes to the partition's pins in that strip,
+and its floorplan blocks its own wires on those layers only 3.0 um inside
+a partition.
 
 Release 4.0's fill is drawn anew at both levels, as every other layer is.
 A change in metal alone redoes the fill on Metal1 to Metal3 near its wires
 and keeps it box for box on every other layer.
 
-The global densities of run r14 are given below. The partition's own GDS
+The global densities of run r16 are given below. The partition's own GDS
 leaves TopMetal1 and TopMetal2 to the top, so its density is judged at the
 top, where the sign-off command runs the kit's density deck (``[decks]
 density``).
 
-.. list-table:: Global density (%), run r14
+.. list-table:: Global density (%), run r16
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -721,33 +725,33 @@ density``).
      - 15
    * - Metal1
      - 29.15
-     - 37.06
+     - 36.70
      - 29.25
-     - 36.48
+     - 36.03
      - 35
    * - Metal2
      - 18.17
-     - 40.93
+     - 40.37
      - 18.44
-     - 41.08
+     - 40.38
      - 35
    * - Metal3
      - 22.72
-     - 43.03
+     - 42.47
      - 22.24
-     - 43.78
+     - 43.08
      - 35
    * - Metal4
      - 19.89
-     - 40.38
+     - 39.92
      - 19.92
-     - 40.99
+     - 40.43
      - 35
    * - Metal5
      - 14.59
-     - 44.04
+     - 43.60
      - 13.38
-     - 45.60
+     - 45.05
      - 35
    * - TopMetal1
      - 20.22
@@ -764,17 +768,17 @@ density``).
 
 The columns with fill are the deck's. The top's come from the sign-off
 command's run. The partition's come from the same deck run alone, after the
-run, on the partition's hand-off GDS of run r14 (the kit's ``run_drc.py``
+run, on the partition's hand-off GDS of run r16 (the kit's ``run_drc.py``
 with ``--density_only``), which flags TM1.c and TM2.c there because the top
 fills those layers. The columns without fill come from the fill stage's summary
 (``build/LEVEL/reports/fill.txt``). GatPoly gets no fill, and the
 partition's TopMetal1 and TopMetal2 are filled by the top, so those figures
 are the deck's in both columns. Every maximum holds (the highest 800 um
-window is Metal3 at 56.35% at the top, against 75%). The least dense 800 um
+window is Metal3 at 55.42% at the top, against 75%). The least dense 800 um
 windows with fill, which the deck wants at 25% or more, are these (%, from
 the fill stage's summary, which places the windows as the deck does):
 
-.. list-table:: Least dense 800 um window with fill (%), run r14
+.. list-table:: Least dense 800 um window with fill (%), run r16
    :header-rows: 1
    :widths: 28 24 24
 
@@ -785,20 +789,20 @@ the fill stage's summary, which places the windows as the deck does):
      - 34.33
      - 36.34
    * - Metal1
-     - 36.21
-     - 36.03
+     - 35.91
+     - 35.77
    * - Metal2
-     - 30.03
-     - 31.11
+     - 29.79
+     - 30.86
    * - Metal3
-     - 31.52
-     - 34.08
+     - 31.19
+     - 33.92
    * - Metal4
-     - 30.98
-     - 33.66
+     - 30.50
+     - 33.43
    * - Metal5
-     - 29.42
-     - 37.27
+     - 29.19
+     - 37.15
    * - TopMetal1
      - 37.17
      - left to the top
@@ -808,7 +812,7 @@ the fill stage's summary, which places the windows as the deck does):
 
 The fill adds capacitance that the SPEF views do not hold. Its effect on
 timing is measured by ``make check-fill-timing`` (the Morwell-DET
-Specification, section Fill): in run r14 every mode keeps positive setup and
+Specification, section Fill): in run r16, as in run r14, every mode keeps positive setup and
 hold slack at both levels and flat with it, at 144 MHz. The fill takes 0.097
 ns of setup from the partition and 0.026 ns from the top in ``func`` at the
 slow corner (0.107 ns from the top in ``shift``, with 6.9 ns left), and flat

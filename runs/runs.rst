@@ -483,6 +483,24 @@ Runs
      - 0
      - 0
      - cells 404,259 (63.67%), as r14
+   * - r16 release 4.0, partition fill clear of the top's pin strip
+     - partition
+     - sign-off
+     - +0.192
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - cells 415,971 (64.27%), as r14
+   * - r16 release 4.0, partition fill clear of the top's pin strip
+     - top
+     - sign-off
+     - +0.188
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - cells 404,259 (63.67%), as r14
 
 The r03 rows come from a placement made on RTL that was still being changed; they have not been
 repeated on commit 18124dd.

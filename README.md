@@ -26,7 +26,13 @@ Run r14 took a clean checkout of commit 7813b96 with an empty `build/` through
 misses now stand in `signoff/pending` and print as open. `signoff run --release` on the same build
 passed at both levels (30 and 32 checks). Run r15 rebuilt the same layouts from a clean checkout of
 commit 81f7881, whose ECO stage now enters its repair whenever routed hold is below the 0.12 ns that it
-keeps, and gave SIGNOFF PASS at both levels again with every recorded figure equal to run r14's (release runs: 30 and 32 checks). A release is signed off only where one such run gives SIGNOFF
+keeps, and gave SIGNOFF PASS at both levels again with every recorded figure equal to run r14's (release runs: 30 and 32 checks).
+Run r16, from a clean checkout of commit bf1a70c, built the hand-off GDS with the partition's Metal1 to
+Metal5 fill kept 3 um further inside its outline, clear of the strip in which the top routes to the
+partition's pins; every other layer and every recorded figure is as before. It gave SIGNOFF PASS at both
+levels (29 and 31 checks); its own checks ended as run r14's, but for `gatesim-release`, which a race
+between two checks under make's `-j2` cut short and which passed when run again alone (Open items). The
+release runs on its build passed (30 and 32 checks). A release is signed off only where one such run gives SIGNOFF
 PASS at every level and the project's own checks pass, so release 4.0 is signed off by the sign-off
 command but not by that rule: its spare check failed in run r14, and its idle power misses the release's
 own target (Open items).
@@ -72,11 +78,14 @@ and makes the changes in metal.
 | 1.3 | 0x4D440102 | metal alone, on the 1.2 top | 584a3e1 (9a6c802) | r11 |
 | 2.0 | 0x4D440200 | every layer | fc111fa (357808d) | r12 |
 | 3.0 | 0x4D440300 | every layer, power at idle and search-only | 2634935 (d730972) | r13 |
-| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | 7813b96 (c7b24f5) | r14; r15 at 81f7881 |
+| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | bf1a70c (RECORD) | r16 |
 
 ## Open items
 
-`signoff/pending` lists three items of the project's own checks. Open or not measured in release 4.0:
+`signoff/pending` lists three items of the project's own checks and one of the sign-off command. Open or not measured in release 4.0:
+
+- The sign-off command's drc check passed a top GDS in which the partitions' fill lay 0.05 to 0.4 um from the top's wires along the partition edges, which the kit's main deck flags (M1Fil.c to M5Fil.c) on strips cut out of it. It stands as a tool row in `signoff/pending`, and `make check-fill-edges`, the kit's metal filler tables on strips along every partition edge, stands in for it; it covers those strips and those tables alone (run record r16).
+- Under the `-j2` of `make signoff`, two own checks can rebuild the same stage stamp at once: in run r16 `gatesim-release` lost its x-propagation part to it, and passed when run again alone.
 
 - The top's spare check misses twice: cluster `spare_01` is strung over 187.4 um along the channel between context macros 0 and 1, and the TAP's `tdo` register stands 300.7 um from a cluster centre (about 110 um from the nearest spare cell). Both follow from global placement leaving that register over a partition; one further attempt moved the fault elsewhere and was not kept (run record r14).
 - Idle standard-cell power is 25.9% above release 3.0's, against the release's 18%: the enable registers beside the root and datapath gates keep 17 more trunk buffers of `clk` running at idle (0.334 against 0.128 mW). Clocking them from the core gate's output was not tried in this release.
@@ -108,8 +117,8 @@ and makes the changes in metal.
 checks, the early sign-off, the proofs of the bridge, the TAP and the gates, the forced-state RTL runs, the
 memory-power script's bad inputs, the loop check on the RTL with its fault copy and the equivalence of
 both final netlists. It took 23 minutes on the build machine alone (a clean checkout of commit bb1c964, with an
-empty home folder), and 40 beside two sign-off runs (commit 3baca0c). The specification's section Verification lists the project's own checks, and the
-power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74 to 93, and
+empty home folder), and 40 to 45 beside sign-off runs (commits 3baca0c and 2c04eb8). The specification's section Verification lists the project's own checks, and the
+power checks' README the power commands. `make review` takes about 25 minutes, `make signoff` 74 to 99, and
 `make check-antenna-strict`, outside `make signoff`, about 15.
 
 The sign-off command `signoff`, installed on the build machine, is the project's sign-off and is needed
