@@ -78,7 +78,7 @@ and makes the changes in metal.
 | 1.3 | 0x4D440102 | metal alone, on the 1.2 top | 584a3e1 (9a6c802) | r11 |
 | 2.0 | 0x4D440200 | every layer | fc111fa (357808d) | r12 |
 | 3.0 | 0x4D440300 | every layer, power at idle and search-only | 2634935 (d730972) | r13 |
-| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | bf1a70c (RECORD) | r16 |
+| 4.0 | 0x4D440400 | every layer, 144 MHz grade (128 MHz grade on the same layout) | bf1a70c (6351378) | r16 |
 
 ## Open items
 
